@@ -75,7 +75,7 @@ set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 
 # RING RESET INTO CLK
 # The ring side's synchronized reset asserts u_ring_rst_core asynchronously. The copy releases
-# two clk edges later, so the recovery path is bounded to one core period and removal is not checked.
+# four clk edges later, so the recovery path is bounded to one core period and removal is not checked.
 set ring_reset [get_cells -hierarchical {u_ring_rst.rst_sync_n*}]
 set_max_delay 943 -ignore_clock_latency -from $ring_reset -to [get_clocks clk]
 set_false_path -hold -from $ring_reset -to [get_clocks clk]

@@ -117,11 +117,14 @@ Clocks and resets
 The two clocks have no phase or frequency relation. The only crossings are
 the command and acknowledge FIFOs and the reset synchronizers.
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own clock domain. The ring reset also has a copy in the
-``clk`` domain, which is asserted asynchronously and released two ``clk``
-edges after the ring side has left reset. Each reset must be held low for at
-least two cycles of its own clock. Both clocks must run while either reset is
+Each reset input enters a synchronizer in its own clock domain, which takes
+it asynchronously and passes it on through further flops, so that the slice
+sees both the fall and the rise of each reset on a clock edge: it acts from
+the second rising edge after the fall (the third when the fall comes close to
+an edge) and releases four or five edges after the rise. The ring reset also
+has a copy in the ``clk`` domain, taken the same way from the ring side's
+synchronized reset. Each reset must be held low for at least two cycles of its
+own clock. Both clocks must run while either reset is
 low and after it rises, because each release is seen in both domains. At
 power-up both resets are applied. The behaviour of each reset applied alone is given in
 `Resets of one domain`_.
@@ -138,7 +141,8 @@ delivered at a rising edge where ``res_valid`` and ``res_ready`` are both 1.
   key in any cycle. A key offered while ``key_ready`` is 0 is not taken.
 * Once ``res_valid`` is 1 it stays 1, and ``res_data`` stays unchanged, until
   the result is delivered. The only exception is a core reset, which drops
-  ``res_valid`` at once and discards the result.
+  ``res_valid`` when it reaches the slice (see `Core reset alone (rst_n)`_)
+  and discards the result.
 * Results leave in the order in which their keys were taken, one result for
   every key taken, whether it hit, missed or ended in a reserved code.
 * The slice holds at most 64 keys whose results have not been delivered. With
@@ -415,8 +419,9 @@ order. The controller matches acknowledges by tag.
 A command takes effect for keys within a fixed time. Every key taken 24
 ``clk`` cycles or more after the command's ring word was sampled at
 ``ring_in`` sees the command's effect, provided that the command FIFO was
-empty when the word arrived and, for an invalidation, that a pending entry was
-free. Keys taken earlier may see the state before or after the command.
+empty when the word arrived, that no ring reset flush was under way and, for
+an invalidation, that a pending entry was free. Keys taken earlier may see
+the state before or after the command.
 
 Acknowledges and polls
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -449,6 +454,13 @@ The ring stop treats each arriving slot as follows.
   passing command or response is never replaced.
 * A poll taken with no acknowledge waiting leaves as a response with ``hop``
   0, ``op`` 3, the poll's tag and status 2.
+
+An acknowledge always carries its command's ``op``, 0 to 2, in whichever
+slot it leaves, a poll's slot included, and never status 2. An empty response
+is the only response with ``op`` 3. The controller tells the two apart by
+``op``: the tag of an empty response is the poll's and names no command, so an
+empty answer to a poll with the tag of an overdue command is not that
+command's acknowledge.
 * A taken command whose slot carries no acknowledge leaves an empty slot.
 
 A response therefore reaches the controller with a ``hop`` equal to the number
@@ -558,10 +570,15 @@ Resets of one domain
 Core reset alone (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``key_ready`` and ``res_valid`` fall as soon as ``rst_n`` falls, so no key
-  is taken and no result is delivered on the edge where the reset starts.
+* ``key_ready`` and ``res_valid`` fall just after the second rising edge of
+  ``clk`` that follows the fall of ``rst_n`` (the third when the fall comes
+  close to an edge), so that edge is the last that can take a key or deliver
+  a result. A result delivered up to then is the result of its key, in order.
+  A key taken after ``rst_n`` falls gets no result.
 * The lookup pipeline, miss queue, threads, reorder buffer, sweeper rounds and
-  command execution are cleared. Keys taken before the reset get no result.
+  command execution are cleared at the next edge, the first with both ports
+  at 0. A command that completes on an earlier edge is popped and
+  acknowledged; one that has not completed runs again.
 * After release the slice clears the valid bits of all 128 sets, one set a
   cycle, retires every pending invalidation with its acknowledge (silent
   entries from before a ring reset retire without one), and then raises
@@ -577,20 +594,30 @@ Core reset alone (``rst_n``)
 Ring reset alone (``rst_ring_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``ring_out_valid`` is 0 from the first ``ring_clk`` edge after
-  ``rst_ring_n`` falls until the ring stop leaves reset. Words arriving in
-  that time are ignored.
+* ``ring_out_valid`` falls just after the second ``ring_clk`` edge that
+  follows the fall of ``rst_ring_n`` (the third when the fall comes close to
+  an edge) and stays 0 until the ring stop leaves reset. Words that leave before then are the slice's
+  last words from before the reset, and the controller discards responses
+  from the fall on. Words arriving while the ring stop is in reset are
+  ignored.
 * Both FIFOs and the root table are cleared. Queued commands are lost without
   an acknowledge, and the controller starts again.
 * The command in execution may or may not take effect, and is not
   acknowledged. Pending invalidations stay pending and are swept, but retire
   without an acknowledge, so no tag from before the reset is answered.
-* Keys are still taken. A key that misses after the root table is cleared
-  returns 18'h3FFFF until the root entries are written again. Cache entries
-  and the node memory are kept, so the controller posts an invalidation
-  (length 0) for every VRF that it rewrites.
-* No ring word may arrive at the first three rising edges of ``ring_clk``
-  after ``rst_ring_n`` rises. The fourth edge may carry a word, and it is
+* Keys are still taken. The reset starts a flush of the route cache: every
+  key taken after the reset reaches the ``clk`` domain misses, and the slice
+  clears all 128 sets after the release. Until the root entries are written
+  again every such key returns 18'h3FFFF, and after they are written only the
+  rewritten tables answer, with no invalidation needed. A key taken before
+  the reset may return a result from before it.
+* Commands that arrive after the release are queued and run once the flush
+  has ended: all sets cleared and every key taken before the release
+  delivered. With ``res_ready`` at 1 this is about 140 ``clk`` cycles after
+  the rise of ``rst_ring_n`` plus the time to deliver those keys. The node
+  memory is kept.
+* No ring word may arrive at the first five rising edges of ``ring_clk``
+  after ``rst_ring_n`` rises. The sixth edge may carry a word, and it is
   taken.
 
 Test

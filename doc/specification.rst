@@ -189,8 +189,9 @@ invalid.
 ``key_ready`` is a register. It falls when the reorder buffer could fill with
 the keys in K0 to K3, when the miss queue could not take every key in K0 to
 K3, and during a forced sweeper slot. It is ANDed with the core reset
-synchronizer output, which falls asynchronously, so no key is taken on the
-edge where reset starts. ``res_valid`` is gated the same way.
+synchronizer output, which changes only on a clock edge, so the port falls
+on the edge where the lookup pipeline enters reset. ``res_valid`` is gated
+the same way.
 
 Thread loop
 -----------
@@ -301,10 +302,14 @@ invalidation of the prefix. The slice guarantees:
   all 128 sets and every key taken before it has left the reorder buffer. The
   controller may reuse the old nodes only after that acknowledge.
 
+A ring reset also moves the generation on, once for each flush (see `Resets
+and crossings`_).
+
 The generation counter is 4 bits. An entry posted after a key's K1 cannot
-retire before that key has left the reorder buffer, so at most 4 postings can
-fall between a key's lookup and its fill, and 16 values leave no chance of a
-wrapped count looking unchanged.
+retire before that key has left the reorder buffer, and a flush that starts
+after a key's K1 cannot end before that key has left it, so at most 4
+postings and one flush can fall between a key's lookup and its fill, and 16
+values leave no chance of a wrapped count looking unchanged.
 
 Sweeper
 ~~~~~~~
@@ -377,16 +382,25 @@ Resets and crossings
 --------------------
 
 Control flops have a synchronous reset from the synchronizer outputs, because
-no ASAP7 scan flop has an asynchronous one. The three ``rlu_reset_sync``
-instances are the only flops with an asynchronous reset, and they stay out of
-the scan chains. Data registers that mean nothing without their valid bit
+no ASAP7 scan flop has an asynchronous one. Each ``rlu_reset_sync`` asserts
+two flops asynchronously and passes their output through two plain flops, so
+every other flop, and the port gates, see the reset change on a clock edge
+when it asserts as well as when it releases. An asynchronous assertion
+straight into synchronous-reset logic would clear some flops on an edge and
+not others, for instance pop a command without pushing its acknowledge, and
+static timing would cover only the release. With the two plain flops the
+assertion is a timed path too, and only the plain flops' first stage samples
+a signal that falls between edges. The four instances (core, port gate, ring,
+and the ring reset's copy in ``clk``) hold the only flops with an
+asynchronous reset, and all their flops stay out of the scan chains. Data registers that mean nothing without their valid bit
 (bus stages, reorder buffer results, thread keys) have no reset, so the bus
 keeps flowing while the core is in reset.
 
 The state that the ring writes belongs to the ring reset. The root table,
 both FIFOs and the tags of pending entries are cleared only by the ring reset,
-whose copy in the ``clk`` domain is asserted asynchronously and released two
-``clk`` edges after the ring side's release. A core reset alone clears the
+whose copy in the ``clk`` domain is taken from the ring side's synchronized
+reset by a synchronizer of its own and released four ``clk`` edges after it.
+A core reset alone clears the
 lookup pipeline, miss queue, threads and reorder buffer and then clears all
 128 sets before ``key_ready`` rises. The command at the FIFO head is popped
 only when it completes, so one cut short by a core reset runs again. Pending
@@ -395,6 +409,28 @@ cache is then clean and the reorder buffer empty. A ring reset alone loses
 the outstanding commands. Pending entries and the command in execution then
 become silent. They still force misses and are swept, but retire without an
 acknowledge, so no tag from before the reset is answered.
+
+A ring reset alone also clears the root table, and the commands that it
+loses may include an invalidation whose pointer switch has already been
+written, so a route in the cache can no longer be trusted. The sweeper
+therefore runs a flush, an internal invalidation that matches every key:
+
+* From the first ``clk`` cycle of the ring reset's copy, every lookup is
+  forced to miss, and the generation moves on once, so no walk that began
+  before the reset fills.
+* After the release, the 128 sets are cleared one a cycle through the write
+  port, in cycles where no sweeper clear uses it.
+* The flush ends when all sets are cleared and every key taken before the
+  release has left the reorder buffer. New commands wait until then, so the
+  root table stays empty meanwhile, no key taken during the flush fills, and
+  no walk from before the reset reads a node that the controller rewrites.
+* The command in execution when the reset came finishes silently, and a
+  silent root write is dropped.
+
+A core reset during a flush ends it, since its own set clear follows with the
+pipeline empty. After a ring reset alone, keys taken after its release are
+answered from the rewritten tables only. With ``res_ready`` at 1 the flush
+takes about 130 cycles after the release, plus any wait for older keys.
 
 The crossings are the two Gray-coded FIFOs, the reset synchronizers and the
 ring reset's copy in the ``clk`` domain. Their paths get

@@ -17,6 +17,7 @@ module rlu_ring_cmd
   input  logic                    core_rst_n,
   input  logic                    ring_rst_core_n,
   input  logic                    scan_en,
+  input  logic                    cmd_hold,         // ring reset flush under way
 
   output logic                    node_wr_valid,
   output logic [NODE_W-1:0]       node_wr_addr,
@@ -91,7 +92,7 @@ module rlu_ring_cmd
   );
 
   // COMMAND REGISTER
-  assign load = core_rst_n & ring_rst_core_n & ~busy & ~head_empty;
+  assign load = core_rst_n & ring_rst_core_n & ~cmd_hold & ~busy & ~head_empty;
 
   rlu_clock_gate u_cmd_gate (
     .clk_in      (clk),
@@ -135,8 +136,8 @@ module rlu_ring_cmd
   assign active = busy & core_rst_n;
 
   // EXECUTION
-  // Requests are gated by the core reset synchronizer output, which falls
-  // asynchronously, so that nothing is handed over on the edge where a core reset starts.
+  // Requests are gated by the core reset, so that nothing is handed over on the edge where the
+  // reset clears the command register.
   // A command that acknowledges waits while the acknowledge queue is full.
   assign node_wr_valid = active & is_node & ~ack_full;
   assign node_wr_addr = addr;

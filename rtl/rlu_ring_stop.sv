@@ -95,8 +95,8 @@ module rlu_ring_stop
     end
   end
 
-  // Gate the valid with the reset synchronizer output, which falls asynchronously,
-  // so that no word leaves in the cycle where the ring reset starts.
+  // Gate the valid with the synchronized reset, so that no word leaves from the cycle in which
+  // the ring stop's reset starts.
   assign ring_out_valid = out_valid_q & ring_rst_n;
 
 endmodule

@@ -90,6 +90,7 @@ module rlu_slice
   logic [WAYS-1:0]            clear_ways;
   logic                       sweep_stall;
   logic                       sweep_ready;
+  logic                       flushing;
   logic                       fill_valid;
   logic [KEY_W-1:0]           fill_key;
   logic [RESULT_W-1:0]        fill_result;
@@ -133,10 +134,11 @@ module rlu_slice
     .rst_sync_n  (core_rst_n)
   );
 
-  // A second copy of the core reset gates key_ready and res_valid. It falls with rst_n exactly as
-  // core_rst_n does, but drives two gates instead of the whole reset tree, so the port paths stay
-  // short. Its release may differ from core_rst_n by a cycle, which is harmless because both port
-  // registers are still held low by core_rst_n then.
+  // A second copy of the core reset gates key_ready and res_valid. It drives two gates instead of
+  // the whole reset tree, so the port paths stay short. Either edge may differ from core_rst_n by
+  // a cycle when rst_n changes close to a clock edge. On release both port registers are still
+  // held low by core_rst_n then; on assertion a key taken in that cycle is cleared with the
+  // pipeline, and a result delivered in it is a result of its key.
   rlu_reset_sync u_port_rst (
     .clk         (clk),
     .rst_async_n (rst_n),
@@ -203,6 +205,7 @@ module rlu_slice
     .core_rst_n      (core_rst_n),
     .ring_rst_core_n (ring_rst_core_n),
     .scan_en         (scan_en),
+    .cmd_hold        (flushing),
     .node_wr_valid   (node_wr_valid),
     .node_wr_addr    (node_wr_addr),
     .node_wr_data    (node_wr_data),
@@ -318,7 +321,8 @@ module rlu_slice
     .clear_set         (clear_set),
     .clear_ways        (clear_ways),
     .sweep_stall       (sweep_stall),
-    .sweep_ready       (sweep_ready)
+    .sweep_ready       (sweep_ready),
+    .flushing          (flushing)
   );
 
   // TRIE WALK

@@ -47,7 +47,8 @@ module rlu_sweeper
 
   // KEY INTAKE
   output logic                          sweep_stall,       // hold key_ready low for one cycle
-  output logic                          sweep_ready        // set clear and its retirements are done
+  output logic                          sweep_ready,       // set clear and its retirements are done
+  output logic                          flushing           // ring reset flush: hold new commands
 );
 
   localparam int GROUPS = SETS / 8;
@@ -97,6 +98,13 @@ module rlu_sweeper
   logic [SET_W-1:0]                     clearing_set;
   logic                                 clearing_end;
 
+  // RING RESET FLUSH
+  logic [SET_W:0]                       flush_set;         // next set to clear, SETS when done
+  logic                                 flush_clear;
+  logic                                 flush_drained;
+  logic                                 flush_bump;
+  logic [ROB_TAG_W:0]                   flush_pointer;
+
   // POST INTO THE LOWEST FREE ENTRY
   rlu_prefix_or #(.N(PENDING)) u_free_before (
     .in  (~entry_valid),
@@ -123,7 +131,7 @@ module rlu_sweeper
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       generation <= '0;
-    end else if (post) begin
+    end else if (post || flush_bump) begin
       generation <= generation + 1'b1;
     end
   end
@@ -135,7 +143,7 @@ module rlu_sweeper
                          && (((check_key[ADDR_W-1:0] ^ entry_prefix[e]) & entry_mask[e]) == '0);
   end
 
-  assign key_pending = |check_match;
+  assign key_pending = (|check_match) || flushing;
 
   // RETIREMENT
   assign retirable = entry_valid & entry_swept & entry_drained;
@@ -395,9 +403,42 @@ module rlu_sweeper
 
   assign clearing_end = clearing && (clearing_set == SET_W'(SETS - 1));
 
-  assign clear_valid = clearing || sweep_clear;
-  assign clear_set = clearing ? clearing_set : sweep_clear_set;
-  assign clear_ways = clearing ? '1 : sweep_clear_ways;
+  // RING RESET FLUSH
+  // A ring reset clears the root table and loses the queued commands, invalidations among them, so
+  // no cached route can be trusted afterwards. From the first cycle of the reset every key misses,
+  // and the generation moves on once, so no walk that began before it fills. After the release
+  // the 128 sets are cleared one a cycle, in cycles where the write port has no other clear, and
+  // the flush ends once that is done and every key taken before the release has left the reorder
+  // buffer. New commands wait for it, so the root table stays empty meanwhile, no key taken
+  // during the flush fills, and no walk from before the reset reads a node that is rewritten.
+  // A core reset ends the flush: its own set clear follows with the pipeline empty.
+  assign flush_bump = !ring_rst_n && !flushing;
+  assign flush_clear = flushing && ring_rst_n && !flush_set[SET_W] && !clearing && !sweep_clear;
+
+  always_ff @(posedge clk) begin
+    if (!ring_rst_n) begin
+      flushing <= 1'b1;
+      flush_set <= '0;
+      flush_drained <= 1'b0;
+      flush_pointer <= alloc_pointer;
+    end else if (!core_rst_n) begin
+      flushing <= 1'b0;
+    end else begin
+      if (flush_clear) begin
+        flush_set <= flush_set + 1'b1;
+      end
+      if (release_pointer == flush_pointer) begin
+        flush_drained <= 1'b1;
+      end
+      if (flush_set[SET_W] && flush_drained) begin
+        flushing <= 1'b0;
+      end
+    end
+  end
+
+  assign clear_valid = clearing || sweep_clear || flush_clear;
+  assign clear_set = clearing ? clearing_set : sweep_clear ? sweep_clear_set : flush_set[SET_W-1:0];
+  assign clear_ways = (clearing || !sweep_clear) ? '1 : sweep_clear_ways;
 
   assign sweep_ready = !clearing && !(|(entry_valid & entry_flush));
 

@@ -25,14 +25,14 @@ reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer in the oth
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_rst.rst_sync_n", "u_core_rst.stage", "u_port_rst.rst_sync_n", "u_port_rst.stage"]
-reason = "the core reset input, asserted asynchronously and released through its synchronizers in clk"
+to = ["u_core_rst.stage", "u_core_rst.released", "u_port_rst.stage", "u_port_rst.released"]
+reason = "the core reset input, asserted asynchronously into its synchronizers in clk, which pass it on through two plain flops"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
-to = ["u_ring_rst.rst_sync_n", "u_ring_rst.stage"]
-reason = "the ring reset input, asserted asynchronously and released through its synchronizer in ring_clk"
+to = ["u_ring_rst.stage", "u_ring_rst.released"]
+reason = "the ring reset input, asserted asynchronously into its synchronizer in ring_clk, which passes it on through two plain flops"
 
 [[crossing]]
 scheme = "reset"
