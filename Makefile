@@ -17,6 +17,38 @@ include tools/tools.mk
 -include model/model.mk
 -include tools/checks.mk
 
+# RESET ASSERTION CHECK
+# Both resets must reach the logic only through the plain flops of their synchronizers, on the
+# synthesized and on the routed netlist. Pin roles come from the kit's typical RVT Liberty.
+KIT_LIBERTY := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*))
+KIT_LIBERTY_GROUPS := AO INVBUF OA SEQ SIMPLE
+RESET_CHECK_DIR := $(BUILD)/checks/reset_assertion
+# $(call reset_check,NETLIST,REPORT,RESETS)
+reset_check = python3 scripts/reset_assertion.py $(1) --report $(2) --reset $(3) --first-stage '*_rst*.settle*' \
+  --liberty $(KIT_LIBERTY)
+TEST_CHECKS += check-reset-assertion-bad
+SIGNOFF_PREREQUISITES += check-reset-assertion check-reset-assertion-final
+
+check-reset-liberty:
+	@test $(words $(KIT_LIBERTY)) -eq $(words $(KIT_LIBERTY_GROUPS)) \
+	  || { echo "reset assertion: expected $(words $(KIT_LIBERTY_GROUPS)) Liberty files, found '$(KIT_LIBERTY)'" >&2; exit 1; }
+
+check-reset-assertion: synth check-reset-liberty
+	$(call reset_check,$(SYNTH_NETLIST),$(RESET_CHECK_DIR)/synth.rpt,rst_n rst_ring_n)
+
+check-reset-assertion-final: route check-reset-liberty
+	$(call reset_check,$(FLOW_DIR)/final.v,$(RESET_CHECK_DIR)/final.rpt,rst_n rst_ring_n)
+
+# In the bad netlist the synchronizer's cleared output drives a synchronous reset and a port gate.
+check-reset-assertion-bad: check-reset-liberty
+	@$(call reset_check,tests/cases/reset_assertion_bad.v,$(RESET_CHECK_DIR)/bad.rpt,rst_n) > /dev/null 2>&1; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "check-reset-assertion-bad: exit $$status, expected 1" >&2; exit 1; fi
+	@grep -q "FAIL .*data_reg/D" $(RESET_CHECK_DIR)/bad.rpt && grep -q "FAIL .*ready/" $(RESET_CHECK_DIR)/bad.rpt \
+	  || { echo "check-reset-assertion-bad: the bad netlist's end points were not reported" >&2; exit 1; }
+	@echo "check-reset-assertion-bad: the bad input fails as expected"
+
+.PHONY: check-reset-liberty check-reset-assertion check-reset-assertion-final check-reset-assertion-bad
+
 test: $(TEST_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) --only $(TEST_GROUPS)
 
