@@ -23,6 +23,7 @@ KEY_FORCED_SLOTS = 206
 KEY_WINDOW_START = 207
 KEY_WINDOW_END = 208
 KEY_HOT = 209
+KEY_SPELL_LSB = 210   # cycles of a low spell, 0 for the default
 LINE_END = 255
 
 CLASS_NONE = 0
@@ -47,6 +48,13 @@ FLAG_RESET_CORE = 108
 FLAG_RESET_RING = 109
 FLAG_WALK = 110
 FLAG_POST_AT_ACK = 111
+FLAG_AFTER_SAMPLE = 112   # core reset a given number of cycles after the previous command is sampled
+FLAG_POLL_PENDING = 113   # poll with the tag of the outstanding invalidation
+
+# A reset line holds its hold time in bits 15:0 and its delay in bits 31:16: cycles after the
+# previous command was sampled for a core reset, or cycles of settling after the last command
+# for a ring reset.
+RESET_DELAY_LSB = 16
 
 # VRFS AND ROOT TABLE INDICES
 VRF_DEEP = 0x1A5
@@ -64,6 +72,10 @@ VRF_STRIDES = 0xA5A
 VRF_NO_ROUTE = (0x999, 0xFFE, 0x001)
 VRF_ROUND = 0xB6B
 STRIDE_FAMILIES = ([9, 7, 5, 8, 3], [9, 6, 9, 8], [9, 5, 6, 7, 5], [9, 8, 8, 7])
+
+SWEEP_OFFSETS = 16
+SWEEP_KEYS = 30
+SWEEP_HOLD = 40
 
 BASE_REGION = (16, 1000)
 UPDATE_REGION = (1024, 1536)
@@ -294,7 +306,7 @@ def edge_address(level1, level2=0, level3=0):
 
 class Key:
     def __init__(self, vrf, addr, gap=0, isolate=False, klass=CLASS_NONE, ready_mode=READY_KEEP,
-                 forced_slots=False, window_start=False, window_end=False, hot=False):
+                 forced_slots=False, window_start=False, window_end=False, hot=False, spell=0):
         self.vrf = vrf
         self.addr = addr
         self.gap = gap
@@ -305,11 +317,13 @@ class Key:
         self.window_start = window_start
         self.window_end = window_end
         self.hot = hot
+        self.spell = spell
 
 
 class Command:
     def __init__(self, word, at_key=0, switch=False, post=False, fence=False, drain=False,
-                 hold_keys=False, walk=False, reset_core=0, reset_ring=0, post_at_ack=False):
+                 hold_keys=False, walk=False, reset_core=0, reset_ring=0, post_at_ack=False,
+                 reset_delay=0, after_sample=False, poll_pending=False):
         self.word = word
         self.at_key = at_key
         self.switch = switch
@@ -321,6 +335,9 @@ class Command:
         self.reset_core = reset_core
         self.reset_ring = reset_ring
         self.post_at_ack = post_at_ack
+        self.reset_delay = reset_delay
+        self.after_sample = after_sample
+        self.poll_pending = poll_pending
         self.status = m.STATUS_DONE
 
 
@@ -443,6 +460,7 @@ class Case:
             value |= int(key.window_start) << KEY_WINDOW_START
             value |= int(key.window_end) << KEY_WINDOW_END
             value |= int(key.hot) << KEY_HOT
+            value |= key.spell << KEY_SPELL_LSB
             key_lines.append(value)
         key_lines.append(1 << LINE_END)
 
@@ -452,9 +470,9 @@ class Case:
                 raise ValueError("%s: command after the last key" % self.name)
             value = command.word
             if command.reset_core:
-                value = command.reset_core
+                value = command.reset_core | command.reset_delay << RESET_DELAY_LSB
             if command.reset_ring:
-                value = command.reset_ring
+                value = command.reset_ring | command.reset_delay << RESET_DELAY_LSB
             value |= command.at_key << AT_KEY_LSB
             value |= int(command.switch) << FLAG_SWITCH
             value |= int(command.post) << FLAG_POST
@@ -466,6 +484,8 @@ class Case:
             value |= int(bool(command.reset_ring)) << FLAG_RESET_RING
             value |= int(command.walk) << FLAG_WALK
             value |= int(command.post_at_ack) << FLAG_POST_AT_ACK
+            value |= int(command.after_sample) << FLAG_AFTER_SAMPLE
+            value |= int(command.poll_pending) << FLAG_POLL_PENDING
             script_lines.append(value)
         script_lines.append(1 << 127)
 
@@ -697,6 +717,16 @@ def case_ring(tries):
     case.command(m.ring_word(m.OP_POLL), at_key=400)
     case.command(m.invalidate(VRF_MULTI, rng.getrandbits(32), 32), at_key=500)
     case.command(m.ring_word(m.OP_POLL), at_key=600)
+
+    # A poll that carries the tag of a pending invalidation gets the empty answer. res_ready is
+    # held low, so the keys ahead of the invalidation keep it from retiring until well after.
+    start = len(case.keys)
+    for index in range(160):
+        spell = index == 10
+        case.key(VRF_MULTI, case.multi_key(rng.randint(1, 6)), gap=rng.choice((0, 1, 2)),
+                 ready_mode=READY_LOW_SPELL if spell else READY_KEEP, spell=400 if spell else 0)
+    case.command(m.invalidate(VRF_MULTI, rng.getrandbits(32), 32), at_key=start + 14, drain=True)
+    case.command(m.ring_word(m.OP_POLL), at_key=start + 14, fence=True, poll_pending=True)
     return case
 
 
@@ -753,6 +783,18 @@ def case_core_reset(tries):
         case.command(0, at_key=reset_at, reset_core=hold)
         for _ in range(6):
             case.filler_write(reset_at)
+
+    # A node write into an empty command FIFO, then a core reset that falls just before the
+    # clk edge a given number of cycles after the write was sampled. The sweep runs from a reset
+    # that stops the write before it starts to one that comes after its completion.
+    sweep_start = len(case.keys)
+    for offset in range(SWEEP_OFFSETS):
+        at_key = sweep_start + SWEEP_KEYS * offset
+        case.filler_write(at_key).drain = True
+        case.command(0, at_key=at_key, reset_core=SWEEP_HOLD, reset_delay=offset, after_sample=True)
+    for index in range(SWEEP_KEYS * (SWEEP_OFFSETS + 1)):
+        vrf, addr = history[-rng.randint(20, min(300, len(history)))]
+        case.key(vrf, addr, gap=rng.choice((0, 0, 1, 2, 4)))
     return case
 
 
@@ -760,28 +802,99 @@ def case_ring_reset(tries):
     case = Case("ring_reset", tries, ["multi", "zero"], seed=19)
     loaded_state(case)
     rng = case.rng
+
+    # the reloads bring a new trie for the zero VRF, the original one, then the new one again
+    allocator = m.Allocator(*UPDATE_REGION)
+    fresh = m.Trie(Tries._routes(rng, 4, 1, 4), [2, 2], allocator, default=random_result(rng))
+    fresh_state = case.state.copy()
+    fresh_state.nodes.update(fresh.nodes)
+    fresh_state.roots[3] = fresh.root(VRF_ZERO)
+
+    # key A changes its result with the reload and has a cache set to itself
+    reserved = (m.RESULT_NO_ROUTE, m.RESULT_BAD_WALK)
+    while True:
+        addr_a = rng.getrandbits(32)
+        old_a = case.state.lookup(VRF_ZERO, addr_a)[0]
+        new_a = fresh_state.lookup(VRF_ZERO, addr_a)[0]
+        if old_a != new_a and old_a not in reserved and new_a not in reserved:
+            break
+    set_a = m.cache_index(VRF_ZERO, addr_a)
+
     history = []
-    for index in range(2400):
-        if index >= 40 and rng.random() < 0.4:
-            vrf, addr = history[-rng.randint(20, min(300, len(history)))]
-        elif rng.random() < 0.8:
-            vrf, addr = VRF_MULTI, case.multi_key(rng.randint(1, 8))
-            history.append((vrf, addr))
-        else:
-            vrf, addr = VRF_ZERO, rng.getrandbits(32)
-            history.append((vrf, addr))
-        case.key(vrf, addr)
-    case.command(m.invalidate(VRF_MULTI, history[100][1], 24), at_key=560)
-    for _ in range(10):
-        case.filler_write(580)
-    case.command(0, at_key=600, reset_ring=3)
+
+    def traffic(count, gaps=(0, 0, 1, 2), every_a=0, **first):
+        for index in range(count):
+            if every_a and index % every_a == every_a - 1:
+                case.key(VRF_ZERO, addr_a, gap=rng.choice(gaps))
+                continue
+            while True:
+                if len(history) >= 40 and rng.random() < 0.4:
+                    vrf, addr = history[-rng.randint(20, min(300, len(history)))]
+                    new = False
+                elif rng.random() < 0.7:
+                    vrf, addr, new = VRF_MULTI, case.multi_key(rng.randint(1, 8)), True
+                else:
+                    vrf, addr, new = VRF_ZERO, rng.getrandbits(32), True
+                if m.cache_index(vrf, addr) != set_a:
+                    break
+            if new:
+                history.append((vrf, addr))
+            case.key(vrf, addr, gap=rng.choice(gaps), **(first if index == 0 else {}))
+
+    def reload(roots, at_key, last_at_key, hold):
+        for index, entry in enumerate(roots):
+            last = index == len(roots) - 1
+            case.command(m.root_write(index, entry), at_key=last_at_key if last else at_key,
+                         switch=index == 0, walk=last, post=last, hold_keys=last and hold)
+
+    # A is filled with its old result and hits
+    traffic(300)
+    case.key(VRF_ZERO, addr_a, gap=4, isolate=True)
+    case.key(VRF_ZERO, addr_a, gap=4, isolate=True, klass=CLASS_EXACT)
+    traffic(40, gaps=(0, 1))
+
+    # First reset, with res_ready low from before it until well after its release. Four
+    # invalidations fill the pending table and cannot retire, so the fifth waits in the command
+    # FIFO with the writes behind it. A must never return its old result, and hits again after
+    # the reload, which posts no invalidation.
+    first_reset = len(case.keys)
+    traffic(100, gaps=(2,), every_a=6, ready_mode=READY_LOW_SPELL, spell=300)
+    refill = len(case.keys)
+    case.key(VRF_ZERO, addr_a, gap=30, isolate=True)
+    case.key(VRF_ZERO, addr_a, gap=4, isolate=True, klass=CLASS_EXACT)
+    traffic(300)
+    for _ in range(5):
+        case.command(m.invalidate(VRF_MULTI, rng.getrandbits(32), 32), at_key=first_reset + 2)
+    for _ in range(3):
+        case.filler_write(first_reset + 2)
+    case.command(0, at_key=first_reset + 3, reset_ring=3, reset_delay=24)
+    for addr in sorted(fresh.nodes):
+        case.command(m.node_write(addr, fresh.nodes[addr]), at_key=first_reset + 3)
     roots = tries.roots()
-    for index, entry in enumerate(roots):
-        case.command(m.root_write(index, entry), at_key=600, switch=index == 0,
-                     walk=index == len(roots) - 1)
-    for vrf in (VRF_MULTI, VRF_ZERO):
-        case.command(m.invalidate(vrf, 0, 0), at_key=600)
-    for at_key in range(700, 2300, 100):
+    roots[3] = fresh.root(VRF_ZERO)
+    reload(roots, first_reset + 3, refill, hold=True)
+
+    # Second reset, again with res_ready low. No fifth invalidation is left waiting for a pending
+    # entry, which would hold back later commands by itself, so only the keys taken before the
+    # release hold back the first command.
+    second_reset = len(case.keys)
+    traffic(100, gaps=(2,), every_a=8, ready_mode=READY_LOW_SPELL, spell=300)
+    traffic(300, every_a=50)
+    case.command(m.invalidate(VRF_MULTI, history[-100][1], 24), at_key=second_reset + 2)
+    for _ in range(2):
+        case.filler_write(second_reset + 2)
+    case.command(0, at_key=second_reset + 3, reset_ring=3, reset_delay=2)
+    reload(tries.roots(), second_reset + 3, second_reset + 3, hold=False)
+
+    # Third reset, with res_ready high, so that the set clear holds back the first command.
+    third_reset = len(case.keys) + 60
+    traffic(700, every_a=50)
+    case.command(m.invalidate(VRF_MULTI, history[-100][1], 24), at_key=third_reset - 40)
+    for _ in range(4):
+        case.filler_write(third_reset - 10)
+    case.command(0, at_key=third_reset, reset_ring=3)
+    reload(roots, third_reset, third_reset, hold=False)
+    for at_key in range(third_reset + 100, len(case.keys) - 50, 100):
         case.filler_write(at_key)
     return case
 
