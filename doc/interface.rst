@@ -612,10 +612,15 @@ Ring reset alone (``rst_ring_n``)
   rewritten tables answer, with no invalidation needed. A key taken before
   the reset may return a result from before it.
 * Commands that arrive after the release are queued and run once the flush
-  has ended: all sets cleared and every key taken before the release
-  delivered. With ``res_ready`` at 1 this is about 140 ``clk`` cycles after
+  has ended (all sets cleared and every key taken before the release
+  delivered) and the command in execution at the reset has finished. That
+  command finishes silently at once, except an invalidation that is waiting
+  for a free pending entry, which waits until a silent entry retires. With ``res_ready`` at 1 this is about 140 ``clk`` cycles after
   the rise of ``rst_ring_n`` plus the time to deliver those keys. The node
-  memory is kept.
+  memory is kept. Because no command runs before the flush has ended, the
+  acknowledge of the first command sent after the reset also tells the
+  controller that no walk from before the reset is left, and nodes that it
+  held for acknowledges lost in the reset may then be reused.
 * No ring word may arrive at the first five rising edges of ``ring_clk``
   after ``rst_ring_n`` rises. The sixth edge may carry a word, and it is
   taken.

@@ -425,7 +425,9 @@ therefore runs a flush, an internal invalidation that matches every key:
   root table stays empty meanwhile, no key taken during the flush fills, and
   no walk from before the reset reads a node that the controller rewrites.
 * The command in execution when the reset came finishes silently, and a
-  silent root write is dropped.
+  silent root write is dropped. An invalidation that waits for a free
+  pending entry still waits for one, which holds later commands until a
+  silent entry retires.
 
 A core reset during a flush ends it, since its own set clear follows with the
 pipeline empty. After a ring reset alone, keys taken after its release are
