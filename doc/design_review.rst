@@ -152,3 +152,60 @@ stated before the specification was written.
      - Sign-off's figure counts registers only, not the 16 macro clock pins,
        so a project script measures skew over all sinks at every corner.
      - The skew script in ``make signoff``, seen to fail once on a bad input.
+
+Second reading
+--------------
+
+A second reading of the plan and the requirements, after the RTL had been
+written, worked three more cases through. Each held for the plan. R15 and R16
+also held for the design as then built and changed it; R17 had already been
+settled in the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R15
+     - Key A of VRF 7 is cached with R1 and ``rst_ring_n`` pulses alone. The
+       root table clears but the cache does not, so A still returns R1 while
+       other keys of VRF 7 return 18'h3FFFF. An invalidation lost in the
+       command FIFO after its pointer switch leaves stale routes behind, and
+       a walk begun before the reset can read rewritten nodes and still fill.
+     - serious
+     - A ring reset starts a flush: every lookup misses from the reset on,
+       the generation moves on once, all 128 sets are cleared after the
+       release, and new commands wait until that is done and older keys have
+       left the reorder buffer.
+     - ``+test=ring_reset``: after the reload without any invalidation, A
+       returns the new result and never R1, and the first command after the
+       release waits for the flush.
+   * - R16
+     - The reset synchronizers assert asynchronously straight into
+       synchronous-reset logic and the port gates. A fall just before an
+       edge can pop a command without pushing its acknowledge, and
+       ``res_valid`` can fall inside the next stage's setup window. Static
+       timing covers only the release.
+     - serious
+     - Each synchronizer passes its output through two plain flops, which
+       drive every synchronous reset and the port gates, so the assertion is
+       a timed path as well.
+     - The reset assertion check on the synthesized and routed netlists, and
+       ``+test=core_reset`` with resets at every offset around a command's
+       completion.
+   * - R17
+     - A poll with tag 0 is answered empty while an invalidation with tag 0 is
+       overdue. If neither an empty response nor an acknowledge defines its
+       op, a controller that matches on tag takes the empty answer for the
+       acknowledge and frees nodes that walks still read.
+     - moderate
+     - None needed in the RTL. An acknowledge carries its command's op (0 to
+       2) in every slot, and an empty response alone carries op 3 with status
+       2, as the interface now states in so many words.
+     - ``+test=ring``: every response is checked for op against its tag, and
+       a poll carrying an overdue invalidation's tag gets an empty answer
+       before the real acknowledge.
