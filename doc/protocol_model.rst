@@ -6,13 +6,15 @@ controller builds a new subtree in free nodes, switches the parent pointer with
 one write and posts an invalidation. The slice forces matching keys to miss from
 the posting point on, drops fills whose generation moved, reads every set once
 per round and acknowledges the entry when the round is done and every earlier
-key has left the ROB. Only then may the controller reuse the old nodes.
+key has left the ROB. Only then may the controller reuse the old nodes. A ring
+reset loses commands, so the slice then flushes the cache and the controller
+writes its tables again without an invalidation.
 
 We check this protocol with two Murphi models in ``model/murphi/``. The message
-model follows commands, lookups, walks, fills, sweeps, acknowledges and both
-resets as atomic steps. The pipeline model follows the lookup pipeline and the
-sweeper cycle by cycle against fills. Both run at the smallest size at which
-requests collide.
+model follows commands, lookups, walks, fills, sweeps, acknowledges, both
+resets and the ring reset's flush as atomic steps. The pipeline model follows
+the lookup pipeline and the sweeper cycle by cycle against fills. Both run at
+the smallest size at which requests collide.
 
 Running
 -------
@@ -30,9 +32,14 @@ includes its liveness pass.
 ============  =========  ===========  ======
 model         states     rules fired  time
 ============  =========  ===========  ======
-rlu_messages  2,439,502  13,675,111   102 s
-rlu_pipeline  1,152,574  37,042,902   73 s
+rlu_messages  219,274    1,121,751    36 s
+rlu_pipeline  1,152,574  37,042,902   70 s
 ============  =========  ===========  ======
+
+In the last ``make model`` run before the flush, when the controller posted an
+invalidation after every ring reset, the message model had 2,439,502 states.
+The flush holds the restart's commands until older keys have left, which
+removes most interleavings, even with the larger credit count below.
 
 Sizes
 -----
@@ -46,7 +53,7 @@ pending entries                  4       2               2
 generation values                16      4               4
 ROB entries                      64      2               2
 walks (threads and miss queue)   16, 8   one per lookup  2
-outstanding commands             8       4               none
+outstanding commands             8       6               none
 cycles to a forced slot          256     none            2
 ===============================  ======  ==============  ==============
 
@@ -63,10 +70,22 @@ the old leaf is held until that acknowledge. The slice executes the command
 queue in order, keeps the pending table in posting order, looks the key up,
 walks, fills, sweeps and retires. Both resets can strike in any state.
 
+A ring reset loses the queued and outstanding commands, makes the pending
+entries and a blocked invalidation silent, clears the root entry and starts a
+flush. The flush steps the generation unless a flush is already running, forces
+every lookup to miss and holds command execution. A blocked invalidation still
+waits for a free entry and holds later commands as well. A later step clears
+the set, and the flush ends once that clear is done and every key that was in
+the ROB at the reset has left it. A core reset ends a running flush. In the
+same step as the reset the controller restarts. It sends the newest leaf, the
+pointer and then the root entry again, posts no invalidation, and frees the
+leaves it holds at the acknowledge of that leaf write. Six credits let one
+update be sent while the three restart writes are outstanding.
+
 It checks:
 
-- No result older than a route posted before the key's lookup leaves the slice (data).
-- No node is released or rewritten while a walk will read it or the pointer selects it (ownership).
+- No result older than a route posted before the key's lookup leaves the slice, and a key looked up after a ring reset returns no route or the route that was newest at the reset, or a newer one (data). The second part holds without any invalidation from the controller.
+- No node is released or rewritten while a walk will read it or the pointer selects it (ownership). While the root entry is invalid after a ring reset no lookup walks, so the pointer counts only while the root entry is valid.
 - Every acknowledge matches an outstanding command of the same op, only a write passes an earlier invalidation, and no tag from before a ring reset is answered (order).
 - Every outstanding command is queued, executing or pending exactly once.
 - From every state, all commands can be acknowledged once resets stop (no deadlock, checked as a liveness property).
@@ -77,7 +96,9 @@ It leaves out:
 - the K1 to K3 stages, which are one step here, with the pointer read taken at K1 (a later read can only return a newer leaf),
 - the ring itself, as acknowledges reach the controller in the step that sends them, with no hop counts, polls or acknowledge queue limits,
 - rejected commands and the reserved results other than no-route,
-- the three quiet ring cycles after a ring reset, which is one step together with the controller restart.
+- the time a ring reset is held and the three quiet ring cycles after it, so the reset, its release and the controller restart are one step,
+- a command other than a blocked invalidation in execution at a ring reset, which either completes before the reset or is lost (a silent root write is therefore never seen),
+- the flush's set clear, which is one step and does not compete with sweeper clears for the write port.
 
 Pipeline model
 --------------
@@ -112,7 +133,7 @@ Decisions
 
 These go into the specification.
 
-- The generation counter has more values than the pending table has entries.
+- The generation counter has more values than the pending table has entries plus one, because a flush steps it too.
 - A completing walk writes or drops its fill in the cycle its result enters the ROB.
 - A posting records the keys accepted before its cycle, and a key accepted in the posting cycle meets the entry in K1.
 - A key that matches any valid entry misses, whether the entry waits, belongs to the running round or is swept.
@@ -123,8 +144,9 @@ These go into the specification.
 - The idle-slot address is registered from the visited vector, so a set may be offered twice.
 - Entries retire oldest first, so invalidations are acknowledged in posting order.
 - Commands keep executing during the set clear after a core reset, and an entry posted then retires with the others at its end.
-- After a ring reset, hits keep returning cached routes until an invalidation removes them, and a miss without a root entry returns 18'h3FFFF.
-- After a ring reset the controller writes the root entry, the newest leaf and the parent pointer again and posts one new invalidation. Nodes held before the reset are released only by that acknowledge.
+- A ring reset starts a flush. Every lookup misses from the reset on, the generation steps once per flush, the sets are cleared after the release, and a miss without a root entry returns 18'h3FFFF.
+- The flush ends when the clear is done and every key taken before the release has left the ROB. Commands that arrive after the reset run only then. A core reset ends the flush.
+- After a ring reset the controller writes the nodes again before the root entries and posts no invalidation. It may reuse the nodes it held for acknowledges lost in the reset once the first command sent after the reset is acknowledged.
 
 With these rules a read counts for a round only if it is issued at least two
 cycles after every entry of the round was posted. It therefore sees any fill
@@ -156,19 +178,35 @@ the rules above instead, in which the mark is taken at the read and the round
 waits for its marking reads to be compared and cleared. The sweeper RTL already
 works this way.
 
+The first message model with the flush kept the old restart order, in which
+the controller writes the root entry before the leaf and the pointer. It
+failed with ``leaf released while the pointer still selects it``:
+
+#. The controller sends an update (new leaf, pointer, invalidation) and holds the old leaf.
+#. A ring reset loses all three before any has run, so the pointer still selects the old leaf. The flush starts and the controller restarts.
+#. A core reset ends the flush, and the restart's root write runs. Its acknowledge is the first after the reset and frees the old leaf, which a new lookup can now reach.
+
+In a copy without that check, the data check failed instead. After the
+root write a key walks the old pointer, returns the old route and caches it.
+The pointer write that follows posts no invalidation, so later keys keep
+hitting the old route. With the root entry written last, no key walks before
+the pointer is right again.
+
 =======================================  ===========================================  ==============
 failing case                             change                                       bench scenario
 =======================================  ===========================================  ==============
 round starts between K2 and K3           mark at the read in a running round          ``+test=round_edge``, posting swept over the K1 to K3 cycles of a lookup of a cached old route
 round bit flipped twice in one cycle     no round bit, round waits for its marks      ``+test=round_edge``, second prefix posted in the cycle the first round ends
+root entry restored before the pointer   controller writes the nodes first            ``+test=ring_reset``, reload writes the new trie's nodes before the root entries
 =======================================  ===========================================  ==============
 
 Planted faults
 --------------
 
-``make model-faults`` plants each fault below in a copy of its model. Every
-copy stopped with the error listed, most within seconds. The liveness fault is
-found only after the whole state space has been explored.
+``make -j1 model-faults`` plants each fault below in a copy of its model. In
+the run that followed the figures above, every copy stopped with the error
+listed, most within seconds. The liveness fault is found only after the whole
+state space has been explored.
 
 ===============================================  ========  ===============================================
 fault                                            model     error
@@ -176,16 +214,38 @@ fault                                            model     error
 generation counter with 2 values                 messages  stale result after the posting point
 no silent flag at a ring reset                   messages  every outstanding command is queued or pending
 retirement without waiting for earlier keys      messages  leaf released under a live walk
-held nodes released at a ring reset              messages  node rewritten under a live walk
 silent entries never retire                      messages  every command is acknowledged (liveness)
+no generation step at a flush                    messages  stale result after the posting point
+generation counter with 3 values                 messages  stale result after the posting point
+commands run during a flush                      messages  leaf released under a live walk
+flush ends without waiting for older keys        messages  leaf released under a live walk
+no forced miss during a flush                    messages  stale result after the posting point
+flush ends without clearing the set              messages  stale result after the posting point
+restart writes the root entry first              messages  leaf released while the pointer still selects it
 generation counter with 2 values                 pipeline  stale fill survived the round
 round ends with a marking read in K2 or K3       pipeline  stale fill survived the round
 no forced miss for a pending prefix              pipeline  stale result after the posting point
 no idle-slot reads                               pipeline  sweeper makes progress
 ===============================================  ========  ===============================================
 
+With 3 generation values, two postings and a flush between a key's lookup and
+its fill wrap the counter. The two flush faults that run commands too early
+are caught when the first acknowledge frees a leaf that a walk from before the
+reset still reads.
+
+The old fault that released the held nodes at the ring reset itself is no
+longer in the list, because the flush makes it harmless. Every command sent
+after the reset waits until the keys from before it have left, so a reused
+node is rewritten only after their walks. We ran the faulty copy outside the
+make targets with the same rumur options. With 4 credits it found no error
+(3,685,142 states), and with 6 it stops only with ``model too small: age
+saturated``, as repeated resets and updates age a waiting key without bound.
+Waiting for the first acknowledge therefore keeps a margin, and the model does
+not show that it is needed.
+
 The bench should cover the same ground: ``+test=update`` with four
 invalidations posted while one miss is walking (generation width),
 ``+test=ring_reset`` with a miss walking and an update pending across the reset
-(silent entries and the controller restart), and ``+test=core_reset`` with a
-fifth invalidation waiting at the queue head (executed and acknowledged once).
+and a command arriving during the flush (silent entries, the flush and the
+controller restart), and ``+test=core_reset`` with a fifth invalidation
+waiting at the queue head (executed and acknowledged once).

@@ -32,7 +32,9 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 
 # PLANTED FAULTS
 # Each copy carries one fault and must stop with the named error.
-MODEL_FAULTS := messages_generation messages_silent messages_ahead messages_restart messages_stuck \
+MODEL_FAULTS := messages_generation messages_silent messages_ahead messages_stuck \
+  messages_flush_generation messages_flush_wrap messages_flush_hold messages_flush_drain \
+  messages_flush_miss messages_flush_clear messages_restart_order \
   pipeline_generation pipeline_round_end pipeline_forced_miss pipeline_idle_read
 
 messages_generation.model := rlu_messages
@@ -47,13 +49,39 @@ messages_ahead.model := rlu_messages
 messages_ahead.edit := s/pending\[0\]\.state = Swept & pending\[0\]\.ahead = 0/pending[0].state = Swept/
 messages_ahead.error := leaf released under a live walk
 
-messages_restart.model := rlu_messages
-messages_restart.edit := s/      controller.holder\[l\] := tag;/      controller.leaf[l] := Free;/
-messages_restart.error := node rewritten under a live walk
-
 messages_stuck.model := rlu_messages
 messages_stuck.edit := s/pending\[0\]\.ahead = 0$$/pending[0].ahead = 0 \& !pending[0].silent/
 messages_stuck.error := "every command is acknowledged" violated
+
+messages_flush_generation.model := rlu_messages
+messages_flush_generation.edit := s/^  if !flushing then$$/  if false then/
+messages_flush_generation.error := stale result after the posting point
+
+messages_flush_wrap.model := rlu_messages
+messages_flush_wrap.edit := s/^  GENERATIONS: 4;/  GENERATIONS: 3;/
+messages_flush_wrap.error := stale result after the posting point
+
+messages_flush_hold.model := rlu_messages
+messages_flush_hold.edit := s/fifo_count > 0 & !blocked_valid & !flushing$$/fifo_count > 0 \& !blocked_valid/
+messages_flush_hold.error := leaf released under a live walk
+
+messages_flush_drain.model := rlu_messages
+messages_flush_drain.edit := s/flushing & flush_cleared & flush_ahead = 0$$/flushing \& flush_cleared/
+messages_flush_drain.error := leaf released under a live walk
+
+messages_flush_miss.model := rlu_messages
+messages_flush_miss.edit := s/if pending_count = 0 & !flushing then/if pending_count = 0 then/
+messages_flush_miss.error := stale result after the posting point
+
+messages_flush_clear.model := rlu_messages
+messages_flush_clear.edit := s/flushing & flush_cleared & flush_ahead = 0$$/flushing \& flush_ahead = 0/
+messages_flush_clear.error := stale result after the posting point
+
+# moves the root write ahead of the leaf write and gives it the first tag
+messages_restart_order.model := rlu_messages
+messages_restart_order.edit := /send(WriteRoot, controller.target/d; \
+  s/^  send(WriteLeaf, controller.target, 0, first);/  send(WriteRoot, controller.target, 0, first);\n  send(WriteLeaf, controller.target, 0, tag);/
+messages_restart_order.error := leaf released while the pointer still selects it
 
 pipeline_generation.model := rlu_pipeline
 pipeline_generation.edit := s/^  GENERATIONS: 4;/  GENERATIONS: 2;/

@@ -5,7 +5,7 @@ const
   ENTRIES: 2;             -- pending invalidation entries
   GENERATIONS: 4;
   ROB_SIZE: 2;
-  CREDITS: 4;             -- commands outstanding per slice, and tags
+  CREDITS: 6;             -- commands outstanding per slice, and tags
   AGE_MAX: 4;
 
 -- TYPES
@@ -42,7 +42,7 @@ type
 
   Controller: record
     leaf: array[LeafIndex] of LeafState;
-    holder: array[LeafIndex] of Tag;      -- invalidation that frees a held leaf
+    holder: array[LeafIndex] of Tag;      -- command whose acknowledge frees a held leaf
     target: LeafIndex;
     issued: array[QueueIndex] of Issued;  -- outstanding, in issue order
     count: QueueCount;
@@ -97,8 +97,11 @@ var
   rob: array[RobIndex] of Lookup;
   rob_count: RobCount;
   phase: Phase;
+  flushing: boolean;
+  flush_cleared: boolean;
+  flush_ahead: RobCount;          -- keys taken before the release still in the ROB
 
-  posted_age: Age;                -- newest route posted, for checking only
+  posted_age: Age;                -- oldest route a new lookup may return, for checking only
   calm: boolean;                  -- no further resets, for checking only
 
 -- HELPERS
@@ -217,21 +220,19 @@ begin
 
   -- Ownership: a released leaf is selected by no pointer and read by no walk.
   -- From then on the controller may rewrite it, so its content is taken as garbage.
-  if op = Invalidate then
-    for l: LeafIndex do
-      if controller.leaf[l] = Held then
-        if controller.holder[l] = tag then
-          assert pointer != l "leaf released while the pointer still selects it";
-          for r: RobIndex do
-            if r < rob_count then
-              assert !(rob[r].state = ReadLeaf & rob[r].leaf = l) "leaf released under a live walk";
-            end;
-          end;
-          controller.leaf[l] := Free;
-          undefine controller.holder[l];
-          leaf_age[l] := AGE_MAX;
+  -- No lookup walks while the root entry is invalid, so after a ring reset the
+  -- pointer counts only once the restart has written the root entry again.
+  for l: LeafIndex do
+    if controller.leaf[l] = Held & controller.holder[l] = tag then
+      assert !(root_valid & pointer = l) "leaf released while the pointer still selects it";
+      for r: RobIndex do
+        if r < rob_count then
+          assert !(rob[r].state = ReadLeaf & rob[r].leaf = l) "leaf released under a live walk";
         end;
       end;
+      controller.leaf[l] := Free;
+      undefine controller.holder[l];
+      leaf_age[l] := AGE_MAX;
     end;
   end;
 end;
@@ -252,6 +253,16 @@ begin
   return exists e: EntryIndex do e < pending_count & pending[e].state = InRound end;
 end;
 
+-- every walk in flight loses its fill
+procedure step_generation();
+begin
+  for r: RobIndex do
+    if r < rob_count & rob[r].state != Done then
+      rob[r].postings := (rob[r].postings + 1) % GENERATIONS;
+    end;
+  end;
+end;
+
 -- posting point
 procedure post(command: Command; silent: boolean; early: boolean);
 var
@@ -268,11 +279,7 @@ begin
   end;
   pending[pending_count].ahead := rob_count;
   pending_count := pending_count + 1;
-  for r: RobIndex do
-    if r < rob_count & rob[r].state != Done then
-      rob[r].postings := (rob[r].postings + 1) % GENERATIONS;
-    end;
-  end;
+  step_generation();
   if leaf_age[pointer] < posted_age then
     posted_age := leaf_age[pointer];
   end;
@@ -301,20 +308,22 @@ begin
   end;
 end;
 
--- The controller cannot tell which lost commands took effect. It writes the
--- newest route again under a new invalidation, and every held leaf waits for
--- that acknowledge.
+-- The controller cannot tell which lost commands took effect, so it writes
+-- the tables again and posts no invalidation. The root entry goes last, because
+-- a key that walked between the root write and the pointer write would cache
+-- the old route with nothing left to remove it. The slice runs no command
+-- before its flush has ended, so the first acknowledge frees every held leaf.
 procedure restart();
 var
+  first: Tag;
   tag: Tag;
 begin
-  send(WriteRoot, controller.target, 0, tag);
-  send(WriteLeaf, controller.target, 0, tag);
+  send(WriteLeaf, controller.target, 0, first);
   send(WritePointer, controller.target, 0, tag);
-  send(Invalidate, controller.target, 0, tag);
+  send(WriteRoot, controller.target, 0, tag);
   for l: LeafIndex do
     if controller.leaf[l] = Held then
-      controller.holder[l] := tag;
+      controller.holder[l] := first;
     end;
   end;
 end;
@@ -353,6 +362,9 @@ begin
   undefine rob;
   rob_count := 0;
   phase := Running;
+  flushing := false;
+  undefine flush_cleared;
+  undefine flush_ahead;
   posted_age := 0;
   calm := false;
 end;
@@ -387,7 +399,7 @@ end;
 -- The head leaves the queue only when its command completes, so a core reset
 -- makes it run again.
 rule "execute command"
-  fifo_count > 0 & !blocked_valid
+  fifo_count > 0 & !blocked_valid & !flushing
 ==>
 var
   command: Command;
@@ -395,9 +407,9 @@ begin
   command := fifo[0];
   switch command.op
   case WriteLeaf:
-    -- ownership: a changed node is read by no walk and selected by no pointer
+    -- ownership: a changed node is read by no walk and reached by no lookup
     if command.age != leaf_age[command.leaf] then
-      assert pointer != command.leaf "node rewritten while the pointer selects it";
+      assert !(root_valid & pointer = command.leaf) "node rewritten while the pointer selects it";
       for r: RobIndex do
         if r < rob_count then
           assert !(rob[r].state = ReadLeaf & rob[r].leaf = command.leaf) "node rewritten under a live walk";
@@ -480,7 +492,7 @@ begin
   slot := rob_count;
   rob_count := rob_count + 1;
   hit := false;
-  if pending_count = 0 then
+  if pending_count = 0 & !flushing then
     for w: WayIndex do
       if !hit & cache[w].valid then
         hit := true;
@@ -546,6 +558,9 @@ begin
       pending[e].ahead := pending[e].ahead - 1;
     end;
   end;
+  if flushing & flush_ahead > 0 then
+    flush_ahead := flush_ahead - 1;
+  end;
 end;
 
 -- RESETS
@@ -565,6 +580,9 @@ begin
   blocked_valid := false;
   undefine blocked_silent;
   undefine blocked_early;
+  flushing := false;
+  undefine flush_cleared;
+  undefine flush_ahead;
   phase := Clearing;
 end;
 
@@ -600,7 +618,39 @@ begin
     end;
   end;
   root_valid := false;
+
+  -- flush start, one generation step per flush
+  if !flushing then
+    step_generation();
+  end;
+  flushing := true;
+  flush_cleared := false;
+  flush_ahead := rob_count;
+
+  -- Keys looked up from now on may return only the route that the restart
+  -- writes, which is the newest one.
+  posted_age := 0;
+
   restart();
+end;
+
+-- FLUSH
+-- one set, so one clear
+rule "flush clear"
+  flushing & !flush_cleared & phase = Running
+==>
+begin
+  clear_cache();
+  flush_cleared := true;
+end;
+
+rule "flush end"
+  flushing & flush_cleared & flush_ahead = 0
+==>
+begin
+  flushing := false;
+  undefine flush_cleared;
+  undefine flush_ahead;
 end;
 
 -- PROPERTIES
