@@ -28,7 +28,7 @@ Clocks and resets
        no clock group between them is needed at the chip level.
    * - ``rst_n``
      - Core reset, active low. It may be asserted asynchronously and is
-       synchronized inside the block.
+       synchronized inside the block, on its fall as well as on its rise.
    * - ``rst_ring_n``
      - Ring reset, active low, handled the same way on ``ring_clk``.
 
@@ -40,9 +40,11 @@ interface, section Resets of one domain. Hold both resets high during scan
 shift.
 
 The bus stages have no reset, so the bus keeps flowing through either reset.
-While ``rst_n`` is low, ``key_ready`` and ``res_valid`` are 0. A result that
-was offered when the reset started is withdrawn and is not delivered, and the
-next-hop stage must accept that.
+From the second or third ``clk`` edge after ``rst_n`` falls until the reset
+sequence ends, ``key_ready`` and ``res_valid`` are 0. Both fall just after a
+clock edge, so the parser and the next-hop stage see them as ordinary
+registered outputs. A result that was offered until then is withdrawn and is
+not delivered, and the next-hop stage must accept that.
 
 Port timing budgets
 -------------------
@@ -117,10 +119,14 @@ check them, and breaking one loses commands or returns stale results.
 * Poll a slice whose acknowledges are overdue. An acknowledge waits for an
   empty slot or for a command or poll addressed to that slice, so a full ring
   can hold it back.
-* Send no ring word in the 3 ``ring_clk`` cycles after ``rst_ring_n`` rises.
-* After a ring reset, treat every command sent before it as lost, rewrite the
-  root table and post an invalidation (length 0) for each VRF whose routes
-  may have changed.
+* Send no ring word in the 5 ``ring_clk`` cycles after ``rst_ring_n`` rises,
+  and discard responses from the fall of ``rst_ring_n`` on.
+* After a ring reset, treat every command sent before it as lost and reload
+  the tables. The slice flushes its cache, so no invalidation is needed, but
+  write each VRF's nodes before its root entry, and once the root entry is
+  written change its routes only by the update rule below. Nodes held for
+  acknowledges lost in the reset may be reused once the first command sent
+  after the reset is acknowledged.
 * Build a new subtree in free nodes, switch the parent pointer with one node
   write, then post the invalidation of the prefix.
 * Reuse the old nodes only after that invalidation's acknowledge has arrived.

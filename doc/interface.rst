@@ -617,7 +617,10 @@ Ring reset alone (``rst_ring_n``)
   command finishes silently at once, except an invalidation that is waiting
   for a free pending entry, which waits until a silent entry retires. With ``res_ready`` at 1 this is about 140 ``clk`` cycles after
   the rise of ``rst_ring_n`` plus the time to deliver those keys. The node
-  memory is kept. Because no command runs before the flush has ended, the
+  memory is kept. The controller writes a VRF's nodes before its root entry,
+  because once the root entry is written keys walk and fill from it, and
+  later changes under it need the usual invalidation. Because no command
+  runs before the flush has ended, the
   acknowledge of the first command sent after the reset also tells the
   controller that no walk from before the reset is left, and nodes that it
   held for acknowledges lost in the reset may then be reused.
