@@ -421,7 +421,7 @@ class Case:
             if command.switch or command.reset_ring:
                 worlds.append(state.copy())
             if command.reset_ring:
-                state.roots = [0] * 16
+                state.ring_reset()
                 continue
             if command.reset_core:
                 continue

@@ -93,6 +93,11 @@ class Slice:
             return STATUS_REJECTED if length > 32 else STATUS_DONE
         return STATUS_EMPTY
 
+    def ring_reset(self):
+        """A ring reset clears the root table and keeps the nodes. The slice also flushes its route
+        cache, so from then on every result follows these tables alone."""
+        self.roots = [0] * ROOTS
+
     def root_for(self, vrf):
         for entry in self.roots:
             if entry >> 27 and ((entry >> 15) & 0xFFF) == vrf:
