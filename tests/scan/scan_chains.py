@@ -8,7 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 import netlist  # noqa: E402
 
-PASSING = {"BUF": 0, "HB": 0, "INV": 1}  # cells that a chain may pass through, and their inversion
+PASSING = {"BUF": 0, "HB": 0, "INV": 1, "CKINV": 1}  # cells that a chain may pass through, and their inversion
 
 
 class ChainError(Exception):
