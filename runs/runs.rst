@@ -96,6 +96,17 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 51,160
 
+   * - reset-flush
+     - ac67c15 (RTL), signed off at 487b327
+     - GDS, hand-off views, whole sign-off with ``--record``
+     - +61.3
+     - 0
+     - +8.3
+     - 0 (29 over adjusted capacity)
+     - 0
+     - 24,439 core
+     - 50,563
+
 Records
 -------
 
@@ -109,4 +120,6 @@ Records
 - ``mutants.rst``: mutant results and the four survivors
 - ``full_pass.rst``: the full pass at 18 threads, its sign-off, and the RTL
   and outline freeze
-- ``final_signoff.rst``: the whole sign-off of record, SIGNOFF PASS
+- ``final_signoff.rst``: the whole sign-off of the full pass, SIGNOFF PASS
+- ``reset_flush.rst``: the ring reset flush and the synchronized reset
+  assertion, the reset assertion check, and the sign-off of record
