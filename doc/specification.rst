@@ -392,9 +392,11 @@ static timing would cover only the release. With the two plain flops the
 assertion is a timed path too, and only the plain flops' first stage samples
 a signal that falls between edges. The four instances (core, port gate, ring,
 and the ring reset's copy in ``clk``) hold the only flops with an
-asynchronous reset, and all their flops stay out of the scan chains. Data registers that mean nothing without their valid bit
-(bus stages, reorder buffer results, thread keys) have no reset, so the bus
-keeps flowing while the core is in reset.
+asynchronous reset, and all their flops stay out of the scan chains.
+
+Data registers that mean nothing without their valid bit (bus stages,
+reorder buffer results, thread keys) have no reset, so the bus keeps flowing
+while the core is in reset.
 
 The state that the ring writes belongs to the ring reset. The root table,
 both FIFOs and the tags of pending entries are cleared only by the ring reset,
