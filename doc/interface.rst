@@ -117,16 +117,16 @@ Clocks and resets
 The two clocks have no phase or frequency relation. The only crossings are
 the command and acknowledge FIFOs and the reset synchronizers.
 
-Each reset input enters a synchronizer in its own clock domain, which takes
-it asynchronously and passes it on through further flops, so that the slice
-sees both the fall and the rise of each reset on a clock edge: it acts from
-the second rising edge after the fall (the third when the fall comes close to
-an edge) and releases four or five edges after the rise. The ring reset also
-has a copy in the ``clk`` domain, taken the same way from the ring side's
-synchronized reset. Each reset must be held low for at least two cycles of its
-own clock. Both clocks must run while either reset is
-low and after it rises, because each release is seen in both domains. At
-power-up both resets are applied. The behaviour of each reset applied alone is given in
+Each reset input enters a synchronizer in its own clock domain, which takes it
+asynchronously and passes it on through further flops, so that the slice sees
+both the fall and the rise of each reset on a clock edge. A fall takes effect
+just after the second rising edge that follows it (the third when the fall
+comes close to an edge), and a rise four or five edges after it. The ring
+reset also has a copy in the ``clk`` domain, taken the same way from the ring
+side's synchronized reset. Each reset must be held low for at least two cycles
+of its own clock. Both clocks must run while either reset is low and after it
+rises, because each release is seen in both domains. At power-up both resets
+are applied. The behaviour of each reset applied alone is given in
 `Resets of one domain`_.
 
 Keys and results
@@ -596,37 +596,37 @@ Ring reset alone (``rst_ring_n``)
 
 * ``ring_out_valid`` falls just after the second ``ring_clk`` edge that
   follows the fall of ``rst_ring_n`` (the third when the fall comes close to
-  an edge) and stays 0 until the ring stop leaves reset. Words that leave before then are the slice's
-  last words from before the reset, and the controller discards responses
-  from the fall on. Words arriving while the ring stop is in reset are
-  ignored.
+  an edge) and stays 0 until the ring stop leaves reset. Words that leave
+  before then are the slice's last words from before the reset, and the
+  controller discards responses from the fall on. Words arriving while the
+  ring stop is in reset are ignored.
 * Both FIFOs and the root table are cleared. Queued commands are lost without
   an acknowledge, and the controller starts again.
 * The command in execution may or may not take effect, and is not
   acknowledged. Pending invalidations stay pending and are swept, but retire
   without an acknowledge, so no tag from before the reset is answered.
-* Keys are still taken. The reset starts a flush of the route cache: every
-  key taken after the reset reaches the ``clk`` domain misses, and the slice
+* Keys are still taken. The reset starts a flush of the route cache: every key
+  taken after the reset reaches the ``clk`` domain misses, and the slice
   clears all 128 sets after the release. Until the root entries are written
   again every such key returns 18'h3FFFF, and after they are written only the
-  rewritten tables answer, with no invalidation needed. A key taken before
-  the reset may return a result from before it.
-* Commands that arrive after the release are queued and run once the flush
+  rewritten tables answer, with no invalidation needed. A key taken before the
+  reset may return a result from before it.
+* Commands that arrive after the release are queued. They run once the flush
   has ended (all sets cleared and every key taken before the release
-  delivered) and the command in execution at the reset has finished. That
-  command finishes silently at once, except an invalidation that is waiting
-  for a free pending entry, which waits until a silent entry retires. With ``res_ready`` at 1 this is about 140 ``clk`` cycles after
-  the rise of ``rst_ring_n`` plus the time to deliver those keys. The node
-  memory is kept. The controller writes a VRF's nodes before its root entry,
-  because once the root entry is written keys walk and fill from it, and
-  later changes under it need the usual invalidation. Because no command
-  runs before the flush has ended, the
-  acknowledge of the first command sent after the reset also tells the
-  controller that no walk from before the reset is left, and nodes that it
-  held for acknowledges lost in the reset may then be reused.
-* No ring word may arrive at the first five rising edges of ``ring_clk``
-  after ``rst_ring_n`` rises. The sixth edge may carry a word, and it is
-  taken.
+  delivered) and the command in execution at the reset has finished. With
+  ``res_ready`` at 1 the flush ends about 140 ``clk`` cycles after the rise of
+  ``rst_ring_n``, plus the time to deliver the older keys. The command in
+  execution finishes silently at once, except an invalidation that waits for a
+  free pending entry, which waits until a silent entry retires.
+* The node memory is kept. The controller writes a VRF's nodes before its root
+  entry, because once the root entry is written keys walk and fill from it,
+  and later changes under it need the usual invalidation.
+* No command runs before the flush has ended, so the acknowledge of the first
+  command sent after the reset also tells the controller that no walk from
+  before the reset is left. Nodes that it held for acknowledges lost in the
+  reset may then be reused.
+* No ring word may arrive at the first five rising edges of ``ring_clk`` after
+  ``rst_ring_n`` rises. The sixth edge may carry a word, and it is taken.
 
 Test
 ----
