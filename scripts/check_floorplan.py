@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+PASS_THROUGH = r"(BUF|INV|HB|CKINV)"  # single-input cells that a net may pass through
+
 
 class CheckError(Exception):
     pass
@@ -369,7 +371,7 @@ def clock_root(instance, pin, layout, cells, driver, net_of):
         master = layout["components"][source]["master"]
         if master.startswith("ICG"):
             instance, pin = source, "CLK"
-        elif re.match(r"(BUF|INV|HB)", master):
+        elif re.match(PASS_THROUGH, master):
             instance, pin = source, "A"
         else:
             return None
@@ -387,7 +389,7 @@ def crossing_source(flop, layout, driver, net_of, cells):
         master = layout["components"][source]["master"]
         if master.startswith(("DFF", "SDF")):
             return clock_root(source, "CLK", layout, cells, driver, net_of)
-        if not re.match(r"(BUF|INV|HB)", master):
+        if not re.match(PASS_THROUGH, master):
             return None
         instance, pin = source, "A"
     return None
@@ -401,7 +403,7 @@ def check_scan(checker, layout, cells, settings):
     for (instance, pin), net in net_of.items():
         if pin == "SI" and instance in scan_flops:
             si_on_net.setdefault(net, []).append(instance)
-        elif instance != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", layout["components"][instance]["master"]):
+        elif instance != "PIN" and pin == "A" and re.match(PASS_THROUGH, layout["components"][instance]["master"]):
             buffers_on_net.setdefault(net, []).append(instance)
 
     # Scan inputs reached from a net, also through the buffers and inverters that repair adds.
