@@ -114,11 +114,19 @@ with the same four survivors as before (``mutants.rst``). One draw fell on
 the new synchronizer stages (``u_port_rst.settle`` stuck at 0) and was caught.
 Coverage: 100% of lines and 99.1% of branches.
 
-Not run
--------
+Clean checkout
+--------------
 
-- A ``make signoff`` from a clean checkout of this commit. The run above
-  used the working build, in which every stage had been rebuilt from the new
-  RTL.
-- The pipeline protocol model has no resets, so the flush is model-checked
-  only in the message model.
+``make signoff`` on a fresh clone of commit b10a696 (which adds only the
+checks' clock inverter fix and documents to 487b327) rebuilt synthesis, every
+layout stage, the GDS and the hand-off views, ran the project's checks, and
+ended in 33 minutes with::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rlu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its routed DEF is byte for byte the one above, and the virus map read VDD
+1.22% and VSS 0.92% at 1.25 times. CI (``.ci/run``) on a clean clone of the
+same commit passed in 7 minutes 53 seconds. Its first attempt, at ab1e7cb,
+failed the floorplan check's chain tracing on the same CKINV rebuffer that
+the scan tracer had missed, which b10a696 fixes.

@@ -107,6 +107,17 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 50,563
 
+   * - clean-reset-flush
+     - b10a696
+     - ``make signoff`` from a clean checkout, every stage and the whole sign-off
+     - +61.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 24,439 core
+     - 50,563
+
 Records
 -------
 
