@@ -13,14 +13,14 @@ writes its tables again without an invalidation.
 We check this protocol with two Murphi models in ``model/murphi/``. The message
 model follows commands, lookups, walks, fills, sweeps, acknowledges, both
 resets and the ring reset's flush as atomic steps. The pipeline model follows
-the lookup pipeline and the sweeper cycle by cycle against fills. Both run at
-the smallest size at which requests collide.
+the lookup pipeline, the sweeper and the ring reset's flush cycle by cycle
+against fills. Both run at the smallest size at which requests collide.
 
 Running
 -------
 
 ``make model`` generates each checker with rumur, compiles it with
-``-std=c11 -O2 -mcx16`` and runs it on 4 threads into ``build/model/``. A model
+``-std=c11 -O3 -mcx16`` and runs it on 4 threads into ``build/model/``. A model
 fails the target if it reports an error, crashes, prints no verdict or runs past
 300 s. ``make model-faults`` runs copies with one planted fault each and fails
 unless every copy stops with the expected error.
@@ -32,9 +32,16 @@ includes its liveness pass.
 ============  =========  ===========  ======
 model         states     rules fired  time
 ============  =========  ===========  ======
-rlu_messages  219,274    1,121,751    36 s
-rlu_pipeline  1,152,574  37,042,902   70 s
+rlu_messages  219,274    1,121,751    24 s
+rlu_pipeline  4,382,280  37,838,770   152 s
 ============  =========  ===========  ======
+
+With the flush the pipeline model has almost four times the states of the
+last ``make model`` run without it (1,152,574 states, 70 s with ``-O2``). Most
+of the time goes into evaluating rule guards, so the inputs of one clock are
+packed into four rule parameters, and a choice that changes nothing has no
+rule of its own. Compiled with ``-O2``, the pipeline checker took 220 s in one
+``make model`` run, so the models are now compiled with ``-O3``.
 
 In the last ``make model`` run before the flush, when the controller posted an
 invalidation after every ring reset, the message model had 2,439,502 states.
@@ -98,31 +105,56 @@ It leaves out:
 - rejected commands and the reserved results other than no-route,
 - the time a ring reset is held and the three quiet ring cycles after it, so the reset, its release and the controller restart are one step,
 - a command other than a blocked invalidation in execution at a ring reset, which either completes before the reset or is lost (a silent root write is therefore never seen),
-- the flush's set clear, which is one step and does not compete with sweeper clears for the write port.
+- the flush's set clear, which is one step and does not compete with sweeper clears for the write port (the pipeline model has the clear set by set).
 
 Pipeline model
 --------------
 
 Each rule is one clock edge with one choice of inputs: a key of either set or
-none, the next ring command or none, one walk completing, and the result port
-ready or not. Key k maps to set k and is the only key under prefix k. The model
-has the K1 read with the write-collision bypass, the K2 tag compare and pending
-check, the K3 hit or miss push and sweeper clears, fills with the generation
+none, a ring command or none, one walk completing, the result port ready or
+not, and the ring reset's ``clk`` copy low or not. Key k maps to set k and is
+the only key under prefix k. The model has the K1 read with the
+write-collision bypass, the K2 tag compare and pending check, the K3 hit,
+no-route result or miss push and sweeper clears, fills with the generation
 check, the victim counter, the round with its visited vector, the registered
 idle-slot address, the forced slot and retirement. A walk returns either the
 route current at its push or the newest one, since every check has the form
 age at most bound.
 
+The ring commands are route switches, each followed by its invalidation, and
+after a ring reset the root entry written again. One root entry serves both
+keys. A lookup without it returns no route and does not walk.
+
+The flush follows the sweeper RTL. Every reset cycle sets ``flushing``, holds
+the set counter at 0, clears the root entry and captures the ROB allocation
+point. The first reset cycle of a flush steps the generation, once even when
+an invalidation posts in the same cycle. While ``flushing`` is set every
+lookup is forced to miss. After the release, each cycle without a sweeper
+clear clears every way of the next set, with the K1 bypass and the fill drop
+of any clear. The flush ends one cycle after every set is cleared and the
+release pointer has reached the captured point. New commands load only
+outside a reset and a flush. An invalidation that has not posted at a reset
+is either lost, as a queued command is, or posts later, as the command in
+execution does. Resets may come in any number, in any state, and may be held
+for any number of cycles, including during a flush.
+
 It checks:
 
 - no hit returns a route older than one posted before the key's K1,
+- no hit of a key whose K1 comes after a ring reset returns a route older than the newest one at the reset. Keys read during the flush, or while an invalidation from before the reset still waits to post, are checked against that route, and later keys against the posting bound, which is never older,
 - when an entry retires, no line of its prefix is older than its route, so no stale fill survives,
+- when a flush ends, no line holds a route older than the newest one at the reset,
 - no miss finds every walk busy,
 - while a round runs, a new set is marked at least every 4 cycles (progress).
 
 It leaves out:
 
-- resets and the ring side, which come in as alternating route switches and postings,
+- the core reset and its set clear, so of the three clears that share the write port only the sweeper's and the flush's meet,
+- the ring side, whose commands come in as route switches, postings and a root entry write, each in the cycle it takes effect,
+- the node writes that restore the trie after a ring reset, as no walk can read them before the root entry is written,
+- a node write in execution at a ring reset that completes during the flush. A command takes effect before the reset or, if it is an invalidation, may post during the flush,
+- the silent flag and the acknowledges, so silent entries retire like the others,
+- the ``clk`` edges from the release of the ring reset to the release of its ``clk`` copy, which is the model's input,
 - walk latency, which may be a single cycle,
 - the registered form of ``key_ready``, which is computed in the cycle it is used,
 - the K4 and K5 output registers and the retirement handshake, so an entry retires in the cycle its conditions hold,
@@ -145,6 +177,7 @@ These go into the specification.
 - Entries retire oldest first, so invalidations are acknowledged in posting order.
 - Commands keep executing during the set clear after a core reset, and an entry posted then retires with the others at its end.
 - A ring reset starts a flush. Every lookup misses from the reset on, the generation steps once per flush, the sets are cleared after the release, and a miss without a root entry returns 18'h3FFFF.
+- A posting in the first cycle of a ring reset and the flush's generation step together step the generation once.
 - The flush ends when the clear is done and every key taken before the release has left the ROB. Commands that arrive after the reset run only then. A core reset ends the flush.
 - After a ring reset the controller writes the nodes again before the root entries and posts no invalidation. It may reuse the nodes it held for acknowledges lost in the reset once the first command sent after the reset is acknowledged.
 
@@ -206,11 +239,12 @@ Planted faults
 ``make -j1 model-faults`` plants each fault below in a copy of its model. In
 the run that followed the figures above, every copy stopped with the error
 listed, most within seconds. The liveness fault is found only after the whole
-state space has been explored.
+state space has been explored. The checker threads race to the first error,
+so a fault that breaks two checks is accepted with either.
 
-===============================================  ========  ===============================================
+===============================================  ========  ===============================================================
 fault                                            model     error
-===============================================  ========  ===============================================
+===============================================  ========  ===============================================================
 generation counter with 2 values                 messages  stale result after the posting point
 no silent flag at a ring reset                   messages  every outstanding command is queued or pending
 retirement without waiting for earlier keys      messages  leaf released under a live walk
@@ -222,16 +256,30 @@ flush ends without waiting for older keys        messages  leaf released under a
 no forced miss during a flush                    messages  stale result after the posting point
 flush ends without clearing the set              messages  stale result after the posting point
 restart writes the root entry first              messages  leaf released while the pointer still selects it
-generation counter with 2 values                 pipeline  stale fill survived the round
+generation counter with 2 values                 pipeline  stale fill survived the round, or stale line survived the flush
 round ends with a marking read in K2 or K3       pipeline  stale fill survived the round
 no forced miss for a pending prefix              pipeline  stale result after the posting point
 no idle-slot reads                               pipeline  sweeper makes progress
-===============================================  ========  ===============================================
+flush clear dropped under a sweeper clear        pipeline  stale line survived the flush
+no generation step at a flush                    pipeline  stale line survived the flush
+flush ends without waiting for older keys        pipeline  stale line survived the flush
+no forced miss during a flush                    pipeline  stale result after the ring reset
+===============================================  ========  ===============================================================
 
 With 3 generation values, two postings and a flush between a key's lookup and
 its fill wrap the counter. The two flush faults that run commands too early
 are caught when the first acknowledge frees a leaf that a walk from before the
 reset still reads.
+
+In the pipeline model, the flush faults are caught as follows. With the flush
+clear dropped under a sweeper clear, the K3 clear of one set takes the flush's
+turn for a set that holds the old route of a key switched just before the
+reset, and the set counter moves past it. Without the generation step, a walk
+pushed before a switch whose invalidation has not posted at the reset fills
+the old route after the flush has cleared its set. Without the drain, a walk
+from before the reset outlives two flushes and two postings, which wrap its
+4-value generation, and fills the old route after the second flush has
+cleared its set.
 
 The old fault that released the held nodes at the ring reset itself is no
 longer in the list, because the flush makes it harmless. Every command sent
@@ -245,7 +293,7 @@ not show that it is needed.
 
 The bench should cover the same ground: ``+test=update`` with four
 invalidations posted while one miss is walking (generation width),
-``+test=ring_reset`` with a miss walking and an update pending across the reset
-and a command arriving during the flush (silent entries, the flush and the
-controller restart), and ``+test=core_reset`` with a fifth invalidation
+``+test=ring_reset`` with a miss walking and an update pending across the reset,
+a command arriving during the flush and a sweeper clear in a cycle where the
+flush would clear a set (silent entries, the flush and the controller restart), and ``+test=core_reset`` with a fifth invalidation
 waiting at the queue head (executed and acknowledged once).

@@ -303,7 +303,8 @@ invalidation of the prefix. The slice guarantees:
   controller may reuse the old nodes only after that acknowledge.
 
 A ring reset also moves the generation on, once for each flush (see `Resets
-and crossings`_).
+and crossings`_). A posting in the same cycle adds no second step, since one
+change of the count is all that a fill's check needs.
 
 The generation counter is 4 bits. An entry posted after a key's K1 cannot
 retire before that key has left the reorder buffer, and a flush that starts

@@ -3,7 +3,7 @@ MODEL_BUILD := build/model
 MODEL_NAMES := rlu_messages rlu_pipeline
 MODEL_LIMIT := 300
 MODEL_RUMUR := rumur --threads 4 --deadlock-detection stuck
-MODEL_CFLAGS := -std=c11 -O2 -mcx16
+MODEL_CFLAGS := -std=c11 -O3 -mcx16
 
 .PHONY: model model-faults
 
@@ -31,11 +31,13 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 	  "($$(( $$(date +%s) - start )) s in all)" | tee $@
 
 # PLANTED FAULTS
-# Each copy carries one fault and must stop with the named error.
+# Each copy carries one fault and must stop with the named error. The threads
+# race to the first error, so a fault that breaks two checks names both.
 MODEL_FAULTS := messages_generation messages_silent messages_ahead messages_stuck \
   messages_flush_generation messages_flush_wrap messages_flush_hold messages_flush_drain \
   messages_flush_miss messages_flush_clear messages_restart_order \
-  pipeline_generation pipeline_round_end pipeline_forced_miss pipeline_idle_read
+  pipeline_generation pipeline_round_end pipeline_forced_miss pipeline_idle_read \
+  pipeline_flush_collision pipeline_flush_generation pipeline_flush_drain pipeline_flush_miss
 
 messages_generation.model := rlu_messages
 messages_generation.edit := s/^  GENERATIONS: 4;/  GENERATIONS: 2;/
@@ -85,19 +87,36 @@ messages_restart_order.error := leaf released while the pointer still selects it
 
 pipeline_generation.model := rlu_pipeline
 pipeline_generation.edit := s/^  GENERATIONS: 4;/  GENERATIONS: 2;/
-pipeline_generation.error := stale fill survived the round
+pipeline_generation.error := stale fill survived the round\|stale line survived the flush
 
 pipeline_round_end.model := rlu_pipeline
 pipeline_round_end.edit := s/ & !marking;/;/
 pipeline_round_end.error := stale fill survived the round
 
 pipeline_forced_miss.model := rlu_pipeline
-pipeline_forced_miss.edit := s/k2.forced := pending_match(read_set);/k2.forced := false;/
+pipeline_forced_miss.edit := s/k2.forced := pending_match(read_set) | flushing;/k2.forced := flushing;/
 pipeline_forced_miss.error := stale result after the posting point
 
 pipeline_idle_read.model := rlu_pipeline
 pipeline_idle_read.edit := s/  read := old_k1.valid | .*/  read := old_k1.valid;/
 pipeline_idle_read.error := "sweeper makes progress" failed
+
+# the flush clear is dropped under a sweeper clear but its set still counts
+pipeline_flush_collision.model := rlu_pipeline
+pipeline_flush_collision.edit := s/flush_clear := flush_turn & !sweep_clear;/flush_clear := flush_turn;/
+pipeline_flush_collision.error := stale line survived the flush
+
+pipeline_flush_generation.model := rlu_pipeline
+pipeline_flush_generation.edit := s/bump := ring_reset & !flushing;/bump := false;/
+pipeline_flush_generation.error := stale line survived the flush
+
+pipeline_flush_drain.model := rlu_pipeline
+pipeline_flush_drain.edit := s/flush_set = SETS & flush_drained;/flush_set = SETS;/
+pipeline_flush_drain.error := stale line survived the flush
+
+pipeline_flush_miss.model := rlu_pipeline
+pipeline_flush_miss.edit := s/k2.forced := pending_match(read_set) | flushing;/k2.forced := pending_match(read_set);/
+pipeline_flush_miss.error := stale result after the ring reset
 
 model-faults: $(MODEL_FAULTS:%=$(MODEL_BUILD)/faults/%.caught)
 
@@ -110,4 +129,4 @@ $(MODEL_BUILD)/faults/%.caught: $(MODEL_NAMES:%=model/murphi/%.m)
 	$(CC) $(MODEL_CFLAGS) -o $(@D)/$*.checker $(@D)/$*.c -lpthread
 	@! timeout $(MODEL_LIMIT) $(@D)/$*.checker > $(@D)/$*.log 2>&1
 	@grep -q '$($*.error)' $(@D)/$*.log || { echo "$*: not caught"; exit 1; }
-	@echo "$*: $($*.error) after $$(grep 'states, ' $(@D)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//; s/ states,.*/ states/')" | tee $@
+	@echo "$*: $$(grep -o -m 1 '$($*.error)' $(@D)/$*.log) after $$(grep 'states, ' $(@D)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//; s/ states,.*/ states/')" | tee $@

@@ -21,6 +21,12 @@ type
   RobCount: 0..ROB_SIZE;
   WalkIndex: scalarset(WALKS);
   Stall: 0..STALL_LIMIT;
+  FlushCount: 0..SETS;
+
+  -- inputs of one clock
+  KeyInput: 0..SETS;                  -- key of that set, SETS for none
+  CommandInput: 0..SETS + 1;          -- switch of that key, SETS for the next command, SETS + 1 for none
+  ResetInput: enum { NoReset, Reset, ResetLosing };
 
   -- A route is named by how many versions older than the newest one it is.
   Age: 0..AGE_MAX;
@@ -49,12 +55,14 @@ type
     progress: boolean;        -- the read marked a new set
     slot: RobIndex;           -- lookup only
     forced: boolean;          -- lookup only
-    postings: Generation;     -- lookup only: generation steps since K1
-    limit: Age;               -- lookup only: oldest result allowed, for checking only
-    line: Lines;
+    rooted: boolean;          -- lookup only: root entry found at K1
+    postings: Generation;     -- lookup with a root entry: generation steps since K1
+    limit: Age;               -- lookup not forced: oldest result allowed, for checking only
+    after_reset: boolean;     -- lookup not forced: limit set by a ring reset
+    line: Lines;              -- ages only for a lookup not forced
   end;
 
-  -- K3: hit to the ROB or miss push, clears through the write port
+  -- K3: hit or no route to the ROB, or miss push, clears through the write port
   Third: record
     kind: Kind;
     set: SetIndex;
@@ -64,9 +72,11 @@ type
     hit: boolean;
     age: Age;                 -- hit
     limit: Age;               -- hit
-    postings: Generation;     -- miss
-    all_valid: boolean;       -- miss
-    free_way: WayIndex;       -- miss with an invalid way
+    after_reset: boolean;     -- hit
+    rooted: boolean;          -- miss
+    postings: Generation;     -- miss with a root entry
+    all_valid: boolean;       -- miss with a root entry
+    free_way: WayIndex;       -- miss with a root entry and an invalid way
   end;
 
   Walk: record
@@ -108,6 +118,13 @@ var
 
   unposted: boolean;          -- a route has switched and its invalidation is not yet posted
   switched: SetIndex;         -- prefix of that route
+  survived: boolean;          -- that invalidation was in execution at a ring reset
+  root_valid: boolean;
+
+  flushing: boolean;
+  flush_set: FlushCount;      -- next set to clear, SETS when done
+  flush_drained: boolean;
+  flush_ahead: RobCount;      -- keys taken before the reset still in the ROB
 
 -- HELPERS
 function older_age(age: Age): Age;
@@ -153,6 +170,16 @@ begin
   return count;
 end;
 
+function key_ready(): boolean;
+begin
+  return rob_count < ROB_SIZE & lookups_in_flight() < WALKS & !hold;
+end;
+
+function head_done(): boolean;
+begin
+  return rob_count > 0 & done[0];
+end;
+
 procedure clear_second();
 begin
   undefine k2;
@@ -179,15 +206,13 @@ begin
       cache[key][w].age := older_age(cache[key][w].age);
     end;
   end;
-  if k2.kind != Empty & k2.set = key then
+  if k2.kind = Lookup & !k2.forced & k2.set = key then
     for w: WayIndex do
       if k2.line[w].valid then
         k2.line[w].age := older_age(k2.line[w].age);
       end;
     end;
-    if k2.kind = Lookup then
-      k2.limit := older_age(k2.limit);
-    end;
+    k2.limit := older_age(k2.limit);
   end;
   if k3.kind = Lookup & k3.set = key & k3.hit then
     k3.age := older_age(k3.age);
@@ -205,18 +230,39 @@ begin
   end;
 end;
 
+-- one generation step, by a posting or a flush start
+procedure step_generation();
+begin
+  if k2.kind = Lookup & k2.rooted then
+    k2.postings := (k2.postings + 1) % GENERATIONS;
+  end;
+  if k3.kind = Lookup & !k3.hit & k3.rooted then
+    k3.postings := (k3.postings + 1) % GENERATIONS;
+  end;
+  for w: WalkIndex do
+    if walks[w].busy then
+      walks[w].postings := (walks[w].postings + 1) % GENERATIONS;
+    end;
+  end;
+end;
+
 -- Data check of a hit. A walk reads a route no older than the one current
 -- at its push, which is never older than the one posted before its K1.
-procedure check_result(age: Age; limit: Age);
+procedure check_result(age: Age; limit: Age; after_reset: boolean);
 begin
   assert limit < AGE_MAX "model too small: age saturated";
-  assert age <= limit "stale result after the posting point";
+  if after_reset then
+    assert age <= limit "stale result after the ring reset";
+  else
+    assert age <= limit "stale result after the posting point";
+  end;
 end;
 
 -- CYCLE
 -- One clock: every register is computed from the values before the edge.
 procedure cycle(key: boolean; key_set: SetIndex; command: boolean; command_key: SetIndex;
-                complete: boolean; var finished: WalkIndex; result: Age; release: boolean);
+                complete: boolean; var finished: WalkIndex; result: Age; release: boolean;
+                ring_reset: boolean; lose: boolean);
 var
   old_k1: First;
   old_k2: Second;
@@ -229,11 +275,18 @@ var
   marking: boolean;
   round_end: boolean;
   ready: boolean;
-  head_done: boolean;
+  release_head: boolean;
   read: boolean;
   read_set: SetIndex;
   read_line: Lines;
+  sweep_clear: boolean;
+  flush_turn: boolean;
+  flush_clear: boolean;
   any_clear: boolean;
+  drained: boolean;
+  flush_end: boolean;
+  bump: boolean;
+  posted: boolean;
   fill_set: SetIndex;
   fill_hits_read: boolean;
   counted: boolean;
@@ -248,14 +301,19 @@ begin
   entries := pending_count;
   was_active := round_active;
   stalled := round_active & stall = FORCE - 1;
-  ready := rob_count < ROB_SIZE & lookups_in_flight() < WALKS & !hold;
-  head_done := rob_count > 0 & done[0];
+  ready := key_ready();
+  release_head := release & head_done();
 
   -- A round starts with every entry not yet swept, and it ends only after the
   -- reads that marked its sets have been compared and cleared.
   round_start := !round_active & exists e: EntryIndex do e < pending_count & !pending[e].swept end;
   marking := old_k2.kind != Empty & old_k2.progress | old_k3.kind != Empty & old_k3.progress;
   round_end := round_active & (forall s: SetIndex do visited[s] end) & !marking;
+
+  -- flush state before the edge
+  bump := ring_reset & !flushing;
+  drained := flushing & !ring_reset & (flush_drained | flush_ahead = 0);
+  flush_end := flushing & !ring_reset & flush_set = SETS & flush_drained;
 
   -- K1 READ
   read := old_k1.valid | sweep_read;
@@ -270,14 +328,16 @@ begin
   end;
 
   -- WRITE PORT
-  -- K3 clears take the port. A fill in the same cycle is dropped, and so is a
+  -- K3 clears take the port, and the flush clears a whole set in a cycle
+  -- without them. A fill that meets either clear is dropped, and so is a
   -- fill whose generation moved since its K1. The K1 read ignores the macro
   -- data of a way written in its cycle and takes the write instead.
-  any_clear := false;
-  if old_k3.kind != Empty then
+  sweep_clear := old_k3.kind != Empty & exists w: WayIndex do old_k3.clears[w] end;
+  flush_turn := flushing & !ring_reset & flush_set < SETS;
+  flush_clear := flush_turn & !sweep_clear;
+  if sweep_clear then
     for w: WayIndex do
       if old_k3.clears[w] then
-        any_clear := true;
         cache[old_k3.set][w].valid := false;
         undefine cache[old_k3.set][w].age;
         if read & read_set = old_k3.set then
@@ -285,7 +345,16 @@ begin
         end;
       end;
     end;
+  elsif flush_clear then
+    for w: WayIndex do
+      cache[flush_set][w].valid := false;
+      undefine cache[flush_set][w].age;
+      if read & read_set = flush_set then
+        read_line[w] := cache[flush_set][w];
+      end;
+    end;
   end;
+  any_clear := sweep_clear | flush_clear;
 
   fill_hits_read := false;
   if complete then
@@ -302,10 +371,12 @@ begin
     free_walk(finished);
   end;
 
-  -- K3 HIT OR MISS PUSH
+  -- K3 HIT, NO ROUTE OR MISS PUSH
   if old_k3.kind = Lookup then
     if old_k3.hit then
-      check_result(old_k3.age, old_k3.limit);
+      check_result(old_k3.age, old_k3.limit, old_k3.after_reset);
+      done[old_k3.slot] := true;
+    elsif !old_k3.rooted then
       done[old_k3.slot] := true;
     else
       found := false;
@@ -359,12 +430,16 @@ begin
       if k3.hit then
         k3.age := old_k2.line[hit_way].age;
         k3.limit := old_k2.limit;
+        k3.after_reset := old_k2.after_reset;
       else
-        k3.postings := old_k2.postings;
-        k3.all_valid := forall w: WayIndex do old_k2.line[w].valid end;
-        for w: WayIndex do
-          if isundefined(k3.free_way) & !old_k2.line[w].valid then
-            k3.free_way := w;
+        k3.rooted := old_k2.rooted;
+        if old_k2.rooted then
+          k3.postings := old_k2.postings;
+          k3.all_valid := forall w: WayIndex do old_k2.line[w].valid end;
+          for w: WayIndex do
+            if isundefined(k3.free_way) & !old_k2.line[w].valid then
+              k3.free_way := w;
+            end;
           end;
         end;
       end;
@@ -383,11 +458,24 @@ begin
     if old_k1.valid then
       k2.kind := Lookup;
       k2.slot := old_k1.slot;
-      k2.forced := pending_match(read_set);
-      k2.postings := 0;
-      k2.limit := posted_age(read_set);
+      k2.forced := pending_match(read_set) | flushing;
+      k2.rooted := root_valid;
+      if root_valid then
+        k2.postings := 0;
+      end;
+      if !k2.forced then
+        k2.after_reset := flushing | unposted & survived;
+        k2.limit := k2.after_reset ? 0 : posted_age(read_set);
+      end;
     else
       k2.kind := Sweep;
+    end;
+
+    -- Only a hit needs the route, and a sweep or a forced lookup never hits.
+    if k2.kind = Sweep | k2.forced then
+      for w: WayIndex do
+        undefine k2.line[w].age;
+      end;
     end;
   else
     clear_second();
@@ -434,7 +522,7 @@ begin
   end;
 
   -- ROB RELEASE
-  if release & head_done then
+  if release_head then
     for r: RobIndex do
       if r + 1 < rob_count then
         done[r] := done[r + 1];
@@ -457,6 +545,9 @@ begin
       if e < pending_count & pending[e].ahead > 0 then
         pending[e].ahead := pending[e].ahead - 1;
       end;
+    end;
+    if flushing & !flush_drained & flush_ahead > 0 then
+      flush_ahead := flush_ahead - 1;
     end;
   end;
 
@@ -494,32 +585,76 @@ begin
   -- RING COMMANDS
   -- A route switch and its invalidation alternate, as the ring keeps command
   -- order. The invalidation waits for an entry that was free before this cycle.
+  -- After a ring reset the first command is the root entry written again.
+  posted := false;
   if command then
-    if !unposted then
+    if unposted then
+      if entries < ENTRIES then
+        -- posting point
+        pending[pending_count].prefix := switched;
+        pending[pending_count].member := false;
+        pending[pending_count].swept := false;
+        pending[pending_count].ahead := rob_count - (key & ready ? 1 : 0);
+        pending[pending_count].age := 0;
+        pending_count := pending_count + 1;
+        posted := true;
+        unposted := false;
+        undefine switched;
+        undefine survived;
+      end;
+    elsif !root_valid then
+      root_valid := true;
+    else
       age_all(command_key);
       unposted := true;
       switched := command_key;
-    elsif entries < ENTRIES then
-      -- posting point
-      pending[pending_count].prefix := switched;
-      pending[pending_count].member := false;
-      pending[pending_count].swept := false;
-      pending[pending_count].ahead := rob_count - (key & ready ? 1 : 0);
-      pending[pending_count].age := 0;
-      pending_count := pending_count + 1;
-      if k2.kind = Lookup then
-        k2.postings := (k2.postings + 1) % GENERATIONS;
-      end;
-      if k3.kind = Lookup & !k3.hit then
-        k3.postings := (k3.postings + 1) % GENERATIONS;
-      end;
-      for w: WalkIndex do
-        if walks[w].busy then
-          walks[w].postings := (walks[w].postings + 1) % GENERATIONS;
-        end;
-      end;
+      survived := false;
+    end;
+  end;
+
+  -- A posting and a flush start in one cycle step the generation once.
+  if posted | bump then
+    step_generation();
+  end;
+
+  -- RING RESET FLUSH
+  -- The reset loses the queued commands. An invalidation that was already in
+  -- execution still posts, and one that was queued is lost.
+  if ring_reset then
+    flushing := true;
+    flush_set := 0;
+    flush_drained := false;
+    flush_ahead := rob_count - (key & ready ? 1 : 0);
+    root_valid := false;
+    if lose then
       unposted := false;
       undefine switched;
+      undefine survived;
+    end;
+    if unposted then
+      survived := true;
+    end;
+  elsif flushing then
+    if flush_clear then
+      flush_set := flush_set + 1;
+    end;
+    if drained then
+      flush_drained := true;
+      undefine flush_ahead;
+    end;
+    if flush_end then
+      -- no switch runs during a flush, so the newest route is still the one at the reset
+      for s: SetIndex do
+        for w: WayIndex do
+          if cache[s][w].valid then
+            assert cache[s][w].age = 0 "stale line survived the flush";
+          end;
+        end;
+      end;
+      flushing := false;
+      undefine flush_set;
+      undefine flush_drained;
+      undefine flush_ahead;
     end;
   end;
 end;
@@ -553,36 +688,59 @@ begin
   hold := false;
   unposted := false;
   undefine switched;
+  undefine survived;
+  root_valid := true;
+  flushing := false;
+  undefine flush_set;
+  undefine flush_drained;
+  undefine flush_ahead;
 end;
 
 -- INPUTS
 -- Each rule is one clock with one choice of inputs: a key of either set or
--- none, the next ring command or none, one walk completing, and the result
--- port ready or not.
-ruleset key: boolean; key_set: SetIndex; command: boolean; command_key: SetIndex; release: boolean do
+-- none, a ring command or none, one walk completing, the result port ready or
+-- not, and the ring reset low or not. The next command is an invalidation or,
+-- after a ring reset, the root entry written again. A new command is loaded
+-- only outside a ring reset and a flush, while an invalidation in execution
+-- still posts. A ring reset that finds an invalidation not yet posted may
+-- lose it. Choices that change nothing, such as a key while key_ready is
+-- low, are left to the rule without them.
+function distinct(key: KeyInput; command: CommandInput; release: boolean; reset: ResetInput): boolean;
+begin
+  return (reset != ResetLosing | unposted & command = SETS + 1) &
+         (command > SETS |
+          command = SETS & unposted & pending_count < ENTRIES |
+          !unposted & !flushing & reset = NoReset & (command = SETS) = !root_valid) &
+         (!release | head_done()) &
+         (key = SETS | key_ready());
+end;
+
+ruleset key: KeyInput; command: CommandInput; release: boolean; reset: ResetInput do
   rule "cycle"
-    (key | key_set = 0) & (command & !unposted | command_key = 0)
+    distinct(key, command, release, reset)
   ==>
   var
     none: WalkIndex;
   begin
     undefine none;
-    cycle(key, key_set, command, command_key, false, none, 0, release);
+    cycle(key < SETS, key < SETS ? key : 0, command <= SETS, command < SETS ? command : 0,
+          false, none, 0, release, reset != NoReset, reset = ResetLosing);
   end;
 
   -- A walk returns the route current at its push or the newest one. Every
   -- check is of the form age <= bound, so the routes between add nothing.
   ruleset finished: WalkIndex; newest: boolean do
     rule "cycle with a walk completing"
-      (key | key_set = 0) & (command & !unposted | command_key = 0) &
-      walks[finished].busy & (newest | walks[finished].oldest > 0)
+      walks[finished].busy & (newest | walks[finished].oldest > 0) &
+      distinct(key, command, release, reset)
     ==>
     var
       walk: WalkIndex;
     begin
       walk := finished;
-      cycle(key, key_set, command, command_key, true, walk,
-            newest ? 0 : walks[finished].oldest, release);
+      cycle(key < SETS, key < SETS ? key : 0, command <= SETS, command < SETS ? command : 0,
+            true, walk, newest ? 0 : walks[finished].oldest, release,
+            reset != NoReset, reset = ResetLosing);
     end;
   end;
 end;
