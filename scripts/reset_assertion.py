@@ -54,10 +54,7 @@ def read_liberty(paths):
                 match = GROUP.search(header)
                 kind = match.group(1) if match else "other"
                 name = match.group(2) if match else ""
-                body_start = brace + 1
-                if kind == "cell" and not stack:
-                    pass
-                stack.append((kind, name, body_start))
+                stack.append((kind, name, brace + 1))
                 if kind == "cell":
                     cell = {"outputs": set(), "inputs": set(), "async": set(), "clock": set(), "sequential": False}
                     cells[library_key(name)] = cell
