@@ -92,7 +92,10 @@ repair had put a ``CKINVDCx20`` rebuffer on a bus stage flop whose output also
 feeds the next scan input, and the chain tracer knew only BUF, HB and INV
 cells. With CKINV added as an inverting pass-through (487b327) all 7,934 scan
 flops trace on their 8 chains, and the shift simulation checked 200 bits on
-each with none wrong.
+each with none wrong. The failing run (``reset-flush-checks``) printed::
+
+    6910 of 7934 scan flops on 7 of 8 chains
+    error chain 0: u_bus_stage_a.q[89]$_DFF_P_ reaches 0 scan inputs and 0 scan outputs
 
 Sign-off
 --------
@@ -129,4 +132,8 @@ Its routed DEF is byte for byte the one above, and the virus map read VDD
 1.22% and VSS 0.92% at 1.25 times. CI (``.ci/run``) on a clean clone of the
 same commit passed in 7 minutes 53 seconds. Its first attempt, at ab1e7cb,
 failed the floorplan check's chain tracing on the same CKINV rebuffer that
-the scan tracer had missed, which b10a696 fixes.
+the scan tracer had missed, which b10a696 fixes (run ``ci-ab1e7cb``)::
+
+    FAIL scan         chain 0: 320 flops from scan_in to scan_out net _00410_ feeds 0 scan inputs
+    FAIL scan         726 scan flops in no chain
+    check_floorplan: 194 checks, 3 failures

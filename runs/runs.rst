@@ -96,6 +96,30 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 51,160
 
+   * - reset-flush-checks
+     - ac67c15, failed
+     - project checks before sign-off: scan shift tracing stopped on chain 0
+       at a CKINVDCx20 rebuffer (fixed in 487b327)
+     - +50.2 (flow)
+     - 0
+     - +10.8 (flow)
+     - 0 (29 over adjusted capacity)
+     - 0
+     - 24,439 core
+     - 50,563
+
+   * - ci-ab1e7cb
+     - ab1e7cb, failed
+     - ``.ci/run`` on a clean clone: the floorplan check's chain tracing
+       stopped at the same rebuffer (fixed in b10a696)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
    * - reset-flush
      - ac67c15 (RTL), signed off at 487b327
      - GDS, hand-off views, whole sign-off with ``--record``
