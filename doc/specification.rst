@@ -356,8 +356,8 @@ The update protocol is model-checked in Murphi, with one model of the
 messages (ring commands, lookups, walks, fills, sweeps and acknowledges) and
 one cycle-by-cycle model of the lookup pipeline against fills and the
 sweeper, at the smallest size at which requests collide. ``make model`` runs
-them, and CI runs it on every landing. What the models found, what they leave out and the decisions
-they forced are in the protocol model notes.
+them, and CI runs it on every landing. What the models found, what they leave
+out and the decisions they forced are in the protocol model notes.
 
 Ring
 ----
