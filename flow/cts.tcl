@@ -27,6 +27,18 @@ foreach pair $macro_clock_pins {
   [lindex $pair 0] disconnect
 }
 
+# SPARE FLOPS
+# The spare flops are taken off the clock nets too, so that the tree is built and balanced
+# for the design's registers alone. Each is hung on the nearest leaf of its clock afterwards.
+set spare_clock_pins {}
+foreach inst [[block] getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend spare_clock_pins [list $iterm [clock_root $iterm]]
+    $iterm disconnect
+  }
+}
+
 # CLOCK BUFFER KEEP-OUTS
 # No clock buffer in the channel of a facing macro pair (cache ways and node banks), where
 # the macro inputs and their hold buffers crowd and the supply drop peaks.
@@ -267,6 +279,22 @@ foreach pair $macro_clock_pins {
 }
 close $report
 
+foreach pair $spare_clock_pins {
+  lassign $pair iterm clock
+  set box [[$iterm getInst] getBBox]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_inst root x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$root eq $clock && ($best eq "" || $distance < [lindex $best 1])} {
+      set best [list $leaf_inst $distance]
+    }
+  }
+  require {$best ne ""} "no leaf of the $clock tree for [$iterm getName]"
+  $iterm connect [[[lindex $best 0] findITerm Y] getNet]
+}
+puts "spare flops: [llength $spare_clock_pins] hung on leaves"
+
 # TREE LEGALIZATION
 # The builder leaves its cells overlapping. They and the macro clock buffers are legalized
 # with the keep-outs in place and the cells in the channels held, so that no tree cell
@@ -316,6 +344,9 @@ report_worst_slack -min
 # REPAIR
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_cell_moves
+
+# Hold repair can leave a small delay cell driving macro input pins past the slew limit.
+repair_design
 detailed_placement
 check_placement -verbose
 

@@ -71,7 +71,7 @@ flow-global-place: flow-pdn
 	$(call flow_stage,7_place,flow/place.tcl,$(FLOW_DIR)/6_pdn.odb $(FLOW_SDC))
 
 flow-scan-stitch: flow-global-place
-	$(call flow_stage,8_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/7_place.odb $(FLOW_SDC))
+	$(call flow_stage,8_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/7_place.odb $(FLOW_SDC) flow/spare_cells.tcl)
 
 flow-cts: flow-scan-stitch
 	$(call flow_stage,9_cts,flow/cts.tcl,$(FLOW_DIR)/8_scan_stitch.odb $(FLOW_SDC))
@@ -207,7 +207,7 @@ check-floorplan: place
 
 # The checker must reject a small layout that breaks a rule of every group, and say why.
 TEST_CHECKS += check-floorplan-bad
-FLOORPLAN_RULES := outline utilization macros keep-outs pins layers scan
+FLOORPLAN_RULES := outline utilization macros keep-outs pins layers scan spares
 
 check-floorplan-bad:
 	@mkdir -p $(FLOW_DIR)

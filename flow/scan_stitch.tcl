@@ -167,6 +167,9 @@ repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 
+source flow/spare_cells.tcl
+check_placement -verbose
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

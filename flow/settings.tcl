@@ -81,6 +81,19 @@ set port_buffer BUFx2_ASAP7_75t_R
 # The clock tree stage repairs the rest against the real tree.
 set place_setup_floor -47.0
 
+# Spare groups on a grid of 12 by 6 over the core: about 1% of the cells, and every row
+# within 30 um of a group. The kit has no two-input mux, so an AO22 with the spare
+# inverter on its select stands in.
+set spare_columns 12
+set spare_rows 6
+set spare_margin 2.0                          ;# um, from macro halos, fences and the core edge
+set spare_min_spacing 8.0                     ;# um, a moved group this close to another is dropped
+set spare_reach 30.0                          ;# um, from any row to the nearest group
+set spare_gates {nand NAND2xp5_ASAP7_75t_R nor NOR2xp33_ASAP7_75t_R inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R mux AO22x1_ASAP7_75t_R}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flop_clocks {clk ring_clk}
+set spare_tie TIELOx1_ASAP7_75t_R
+
 # CTS
 set cts_clocks {clk ring_clk}
 set cts_max_skew 40.0                         ;# ps, half the target, for routing and the macro pins

@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 PASS_THROUGH = r"(BUF|INV|HB|CKINV)"  # single-input cells that a net may pass through
+SPARE = re.compile(r"spare_(\d+)_(\w+)$")  # spare cells, by group and member, as the flow names them
 
 
 class CheckError(Exception):
@@ -190,12 +191,16 @@ def check_utilization(checker, layout, cells, core, settings):
     cell_area = 0.0
     macro_area = 0.0
     tap_area = 0.0
+    spare_area = 0.0
     for name, component in layout["components"].items():
         cell = cells.get(component["master"])
         if cell is None:
             raise CheckError(f"{name}: no LEF for {component['master']}")
         area = cell["width"] * cell["height"]
-        if cell["class"].startswith("BLOCK"):
+        # Spare cells came after the freeze and, like the taps, are not the design's.
+        if SPARE.match(name):
+            spare_area += area
+        elif cell["class"].startswith("BLOCK"):
             macro_area += area
         elif "WELLTAP" in cell["class"] or "ENDCAP" in cell["class"]:
             tap_area += area
@@ -206,8 +211,8 @@ def check_utilization(checker, layout, cells, core, settings):
     target = float(settings["floorplan_utilization"])
     tolerance = float(settings["floorplan_utilization_tolerance"])
     checker.check("utilization", abs(utilization - target) <= tolerance,
-                  f"{100 * utilization:.2f}% (cells {cell_area:.1f}, macros {macro_area:.1f}, taps {tap_area:.1f} "
-                  f"um2 over {core_area:.1f}) against {100 * target:.0f} +- {100 * tolerance:.0f}%")
+                  f"{100 * utilization:.2f}% (cells {cell_area:.1f}, macros {macro_area:.1f}, taps {tap_area:.1f}, "
+                  f"spares {spare_area:.1f} um2 over {core_area:.1f}) against {100 * target:.0f} +- {100 * tolerance:.0f}%")
 
 
 def check_macros(checker, layout, cells, core, settings):
@@ -397,7 +402,8 @@ def crossing_source(flop, layout, driver, net_of, cells):
 
 def check_scan(checker, layout, cells, settings):
     driver, net_of = drivers_and_loads(layout, cells)
-    scan_flops = {name for name, component in layout["components"].items() if component["master"].startswith("SDF")}
+    scan_flops = {name for name, component in layout["components"].items()
+                  if component["master"].startswith("SDF") and not SPARE.match(name)}
     si_on_net = {}
     buffers_on_net = {}
     for (instance, pin), net in net_of.items():
@@ -469,6 +475,79 @@ def check_scan(checker, layout, cells, settings):
     checker.check("scan", not extra, f"{ring_chain + 1} chains, extra scan ports {extra[:3]}")
 
 
+def check_spares(checker, layout, cells, settings):
+    driver, net_of = drivers_and_loads(layout, cells)
+    gates = tcl_list(settings["spare_gates"])
+    clocks = tcl_list(settings["spare_flop_clocks"])
+    expected = {name: master for name, master in zip(gates[0::2], gates[1::2])}
+    expected.update({f"flop_{clock}": settings["spare_flop"] for clock in clocks})
+    expected["tie"] = settings["spare_tie"]
+
+    groups = {}
+    for name, component in layout["components"].items():
+        match = SPARE.match(name)
+        if match:
+            groups.setdefault(int(match.group(1)), {})[match.group(2)] = (name, component)
+    standard = [name for name, component in layout["components"].items()
+                if component["master"] in cells and cells[component["master"]].get("class") != "BLOCK"]
+    spare_count = sum(len(members) for members in groups.values())
+    checker.check("spares", groups and 0.005 <= spare_count / max(len(standard), 1) <= 0.02,
+                  f"{len(groups)} groups, {spare_count} spare cells, {100.0 * spare_count / max(len(standard), 1):.2f}% of {len(standard)} cells")
+
+    centres = []
+    spare_flops = {}
+    for index, members in sorted(groups.items()):
+        masters = {member: component["master"] for member, (_, component) in members.items()}
+        # Flops of the second clock stand only where that clock has registers.
+        wanted = {member: master for member, master in expected.items()
+                  if member in masters or member != f"flop_{clocks[-1]}"}
+        checker.check("spares", masters == wanted, f"group {index}: members {sorted(masters.items()) if masters != wanted else 'complete'}")
+        tie_net = net_of.get((members["tie"][0], "L")) if "tie" in members else None
+        open_inputs = []
+        for member, (name, component) in members.items():
+            if member == "tie":
+                continue
+            for pin, properties in cells[component["master"]]["pins"].items():
+                if properties.get("direction") == "INPUT" and pin != "CLK" and net_of.get((name, pin)) != tie_net:
+                    open_inputs.append(f"{name}/{pin}")
+        checker.check("spares", tie_net and not open_inputs, f"group {index}: inputs not on the group's tie {open_inputs[:3]}")
+        for clock in clocks:
+            flop = members.get(f"flop_{clock}")
+            if flop:
+                root = clock_root(flop[0], "CLK", layout, cells, driver, net_of)
+                checker.check("spares", root == clock, f"group {index}: flop of {clock} clocked from {root}")
+        for clock in clocks:
+            flop = members.get(f"flop_{clock}")
+            if flop and flop[1]["x"] is not None:
+                spare_flops.setdefault(clock, []).append((flop[1]["x"], flop[1]["y"]))
+        placed = [(component["x"], component["y"]) for _, component in members.values() if component["x"] is not None]
+        if placed:
+            centres.append((sum(x for x, _ in placed) / len(placed), sum(y for _, y in placed) / len(placed)))
+
+    reach = float(settings["spare_reach"])
+    registers = {}
+    for name, component in layout["components"].items():
+        if component["master"].startswith(("SDF", "DFF")) and not SPARE.match(name) and component["x"] is not None:
+            clock = clock_root(name, "CLK", layout, cells, driver, net_of)
+            registers.setdefault(clock, []).append((component["x"], component["y"]))
+    for clock in clocks:
+        farthest = max((min((((x - fx) ** 2 + (y - fy) ** 2) ** 0.5 for fx, fy in spare_flops.get(clock, [])),
+                            default=float("inf")) for x, y in registers.get(clock, [])), default=float("inf"))
+        checker.check("spares", farthest <= reach,
+                      f"farthest {clock} register from a spare flop of its clock {farthest:.1f} um (reach {reach:.0f} um)")
+    row_height = float(settings["row_height"])
+    farthest = (0.0, None)
+    for x_start, y, x_end in layout["rows"]:
+        x = x_start
+        while x <= x_end:
+            distance = min((((x - cx) ** 2 + (y + row_height / 2 - cy) ** 2) ** 0.5 for cx, cy in centres), default=float("inf"))
+            if distance > farthest[0]:
+                farthest = (distance, (x, y))
+            x += 2.0
+    checker.check("spares", centres and farthest[0] <= reach,
+                  f"farthest row point from a spare group {farthest[0]:.1f} um at {farthest[1]} (reach {reach:.0f} um)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
@@ -496,6 +575,7 @@ def main():
         supply = check_layers(checker, layout, settings)
         check_pins(checker, layout, supply)
         check_scan(checker, layout, cells, settings)
+        check_spares(checker, layout, cells, settings)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2

@@ -2,6 +2,7 @@
 """Traces every scan chain of a stitched netlist and writes its length and polarity for the shift testbench."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -9,6 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 import netlist  # noqa: E402
 
 PASSING = {"BUF": 0, "HB": 0, "INV": 1, "CKINV": 1}  # cells that a chain may pass through, and their inversion
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\w+")  # spare flops, as the layout flow names them
 
 
 class ChainError(Exception):
@@ -28,9 +30,13 @@ class Nets:
         self.scan_loads = {}
         self.passing_loads = {}
         self.flops = {}
+        self.spares = []
         for instance in module.instances:
             kind = next((prefix for prefix in PASSING if instance.master.startswith(prefix)), None)
-            if instance.master.startswith("SDF"):
+            # Spare flops have their scan inputs tied and belong to no chain.
+            if instance.master.startswith("SDF") and SPARE_FLOP.fullmatch(plain(instance.name)):
+                self.spares.append(instance.name)
+            elif instance.master.startswith("SDF"):
                 self.flops[instance.name] = instance
                 self.scan_loads.setdefault(self.pin_net(instance, "SI"), []).append(instance)
             elif kind:
@@ -149,7 +155,8 @@ def main():
         last = plain(flops[-1].name) if flops else "-"
         lines.append(f"{index:<7}{len(flops):>7}{passed:>9}  {'inverting' if inversion else 'true':<10}{first} .. {last}")
     lines.append("")
-    lines.append(f"{len(on_chains)} of {len(nets.flops)} scan flops on {len(chains)} of {len(inputs)} chains")
+    lines.append(f"{len(on_chains)} of {len(nets.flops)} scan flops on {len(chains)} of {len(inputs)} chains, "
+                 f"{len(nets.spares)} spare flops apart")
     lines += [f"error {error}" for error in errors]
     text = "\n".join(lines) + "\n"
     args.report.parent.mkdir(parents=True, exist_ok=True)

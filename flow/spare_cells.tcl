@@ -1,0 +1,194 @@
+# SPARE CELLS
+# Groups of gates and scan flops on a grid over the core, for a later fix in metal alone. A
+# grid point that falls on a macro, its halo or a bus stage fence moves to the nearest free
+# point, and a group that lands on another one's spot is dropped. Every input is tied low
+# and outputs stay open. The flops join their clock net here, and the clock tree stage hangs
+# them on the nearest leaf once the tree is built.
+proc blocked_boxes {} {
+  set boxes {}
+  set halo [dbu $::macro_halo]
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach region [[block] getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc is_free {x y boxes margin} {
+  set core [[block] getCoreArea]
+  if {$x < [$core xMin] + $margin || $x > [$core xMax] - $margin
+      || $y < [$core yMin] + $margin || $y > [$core yMax] - $margin} {
+    return 0
+  }
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$x > $left - $margin && $x < $right + $margin && $y > $bottom - $margin && $y < $top + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nearest free point on rings of growing size around (x, y), in steps of one micron.
+proc nearest_free {x y boxes margin} {
+  set step [dbu 1.0]
+  for {set ring 0} {$ring < 100} {incr ring} {
+    set best ""
+    for {set i -$ring} {$i <= $ring} {incr i} {
+      foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
+        set px [expr {$x + $dx * $step}]
+        set py [expr {$y + $dy * $step}]
+        if {[is_free $px $py $boxes $margin]} {
+          set distance [expr {hypot($dx, $dy)}]
+          if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $px $py $distance]
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      return [lrange $best 0 1]
+    }
+  }
+  error "no free point near ([microns $x], [microns $y])"
+}
+
+proc spare_net {name} {
+  set net [[block] findNet $name]
+  require {$net ne "NULL"} "no net $name for the spare flops"
+  return $net
+}
+
+set clock_nets [dict create]
+foreach clock $spare_flop_clocks {
+  set bterm [[block] findBTerm $clock]
+  require {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} "no clock port $clock"
+  dict set clock_nets $clock [$bterm getNet]
+}
+
+# Registers of each clock, by place. A group takes a flop of a clock only where a register
+# of that clock lies within reach, so the ring clock's spares stay by the ring logic.
+set registers_of [dict create]
+foreach inst [[block] getInsts] {
+  if {[is_register $inst]} {
+    set box [$inst getBBox]
+    dict lappend registers_of [clock_root [$inst findITerm CLK]] [list [$box xCenter] [$box yCenter]]
+  }
+}
+
+proc register_near {clock x y} {
+  set reach [dbu $::spare_reach]
+  foreach point [dict get $::registers_of $clock] {
+    if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set core [[block] getCoreArea]
+set boxes [blocked_boxes]
+set margin [dbu $spare_margin]
+set pitch_x [expr {double([$core dx]) / $spare_columns}]
+set pitch_y [expr {double([$core dy]) / $spare_rows}]
+set sites {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    set x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
+    set y [expr {round([$core yMin] + ($row + 0.5) * $pitch_y)}]
+    lassign [nearest_free $x $y $boxes $margin] x y
+    set taken 0
+    foreach site $sites {
+      if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) < [dbu $spare_min_spacing]} {
+        set taken 1
+      }
+    }
+    if {!$taken} {
+      lappend sites [list $x $y]
+    }
+  }
+}
+
+# Existing cells are held while the spares are legalized, so that only the spares move.
+set held {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+set spares {}
+set index 0
+foreach site $sites {
+  lassign $site x y
+  set group spare_$index
+  set tie_net [odb::dbNet_create [block] ${group}_low]
+  set members {}
+
+  set tie [odb::dbInst_create [block] [[ord::get_db] findMaster $spare_tie] ${group}_tie]
+  [$tie findITerm L] connect $tie_net
+  lappend members $tie
+
+  foreach {name master} $spare_gates {
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] ${group}_$name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    lappend members $inst
+  }
+
+  foreach clock $spare_flop_clocks {
+    if {![register_near $clock $x $y]} {
+      continue
+    }
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $spare_flop] ${group}_flop_$clock]
+    foreach pin {D SE SI} {
+      [$inst findITerm $pin] connect $tie_net
+    }
+    [$inst findITerm CLK] connect [dict get $clock_nets $clock]
+    lappend members $inst
+  }
+
+  foreach inst $members {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend spares $inst
+  }
+  incr index
+}
+global_connect
+
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Gates and ties are kept from repair and resizing. The flops stay free, since the clock
+# tree builder stops at a flop that it may not touch.
+foreach inst $spares {
+  if {![is_register $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+set report [open $results/spare_cells.rpt w]
+puts $report [format "%-10s %9s %9s" group x_um y_um]
+set index 0
+foreach site $sites {
+  puts $report [format "%-10s %9.2f %9.2f" spare_$index [microns [lindex $site 0]] [microns [lindex $site 1]]]
+  incr index
+}
+puts $report "groups [llength $sites], cells [llength $spares]"
+close $report
+puts "spare cells: [llength $sites] groups, [llength $spares] cells"
