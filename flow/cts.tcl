@@ -330,6 +330,8 @@ require {[llength [clock_cells_in $channels]] == 0} \
   "the tree put buffers in macro channels: [lrange [clock_cells_in $channels] 0 9]"
 check_placement -verbose
 
+source flow/scan_order.tcl
+
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the mean arrival at the registers once the tree stands, so the
 # constraints are read again over the first ones.

@@ -74,7 +74,7 @@ flow-scan-stitch: flow-global-place
 	$(call flow_stage,8_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/7_place.odb $(FLOW_SDC) flow/spare_cells.tcl)
 
 flow-cts: flow-scan-stitch
-	$(call flow_stage,9_cts,flow/cts.tcl,$(FLOW_DIR)/8_scan_stitch.odb $(FLOW_SDC))
+	$(call flow_stage,9_cts,flow/cts.tcl,$(FLOW_DIR)/8_scan_stitch.odb $(FLOW_SDC) flow/scan_order.tcl)
 
 flow-global-route: flow-cts
 	$(call flow_stage,10_grt,flow/global_route.tcl,$(FLOW_DIR)/9_cts.odb $(FLOW_SDC))

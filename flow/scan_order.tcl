@@ -1,0 +1,171 @@
+# SCAN ORDER BY CLOCK LEAF
+# A shift link between two leaves of the tree gets little of the common clock path back and
+# needs hold buffers at FF, while a link inside one leaf needs almost none. Each chain keeps
+# its flops and its ports, and is put in leaf order: the leaves in the order in which the
+# snake reaches them on average, and the flops of each leaf in their snake order.
+proc pass_through {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc scan_input_loads {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[pass_through $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The pin on the last flop's output net that leads to the scan output port.
+proc scan_out_tap {port} {
+  set net [$port getNet]
+  set tap $port
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    require {$driver ne ""} "[$port getName] has no driver"
+    set inst [$driver getInst]
+    if {![pass_through $inst]} {
+      return [list $tap $net]
+    }
+    set tap [$inst findITerm A]
+    set net [$tap getNet]
+  }
+}
+
+# Removes pass-through cells that drive nothing any more, walking upstream.
+proc sweep_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads > 0 || ![pass_through [$driver getInst]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+# Links between flops of different leaves.
+proc crossings {order} {
+  set count 0
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    if {[[[lindex $order $i] findITerm CLK] getNet] ne [[[lindex $order [expr {$i - 1}]] findITerm CLK] getNet]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set report [open $results/scan_order.rpt w]
+puts $report [format "%-6s %6s %7s %14s %13s" chain flops leaves "crossings was" "crossings now"]
+set chain_index 0
+while {[set in_port [[block] findBTerm scan_in\[$chain_index\]]] ne "NULL"} {
+  set out_port [[block] findBTerm scan_out\[$chain_index\]]
+  require {$out_port ne "NULL"} "no scan_out\[$chain_index\]"
+
+  # Trace the chain as stitched.
+  set flops {}
+  set first_net ""
+  set net [$in_port getNet]
+  set seen [dict create]
+  while {1} {
+    set loads [scan_input_loads $net]
+    if {[llength $loads] == 0} {
+      break
+    }
+    require {[llength $loads] == 1} "chain $chain_index: [$net getName] feeds [llength $loads] scan inputs"
+    set si [lindex $loads 0]
+    if {$first_net eq ""} {
+      set first_net [$si getNet]
+    }
+    set inst [$si getInst]
+    require {![dict exists $seen [$inst getName]]} "chain $chain_index: loop at [$inst getName]"
+    dict set seen [$inst getName] 1
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  lassign [scan_out_tap $out_port] tap tail_net
+  require {[llength $flops] > 0 && $tail_net eq [[[lindex $flops end] findITerm QN] getNet]} \
+    "chain $chain_index does not end on its last flop"
+
+  # Leaf order.
+  set positions [dict create]
+  set position 0
+  foreach inst $flops {
+    dict lappend positions [[[$inst findITerm CLK] getNet] getName] $position
+    incr position
+  }
+  set leaves {}
+  dict for {leaf places} $positions {
+    lappend leaves [list $leaf [expr {double([tcl::mathop::+ {*}$places]) / [llength $places]}]]
+  }
+  set rank [dict create]
+  set index 0
+  foreach item [lsort -real -index 1 $leaves] {
+    dict set rank [lindex $item 0] $index
+    incr index
+  }
+  set keyed {}
+  set position 0
+  foreach inst $flops {
+    lappend keyed [list [dict get $rank [[[$inst findITerm CLK] getNet] getName]] $position $inst]
+    incr position
+  }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+
+  puts $report [format "%-6d %6d %7d %14d %13d" $chain_index [llength $flops] [dict size $positions] \
+                  [crossings $flops] [crossings $ordered]]
+
+  # Restitch.
+  set freed {}
+  set previous $first_net
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne $previous} {
+      lappend freed [$si getNet]
+      $si disconnect
+      $si connect $previous
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+  if {$previous ne $tail_net} {
+    $tap disconnect
+    $tap connect $previous
+  }
+  foreach net $freed {
+    sweep_unloaded $net
+  }
+  incr chain_index
+}
+close $report
+puts [exec cat $results/scan_order.rpt]
