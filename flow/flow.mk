@@ -193,6 +193,16 @@ ir-virus: handoff
 	  $(FLOW_RUN) scripts/ir_estimate.tcl > $(IR_VIRUS_DIR)/ir.log 2>&1 || { tail -20 $(IR_VIRUS_DIR)/ir.log; exit 1; }
 	cat $(IR_VIRUS_DIR)/summary.rpt
 
+# The same with the SRAMs at twice the rule's power, since the rule is an estimate.
+IR_SRAM_DOUBLE_DIR := $(FLOW_DIR)/ir_virus_sram2
+
+ir-virus-sram2: handoff
+	@mkdir -p $(IR_SRAM_DOUBLE_DIR)
+	$(FLOW_ENV) IR_LAYOUT=$(FLOW_DIR)/final IR_SCALE=1.25 IR_MACRO_SCALE=2.0 IR_DIR=$(IR_SRAM_DOUBLE_DIR) \
+	  IR_SPEF=$(HANDOFF_DIR)/rlu_slice.spef IR_ACTIVITY=$(IR_ACTIVITY) \
+	  $(FLOW_RUN) scripts/ir_estimate.tcl > $(IR_SRAM_DOUBLE_DIR)/ir.log 2>&1 || { tail -20 $(IR_SRAM_DOUBLE_DIR)/ir.log; exit 1; }
+	cat $(IR_SRAM_DOUBLE_DIR)/summary.rpt
+
 # Bump feed points on the final layout's M9 straps, for the [power] table of the sign-off
 # configuration.
 power-sources: route
@@ -241,6 +251,6 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-fill route gds handoff check-clock-skew \
-  check-clock-skew-bad macro-access power-sources ir-virus final-picture
+  check-clock-skew-bad macro-access power-sources ir-virus ir-virus-sram2 final-picture
 .PHONY: flow-floorplan flow-scan-swap flow-macros flow-pins flow-tap flow-pdn flow-global-place \
   flow-scan-stitch floorplan place check-floorplan check-floorplan-bad layout-picture runs-pictures ir-estimate early

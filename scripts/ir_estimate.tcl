@@ -74,8 +74,9 @@ report_power > $sources/power.rpt
 # 4 mW per macro at one access a cycle, spread over its rails. Over the virus window of
 # +test=virus a cache way is read 0.893 and written 0.223 times a cycle, and a bank read
 # 0.446 and written 0.029 times. The Liberty view's own figure is taken out, so each macro
-# draws exactly this.
+# draws exactly this. IR_MACRO_SCALE multiplies it, for the margin against the rule.
 set access_mw 4.0
+set macro_scale [expr {[info exists ::env(IR_MACRO_SCALE)] ? $::env(IR_MACRO_SCALE) : 1.0}]
 set accesses [dict create fakeregfile_128x64 1.116 fakeram_256x64 0.476]
 set corner [sta::cmd_corner]
 set cell_mw 0.0
@@ -84,7 +85,7 @@ foreach inst [[block] getInsts] {
   set master [[$inst getMaster] getName]
   set power [lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 3]
   if {[dict exists $accesses $master]} {
-    set power [expr {$access_mw * 1e-3 * [dict get $accesses $master]}]
+    set power [expr {$macro_scale * $access_mw * 1e-3 * [dict get $accesses $master]}]
     set macro_mw [expr {$macro_mw + 1e3 * $scale * $power}]
   } else {
     set cell_mw [expr {$cell_mw + 1e3 * $scale * $power}]
@@ -98,8 +99,8 @@ foreach inst [[block] getInsts] {
 set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set summary [open $sources/summary.rpt w]
-puts $summary [format "layout %s, power scaled by %.2f: %.1f mW in all, %.1f mW of it in the macros" \
-                 $layout $scale [expr {$cell_mw + $macro_mw}] $macro_mw]
+puts $summary [format "layout %s, power scaled by %.2f, macros by %.2f more: %.1f mW in all, %.1f mW of it in the macros" \
+                 $layout $scale $macro_scale [expr {$cell_mw + $macro_mw}] $macro_mw]
 puts $summary $activity_note
 foreach net {VDD VSS} {
   with_output_to_variable log {
