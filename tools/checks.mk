@@ -16,6 +16,14 @@ SIM_CPUS ?= 2
 # Netlists run from X with zero delay, so the checks say nothing about timing.
 SIM_FOURSTATE = $(SIM) sim -nospecify --threads $(SIM_CPUS) --build-threads $(SIM_CPUS) $(addprefix -v ,$(CELL_MODELS))
 
+# Activity of a netlist run, as SAIF of the nets under SCOPE from FROM_PS on. Flops start
+# from random levels and every other variable, the macro models' memories among them, from
+# 0, so that no net is unknown in the window.
+# $(call sim_activity,SAIF,SCOPE,FROM_PS) and $(call sim_parameter,NAME=VALUE)
+SIM_ACTIVITY_RUN = $(SIM_FOURSTATE) --timescale 1ns/1ps -initreg random:1 --x-initial 0 $(addprefix -v ,$(MACRO_MODELS))
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
+sim_parameter = -G $(1)
+
 # $(call four_state_run,TOP,FILES,LOG,SUMMARY)
 # The run fails on a non-zero exit and also when the bench never printed its summary line.
 define four_state_run
