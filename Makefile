@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/rlu_slice.toml
 # Sign-off groups and project checks (make targets) that make test runs.
 TEST_GROUPS := lock,design,bench,coverage,mutants
 TEST_CHECKS :=
+SIGNOFF_REPORTS :=
 
 # Output folders and stamps of every stage, extended by the included files.
 CLEAN_PATHS := $(BUILD)/synth $(BUILD)/eq $(BUILD)/synth.inputs $(BUILD)/equiv.inputs $(BUILD)/equiv-placed.inputs
@@ -14,6 +15,9 @@ CLEAN_PATHS := $(BUILD)/synth $(BUILD)/eq $(BUILD)/synth.inputs $(BUILD)/equiv.i
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/pictures.mk
+-include flow/power.mk
+-include flow/reports.mk
 -include model/model.mk
 -include tools/checks.mk
 
@@ -52,10 +56,10 @@ check-reset-assertion-bad: check-reset-liberty
 test: $(TEST_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) --only $(TEST_GROUPS)
 
-# SIGNOFF_PREREQUISITES names the final layout stage and the project checks.
-# The virus drop map reads the activity of the sign-off run, so it follows that run.
+# SIGNOFF_PREREQUISITES names the final layout stage and the project checks. SIGNOFF_REPORTS
+# read the sign-off run's activity, parasitics or timing reports, so they follow that run.
 signoff: synth equiv gds $(SIGNOFF_PREREQUISITES)
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) --no-print-directory ir-virus || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) --no-print-directory $(SIGNOFF_REPORTS) || status=1; exit $$status
 
 clean:
 	rm -rf $(CLEAN_PATHS)

@@ -1,0 +1,51 @@
+# HOLD BUFFERS
+# Every hold buffer of the final layout, sorted by the class of path that it sits on, with
+# the figures that set its hold need. Timed at FF with the sign-off run's FF parasitics and
+# the layout's own constraints, which leave scan_en free as hold repair had it.
+HOLD_DIR := $(FLOW_DIR)/hold
+HOLD_SPEF ?= $(BUILD)/signoff/rlu_slice/parasitics/FF.spef
+HOLD_MARGIN_PS := $(shell awk '$$1 == "set" && $$2 == "hold_margin" { print $$3 }' flow/settings.tcl)
+HOLD_UNKNOWN_PCT := 1.0                      # share of buffers that may stay unclassified
+CLEAN_PATHS += $(HOLD_DIR) $(FLOW_DIR)/hold_buffers.rpt
+SIGNOFF_REPORTS += hold-buffers hold-buffers-bad
+
+hold-buffers: route
+	@test -n "$(HOLD_MARGIN_PS)" || { echo "hold-buffers: no hold_margin in flow/settings.tcl" >&2; exit 1; }
+	@test -f $(HOLD_SPEF) || { echo "hold-buffers: no FF parasitics at $(HOLD_SPEF), run the sign-off first" >&2; exit 1; }
+	@mkdir -p $(HOLD_DIR)
+	$(FLOW_ENV) HOLD_LAYOUT=$(FLOW_DIR)/final.odb HOLD_SPEF=$(HOLD_SPEF) HOLD_RECORDS=$(HOLD_DIR)/records.tsv \
+	  HOLD_THREADS=$(CPUS) $(FLOW_RUN) scripts/hold_buffers.tcl > $(HOLD_DIR)/records.log 2>&1 \
+	  || { tail -20 $(HOLD_DIR)/records.log; exit 1; }
+	python3 scripts/hold_buffers.py $(HOLD_DIR)/records.tsv --margin-ps $(HOLD_MARGIN_PS) \
+	  --max-unknown-pct $(HOLD_UNKNOWN_PCT) --report $(FLOW_DIR)/hold_buffers.rpt
+
+# The summary must fail on records cut short, and on records where one buffer in twenty has
+# lost its path. Both are made from the real records.
+hold-buffers-bad: hold-buffers
+	@head -n 100 $(HOLD_DIR)/records.tsv > $(HOLD_DIR)/bad_short.tsv
+	@if python3 scripts/hold_buffers.py $(HOLD_DIR)/bad_short.tsv --margin-ps $(HOLD_MARGIN_PS) \
+	  --report $(HOLD_DIR)/bad_short.rpt > /dev/null 2> $(HOLD_DIR)/bad_short.log; then \
+	  echo "hold-buffers-bad: records cut short passed" >&2; exit 1; fi
+	@grep -q "no end line" $(HOLD_DIR)/bad_short.log \
+	  || { echo "hold-buffers-bad: the short records were not reported" >&2; exit 1; }
+	@awk -F '\t' -v OFS='\t' '$$1 == "buffer" && ++count % 20 == 0 { \
+	  for (field = 4; field <= NF; field++) $$field = "-"; $$6 = "none"; $$9 = "none"; $$11 = "none" } { print }' \
+	  $(HOLD_DIR)/records.tsv > $(HOLD_DIR)/bad_unknown.tsv
+	@if python3 scripts/hold_buffers.py $(HOLD_DIR)/bad_unknown.tsv --margin-ps $(HOLD_MARGIN_PS) \
+	  --max-unknown-pct $(HOLD_UNKNOWN_PCT) --report $(HOLD_DIR)/bad_unknown.rpt > /dev/null 2> $(HOLD_DIR)/bad_unknown.log; then \
+	  echo "hold-buffers-bad: 5% unclassified buffers passed" >&2; exit 1; fi
+	@grep -q "unclassified, over" $(HOLD_DIR)/bad_unknown.log \
+	  || { echo "hold-buffers-bad: the unclassified buffers were not reported" >&2; exit 1; }
+	@echo "hold-buffers-bad: both bad inputs fail as expected"
+
+# WORST PATHS
+# The five worst setup paths at SS and hold paths at FF of the last sign-off run, in func.
+WORST_PATHS_TIMING ?= $(BUILD)/signoff/rlu_slice/timing
+CLEAN_PATHS += $(FLOW_DIR)/worst_paths.rpt
+SIGNOFF_REPORTS += worst-paths
+
+worst-paths:
+	@mkdir -p $(FLOW_DIR)
+	python3 scripts/worst_paths.py $(WORST_PATHS_TIMING) --mode func --count 5 --out $(FLOW_DIR)/worst_paths.rpt
+
+.PHONY: hold-buffers hold-buffers-bad worst-paths
