@@ -185,6 +185,7 @@ macro-access:
 # recorded it, and an assumed one where there is none (the summary says which).
 IR_VIRUS_DIR := $(FLOW_DIR)/ir_virus
 IR_ACTIVITY ?= $(wildcard $(BUILD)/signoff/rlu_slice/activity/activity.tcl)
+SIGNOFF_REPORTS += ir-virus ir-virus-sram2
 
 ir-virus: handoff
 	@mkdir -p $(IR_VIRUS_DIR)
@@ -230,18 +231,6 @@ check-floorplan-bad:
 	done
 	@echo "check-floorplan-bad: the bad layout fails every group ($(FLOORPLAN_RULES))"
 
-layout-picture: place
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=$(FLOW_DIR)/placed.png \
-	  openroad -no_splash -exit scripts/layout_picture.tcl
-
-final-picture: route
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/final.def LAYOUT_PNG=$(FLOW_DIR)/final.png \
-	  openroad -no_splash -exit scripts/layout_picture.tcl
-
-# The small picture of the routed layout in runs/ is made from the full-size one (ImageMagick).
-runs-pictures: final-picture
-	convert $(FLOW_DIR)/final.png -resize 640x -colors 16 PNG8:runs/final_routed.png
-
 # Static drop of the placed layout under a virus-like load, fed from the bumps.
 ir-estimate: place
 	@mkdir -p $(FLOW_DIR)/ir
@@ -251,6 +240,6 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-fill route gds handoff check-clock-skew \
-  check-clock-skew-bad macro-access power-sources ir-virus ir-virus-sram2 final-picture
+  check-clock-skew-bad macro-access power-sources ir-virus ir-virus-sram2
 .PHONY: flow-floorplan flow-scan-swap flow-macros flow-pins flow-tap flow-pdn flow-global-place \
-  flow-scan-stitch floorplan place check-floorplan check-floorplan-bad layout-picture runs-pictures ir-estimate early
+  flow-scan-stitch floorplan place check-floorplan check-floorplan-bad ir-estimate early

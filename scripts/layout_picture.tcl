@@ -1,6 +1,17 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set layout [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "build/flow/placed.def"}]
 set picture [expr {[info exists ::env(LAYOUT_PNG)] ? $::env(LAYOUT_PNG) : "build/flow/placed.png"}]
+set view [expr {[info exists ::env(LAYOUT_VIEW)] ? $::env(LAYOUT_VIEW) : "cells"}]
+set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 1200}]
+
+if {$view ni {cells routed density clock}} {
+  puts stderr "layout_picture: unknown view '$view' (cells, routed, density or clock)"
+  exit 1
+}
+if {![file readable $layout]} {
+  puts stderr "layout_picture: no layout at $layout"
+  exit 1
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -11,23 +22,100 @@ foreach macro {fakeregfile_128x64 fakeram_256x64} {
 }
 read_def $layout
 
-# VIEW
-# Display controls work only inside the window system, which runs offscreen here.
-# Cells, macros and pins are drawn without the supply nets, which would cover them.
-proc draw_picture {picture} {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible true
-  gui::set_display_controls "Nets/Signal" visible true
-  gui::set_display_controls "Nets/Clock" visible true
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Layers/M8" visible false
-  gui::set_display_controls "Layers/M9" visible false
-  gui::set_display_controls "Misc/Instances/*" visible false
-  gui::set_display_controls "Misc/Scale bar" visible true
-  gui::fit
-  save_image -width 1200 $picture
+# MACRO LABELS
+# Each macro is named by its block in the design, at its centre.
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] == 0} {
+  puts stderr "layout_picture: $layout has no macros"
+  exit 1
 }
 
-gui::show [list draw_picture $picture] false
+proc macro_label {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {g_way\[(\d+)\]} $name -> way]} {
+    return "cache way $way"
+  }
+  if {[regexp {u_node_bank(\d+)} $name -> bank]} {
+    return "node bank $bank"
+  }
+  return $name
+}
+
+proc label_macros {macros color} {
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    add_label -position [list $x $y] -anchor center -color $color -size 14 [macro_label $inst]
+  }
+}
+
+# VIEW
+# Display controls work only inside the window system, which runs offscreen here.
+# Supply nets are never drawn, because the M8 and M9 mesh would cover everything below it.
+proc draw_picture {picture view width macros} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Highlight selected" visible true
+  gui::set_display_controls "Misc/Labels" visible true
+
+  switch $view {
+    cells {
+      gui::set_display_controls "Nets/Signal" visible true
+      gui::set_display_controls "Nets/Clock" visible true
+      gui::set_display_controls "Layers/M8" visible false
+      gui::set_display_controls "Layers/M9" visible false
+    }
+    routed {
+      gui::set_display_controls "Nets/*" visible true
+      gui::set_display_controls "Nets/Power" visible false
+      gui::set_display_controls "Nets/Ground" visible false
+      foreach inst $macros {
+        gui::highlight_inst [$inst getName] 1
+      }
+      label_macros $macros white
+    }
+    density {
+      gui::set_display_controls "Shape Types/Routing/*" visible false
+      gui::set_display_controls "Heat Maps/Placement Density" visible true
+      gui::set_heatmap Placement GridX 4.0
+      gui::set_heatmap Placement GridY 4.0
+      gui::set_heatmap Placement ShowLegend 1
+      gui::set_heatmap Placement rebuild
+      label_macros $macros white
+    }
+    clock {
+      # Cell outlines without their wires are the dim backdrop, and the trees of both
+      # clocks are drawn over it: nets and buffers of clk in one colour, of ring_clk in
+      # another. Gated branches belong to clk.
+      gui::set_display_controls "Nets/Clock" visible true
+      foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+          continue
+        }
+        set group [expr {[string match *ring_clk [$net getName]] ? 4 : 2}]
+        gui::highlight_net [$net getName] $group
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            gui::highlight_inst [[$iterm getInst] getName] $group
+          }
+        }
+      }
+      label_macros $macros gray
+    }
+  }
+  gui::fit
+  save_image -width $width $picture
+}
+
+gui::show [list draw_picture $picture $view $width $macros] false
