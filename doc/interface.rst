@@ -108,7 +108,13 @@ Ports
      - Scan chain outputs. Constant 0 in the RTL.
 
 The parameter ``THREADS`` sets the number of walk threads (default 18, legal
-12 to 24). It changes miss throughput and nothing else that is specified here.
+12 to 24). Each thread walks one miss at a time, and while misses wait every
+thread is walking, so exactly ``THREADS`` walks are in flight. Of ``THREADS`` + 1
+first-time misses offered back to back to an empty slice, each reading *n*
+nodes and no two reading one bank in the same cycle, the first ``THREADS``
+results leave at most one level turnaround (4 cycles) apart, and the last
+leaves at least 4 *n* cycles after the first. ``THREADS`` changes this count
+and miss throughput, and nothing else that is specified here.
 
 Clocks and resets
 -----------------
@@ -120,8 +126,9 @@ the command and acknowledge FIFOs and the reset synchronizers.
 Each reset input enters a synchronizer in its own clock domain, which takes it
 asynchronously and passes it on through further flops, so that the slice sees
 both the fall and the rise of each reset on a clock edge. A fall takes effect
-just after the second rising edge that follows it (the third when the fall
-comes close to an edge), and a rise four or five edges after it. The ring
+just after the second rising edge that follows it, or the third when the fall
+comes close to an edge, that is within 0.1 ns before or after a rising edge of
+its clock. A rise takes effect four or five edges after it. The ring
 reset also has a copy in the ``clk`` domain, taken the same way from the ring
 side's synchronized reset. Each reset must be held low for at least two cycles
 of its own clock. Both clocks must run while either reset is low and after it
@@ -612,12 +619,11 @@ Ring reset alone (``rst_ring_n``)
   rewritten tables answer, with no invalidation needed. A key taken before the
   reset may return a result from before it.
 * Commands that arrive after the release are queued. They run once the flush
-  has ended (all sets cleared and every key taken before the release
-  delivered) and the command in execution at the reset has finished. With
-  ``res_ready`` at 1 the flush ends about 140 ``clk`` cycles after the rise of
-  ``rst_ring_n``, plus the time to deliver the older keys. The command in
-  execution finishes silently at once, except an invalidation that waits for a
-  free pending entry, which waits until a silent entry retires.
+  has ended (all sets cleared and every older key delivered, see
+  `Flush timing`_) and the command in execution at the reset has finished.
+  The command in execution finishes silently at once, except an invalidation
+  that waits for a free pending entry, which waits until a silent entry
+  retires.
 * The node memory is kept. The controller writes a VRF's nodes before its root
   entry, because once the root entry is written keys walk and fill from it,
   and later changes under it need the usual invalidation.
@@ -627,6 +633,50 @@ Ring reset alone (``rst_ring_n``)
   reset may then be reused.
 * No ring word may arrive at the first five rising edges of ``ring_clk`` after
   ``rst_ring_n`` rises. The sixth edge may carry a word, and it is taken.
+
+Flush timing
+^^^^^^^^^^^^
+
+The flush clears one set a cycle, starting at the first ``clk`` edge after the
+ring reset's copy in ``clk`` is released. Clears of one write port are ordered
+core reset clear, then sweeper clear, then flush clear. A cycle in which a
+sweeper clear (an invalidation's clear of matching ways) uses the port
+therefore holds the flush at its set, even when both clear the same set, and
+the flush clears that set in the next free cycle. Every set is still cleared,
+and each such cycle moves the flush end one cycle later. There is at most one
+such cycle for every cached entry that matches a pending invalidation.
+
+The flush ends two cycles after the later of its last set clear and the
+delivery of the last older key. Older keys are the keys taken before the
+release reaches the ``clk`` domain, at most five ``ring_clk`` edges and five
+``clk`` edges after ``rst_ring_n`` rises. Until the flush ends every lookup
+misses, so a key taken after the flush end is the first that can hit, and it
+hits only an entry filled after the flush end, that is after the root entries
+have been written again. The acknowledge of the first command that waited for
+the flush is queued two cycles after the flush end and leaves in the first
+free slot from the third rising edge of ``ring_clk`` after that.
+
+With *s* sweeper clears during the flush and the last older key delivered at
+*d*, the bounds counted from the rise of ``rst_ring_n`` are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - event
+     - earliest
+     - latest
+   * - flush end
+     - 3 ``ring_clk`` + 132 ``clk``
+     - 5 ``ring_clk`` + (134 + *s*) ``clk``, or *d* + 2 ``clk`` if later
+   * - first acknowledge
+     - 5 ``ring_clk`` + 134 ``clk``
+     - the first free slot from 3 ``ring_clk`` + 2 ``clk`` after the
+       latest flush end
+
+With ``res_ready`` at 1, older keys whose results are complete when the set
+clear ends leave one a cycle, so *n* of them move the latest flush end to
+5 ``ring_clk`` + (136 + *s* + *n*) ``clk``.
 
 Test
 ----

@@ -196,8 +196,9 @@ the same way.
 Thread loop
 -----------
 
-A free thread takes the head of the miss queue. Each trie level takes four
-cycles:
+A free thread takes the head of the miss queue. Up to ``THREADS`` walks are
+in flight at once, one per thread context, and exactly ``THREADS`` whenever
+misses wait in the queue. Each trie level takes four cycles:
 
 .. list-table::
    :header-rows: 1

@@ -24,6 +24,8 @@ KEY_WINDOW_START = 207
 KEY_WINDOW_END = 208
 KEY_HOT = 209
 KEY_SPELL_LSB = 210   # cycles of a low spell, 0 for the default
+KEY_BURST = 222       # one of THREADS + 1 walks offered together to an empty slice
+KEY_MUST_MISS = 223   # alone in the slice, under an acknowledged invalidation: must walk
 LINE_END = 255
 
 CLASS_NONE = 0
@@ -50,11 +52,21 @@ FLAG_WALK = 110
 FLAG_POST_AT_ACK = 111
 FLAG_AFTER_SAMPLE = 112   # core reset a given number of cycles after the previous command is sampled
 FLAG_POLL_PENDING = 113   # poll with the tag of the outstanding invalidation
+FLAG_CALIBRATE = 114      # its acknowledge gives the time from a sample to the end of its round
+FLAG_AT_EDGE = 115        # sampled a given number of cycles before the previous command's round ends
+EDGE_LEAD_LSB = 116
 
 # A reset line holds its hold time in bits 15:0 and its delay in bits 31:16: cycles after the
 # previous command was sampled for a core reset, or cycles of settling after the last command
-# for a ring reset.
+# for a ring reset. A ring reset also holds in bits 47:32 how many cached entries match an
+# invalidation sent before it, and in bits 49:48 where its fall lies: mid-cycle, just before or
+# just after a rising edge of ring_clk.
 RESET_DELAY_LSB = 16
+RESET_CLEARS_LSB = 32
+RESET_FALL_LSB = 48
+FALL_MID = 0
+FALL_BEFORE_EDGE = 1
+FALL_AFTER_EDGE = 2
 
 # VRFS AND ROOT TABLE INDICES
 VRF_DEEP = 0x1A5
@@ -71,7 +83,16 @@ VRF_LAST = 0x8C2
 VRF_STRIDES = 0xA5A
 VRF_NO_ROUTE = (0x999, 0xFFE, 0x001)
 VRF_ROUND = 0xB6B
+VRF_CHAIN = 0xC3D
 STRIDE_FAMILIES = ([9, 7, 5, 8, 3], [9, 6, 9, 8], [9, 5, 6, 7, 5], [9, 8, 8, 7])
+
+THREADS = 18          # the slice's thread count
+CHAIN_READS = 8
+
+EDGE_LEADS = 41       # clk cycles; covers the posting bound and the acknowledge's way back
+
+FLUSH_STREAM = 48      # cached sets that a sweeper clears while the flush waits to clear them
+FLUSH_STREAM_AT = 132  # keys taken every cycle from the third ring reset to the first of them
 
 SWEEP_OFFSETS = 16
 SWEEP_KEYS = 30
@@ -306,7 +327,8 @@ def edge_address(level1, level2=0, level3=0):
 
 class Key:
     def __init__(self, vrf, addr, gap=0, isolate=False, klass=CLASS_NONE, ready_mode=READY_KEEP,
-                 forced_slots=False, window_start=False, window_end=False, hot=False, spell=0):
+                 forced_slots=False, window_start=False, window_end=False, hot=False, spell=0, burst=False,
+                 must_miss=False):
         self.vrf = vrf
         self.addr = addr
         self.gap = gap
@@ -318,12 +340,15 @@ class Key:
         self.window_end = window_end
         self.hot = hot
         self.spell = spell
+        self.burst = burst
+        self.must_miss = must_miss
 
 
 class Command:
     def __init__(self, word, at_key=0, switch=False, post=False, fence=False, drain=False,
                  hold_keys=False, walk=False, reset_core=0, reset_ring=0, post_at_ack=False,
-                 reset_delay=0, after_sample=False, poll_pending=False):
+                 reset_delay=0, after_sample=False, poll_pending=False, calibrate=False, edge_lead=None,
+                 fall=FALL_MID):
         self.word = word
         self.at_key = at_key
         self.switch = switch
@@ -338,6 +363,10 @@ class Command:
         self.reset_delay = reset_delay
         self.after_sample = after_sample
         self.poll_pending = poll_pending
+        self.calibrate = calibrate
+        self.edge_lead = edge_lead
+        self.fall = fall
+        self.clears = 0
         self.status = m.STATUS_DONE
 
 
@@ -461,8 +490,29 @@ class Case:
             value |= int(key.window_end) << KEY_WINDOW_END
             value |= int(key.hot) << KEY_HOT
             value |= key.spell << KEY_SPELL_LSB
+            value |= int(key.burst) << KEY_BURST
+            value |= int(key.must_miss) << KEY_MUST_MISS
             key_lines.append(value)
         key_lines.append(1 << LINE_END)
+
+        # Entries that a sweeper clear can meet during a ring reset's flush: filled keys from before
+        # the reset under any invalidation sent before it.
+        state = m.Slice()
+        prefixes = []
+        for command in self.commands:
+            if command.reset_ring:
+                cached = {(key.vrf, key.addr) for key in self.keys[:command.at_key] if state.fills(key.vrf, key.addr)}
+                command.clears = min(512, sum(1 for vrf, addr in cached if any(
+                    vrf == p_vrf and (addr ^ p_prefix) >> (32 - p_length) == 0 if p_length else vrf == p_vrf
+                    for p_vrf, p_prefix, p_length in prefixes)))
+                state.ring_reset()
+            elif not command.reset_core:
+                state.apply(command.word)
+                if (command.word >> 79) & 3 == m.OP_INVALIDATE:
+                    data = command.word & ((1 << 64) - 1)
+                    length = (data >> 32) & 0x3F
+                    if length <= 32:
+                        prefixes.append(((data >> 38) & 0xFFF, data & 0xFFFFFFFF, length))
 
         script_lines = []
         for command in self.commands:
@@ -472,7 +522,8 @@ class Case:
             if command.reset_core:
                 value = command.reset_core | command.reset_delay << RESET_DELAY_LSB
             if command.reset_ring:
-                value = command.reset_ring | command.reset_delay << RESET_DELAY_LSB
+                value = command.reset_ring | command.reset_delay << RESET_DELAY_LSB \
+                    | command.clears << RESET_CLEARS_LSB | command.fall << RESET_FALL_LSB
             value |= command.at_key << AT_KEY_LSB
             value |= int(command.switch) << FLAG_SWITCH
             value |= int(command.post) << FLAG_POST
@@ -486,6 +537,9 @@ class Case:
             value |= int(command.post_at_ack) << FLAG_POST_AT_ACK
             value |= int(command.after_sample) << FLAG_AFTER_SAMPLE
             value |= int(command.poll_pending) << FLAG_POLL_PENDING
+            value |= int(command.calibrate) << FLAG_CALIBRATE
+            if command.edge_lead is not None:
+                value |= 1 << FLAG_AT_EDGE | command.edge_lead << EDGE_LEAD_LSB
             script_lines.append(value)
         script_lines.append(1 << 127)
 
@@ -499,6 +553,11 @@ class Case:
 
 
 # TESTS
+
+def place_key(vrf, addr, target):
+    """The address with its low seven bits changed so that the key falls in the target set."""
+    return addr ^ m.cache_index(vrf, addr) ^ target
+
 
 def loaded_state(case):
     state = m.Slice()
@@ -547,8 +606,26 @@ def case_mixed(tries):
     return case
 
 
-def case_miss(tries, name="miss", seed=13, total=2200, window=(400, 2000)):
-    case = Case(name, tries, ["deep"], seed=seed)
+def chain_nodes(rng, region, reads):
+    """A chain of stride-1 nodes whose level-n node sits in bank n - 1, and the path bits it follows."""
+    allocator = m.Allocator(*region)
+    path = rng.getrandbits(reads)
+    addresses = [allocator.alloc(8) + level for level in range(reads)]
+    nodes = {}
+    for level in range(reads - 1):
+        bit = (path >> (reads - 2 - level)) & 1
+        nodes[addresses[level]] = m.pointer(1, addresses[level + 1] - bit)
+    nodes[addresses[-1]] = m.leaf(random_result(rng))
+    root_bit = path >> (reads - 1)
+    return nodes, addresses[0] - root_bit, path
+
+
+def case_miss(tries, name="miss", seed=13, total=2200, window=(400, 2000), burst=True):
+    rng = random.Random(seed + 100)
+    nodes, chain_base, path = chain_nodes(rng, UPDATE_REGION, CHAIN_READS)
+    roots = tries.roots()
+    roots[15] = m.root_entry(VRF_CHAIN, 1, chain_base)
+    case = Case(name, tries, ["deep"], seed=seed, nodes=nodes if burst else None, roots=roots if burst else None)
     loaded_state(case)
     shuffle = list(range(16))
     for index in range(total):
@@ -556,11 +633,21 @@ def case_miss(tries, name="miss", seed=13, total=2200, window=(400, 2000)):
             case.rng.shuffle(shuffle)
         addr = case.deep_key(index, shuffle)
         case.key(VRF_DEEP, addr, window_start=index == window[0], window_end=index == window[1])
+
+    # THREADS + 1 first-time misses of the chain offered back to back to an empty slice. In any
+    # cycle the walks in flight read nodes of different levels, so no two share a bank.
+    if burst:
+        low = rng.sample(range(1 << (32 - CHAIN_READS)), THREADS + 1)
+        for index, bits in enumerate(low):
+            addr = (path << (32 - CHAIN_READS)) | bits
+            if len(case.walk(VRF_CHAIN, addr)[1]) != CHAIN_READS:
+                raise ValueError("burst key leaves the chain")
+            case.key(VRF_CHAIN, addr, gap=4 if index == 0 else 0, isolate=index == 0, burst=True)
     return case
 
 
 def case_virus(tries):
-    return case_miss(tries, name="virus", seed=14, total=3600, window=(300, 3500))
+    return case_miss(tries, name="virus", seed=14, total=3600, window=(300, 3500), burst=False)
 
 
 def case_update(tries):
@@ -820,6 +907,11 @@ def case_ring_reset(tries):
             break
     set_a = m.cache_index(VRF_ZERO, addr_a)
 
+    # The sets that the third reset's flush meets sweeper clears in. No other key reads them.
+    stream_sets = [i for i in range(127, -1, -1) if i != set_a][:FLUSH_STREAM]
+    excluded = set(stream_sets) | {set_a}
+    open_sets = [i for i in range(128) if i not in excluded]
+
     history = []
 
     def traffic(count, gaps=(0, 0, 1, 2), every_a=0, **first):
@@ -835,7 +927,7 @@ def case_ring_reset(tries):
                     vrf, addr, new = VRF_MULTI, case.multi_key(rng.randint(1, 8)), True
                 else:
                     vrf, addr, new = VRF_ZERO, rng.getrandbits(32), True
-                if m.cache_index(vrf, addr) != set_a:
+                if m.cache_index(vrf, addr) not in excluded:
                     break
             if new:
                 history.append((vrf, addr))
@@ -867,7 +959,7 @@ def case_ring_reset(tries):
         case.command(m.invalidate(VRF_MULTI, rng.getrandbits(32), 32), at_key=first_reset + 2)
     for _ in range(3):
         case.filler_write(first_reset + 2)
-    case.command(0, at_key=first_reset + 3, reset_ring=3, reset_delay=24)
+    case.command(0, at_key=first_reset + 3, reset_ring=3, reset_delay=24, fall=FALL_BEFORE_EDGE)
     for addr in sorted(fresh.nodes):
         case.command(m.node_write(addr, fresh.nodes[addr]), at_key=first_reset + 3)
     roots = tries.roots()
@@ -883,17 +975,49 @@ def case_ring_reset(tries):
     case.command(m.invalidate(VRF_MULTI, history[-100][1], 24), at_key=second_reset + 2)
     for _ in range(2):
         case.filler_write(second_reset + 2)
-    case.command(0, at_key=second_reset + 3, reset_ring=3, reset_delay=2)
+    case.command(0, at_key=second_reset + 3, reset_ring=3, reset_delay=2, fall=FALL_AFTER_EDGE)
     reload(tries.roots(), second_reset + 3, second_reset + 3, hold=False)
 
-    # Third reset, with res_ready high, so that the set clear holds back the first command.
+    # Third reset, with res_ready high, so that the set clear holds back the first command. Each
+    # set of the stream holds a key of the multi-level VRF under a /16 that is pending at the reset,
+    # and a key of the zero VRF whose result the reload changes. Keys are taken in every cycle
+    # around the reset, so no idle slot sweeps those sets. Once the flush is well into them, the
+    # /16 keys read the sets from the top down, one a cycle, and their sweeper clears hold the
+    # flush at its set until the stream reaches that set and clears it in the same cycle. The
+    # zero keys must see the reloaded tables afterwards, so the flush must clear every set.
+    multi_base = case.multi_key(3) & 0xFFFF0000
+    stream_multi = [place_key(VRF_MULTI, multi_base | rng.getrandbits(16), target) for target in stream_sets]
+    stream_zero = []
+    for target in stream_sets:
+        while True:
+            addr = place_key(VRF_ZERO, rng.getrandbits(32), target)
+            old, new = case.state.lookup(VRF_ZERO, addr)[0], fresh_state.lookup(VRF_ZERO, addr)[0]
+            if old != new and old not in reserved and new not in reserved:
+                stream_zero.append(addr)
+                break
+    traffic(100, every_a=50)
+    for multi, zero in zip(stream_multi, stream_zero):
+        case.key(VRF_MULTI, multi)
+        case.key(VRF_ZERO, zero)
+    traffic(100, every_a=50)
     third_reset = len(case.keys) + 60
-    traffic(700, every_a=50)
+    traffic(40, every_a=50)
+    case.command(m.invalidate(VRF_MULTI, multi_base, 16), at_key=third_reset - 60)
     case.command(m.invalidate(VRF_MULTI, history[-100][1], 24), at_key=third_reset - 40)
     for _ in range(4):
         case.filler_write(third_reset - 10)
+    for _ in range(20 + FLUSH_STREAM_AT):
+        case.key(VRF_NO_ROUTE[0], place_key(VRF_NO_ROUTE[0], rng.getrandbits(32), rng.choice(open_sets)))
+    for addr in stream_multi:
+        case.key(VRF_MULTI, addr)
+    for _ in range(20):
+        case.key(VRF_NO_ROUTE[0], place_key(VRF_NO_ROUTE[0], rng.getrandbits(32), rng.choice(open_sets)))
     case.command(0, at_key=third_reset, reset_ring=3)
     reload(roots, third_reset, third_reset, hold=False)
+    traffic(300, every_a=50)
+    for addr in stream_zero:
+        case.key(VRF_ZERO, addr)
+    traffic(200, every_a=50)
     for at_key in range(third_reset + 100, len(case.keys) - 50, 100):
         case.filler_write(at_key)
     return case
@@ -1163,6 +1287,31 @@ def case_round_edge(tries):
     case.commands[-1].hold_keys = True
     for addr in [walkers[2]] + walkers[:2] + walkers[3:]:
         case.key(VRF_ROUND, addr)
+
+    # Round end found from the ports. Four cached keys under one /21 fill a set of their own. Once
+    # the last key is taken, a /32 that matches nothing opens a round on an otherwise idle slice,
+    # and its acknowledge gives the time from its sample to the round end. Each trial then opens such a round again and samples the /21
+    # the given lead before its end, over every lead from one beyond the posting bound and the
+    # acknowledge's way back to the other side of the end. After the /21's acknowledge every key
+    # under it must walk again, which also fills the set for the next trial.
+    used = {m.cache_index(key.vrf, key.addr) for key in case.keys}
+    edge_set = rng.choice([i for i in open_sets if i not in used])
+    wide = case.multi_key(3) & 0xFFFFF800
+    edge_keys = [place(VRF_MULTI, wide | (high << 7), edge_set) for high in rng.sample(range(16), 4)]
+    for klass in (CLASS_NONE, CLASS_EXACT):
+        for addr in edge_keys:
+            case.key(VRF_MULTI, addr, gap=4, isolate=True, klass=klass)
+    opener = m.invalidate(VRF_NO_ROUTE[2], rng.getrandbits(32), 32)
+    case.command(opener, at_key=len(case.keys), drain=True, calibrate=True)
+    spare_sets = [i for i in range(64, 128) if i not in used and i != edge_set]
+    for lead in range(0, EDGE_LEADS, 2):
+        for extra in range(4):
+            case.command(opener, at_key=len(case.keys), drain=True)
+            for index, target in enumerate(rng.sample(spare_sets, extra)):
+                case.key(VRF_NO_ROUTE[0], place(VRF_NO_ROUTE[0], rng.getrandbits(32), target), gap=40 if index == 0 else 0)
+            case.command(m.invalidate(VRF_MULTI, wide, 21), at_key=len(case.keys), edge_lead=lead, hold_keys=True)
+            for addr in edge_keys:
+                case.key(VRF_MULTI, addr, gap=4, isolate=True, must_miss=True)
     return case
 
 
