@@ -108,28 +108,7 @@ gds: route
 	  --allow-empty 'fake*' --out $(FLOW_DIR)/final.gds
 
 # HAND-OFF VIEWS
-# GDS, LEF abstract, netlist, SPEF, the SDC of each mode and a timing model of each corner,
-# each corner in a session of its own.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES := func shift
-HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
-CLEAN_PATHS += $(HANDOFF_DIR)
-
-handoff: gds
-	@mkdir -p $(HANDOFF_DIR)/work
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/rlu_slice.gds
-	$(HANDOFF_ENV) $(FLOW_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/work/abstract.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/work/abstract.log; exit 1; }
-	for mode in $(HANDOFF_MODES); do \
-	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode $(FLOW_RUN) flow/constraints_view.tcl > $(HANDOFF_DIR)/work/sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/work/sdc_$$mode.log; exit 1; }; \
-	done
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(FLOW_RUN) flow/timing_model.tcl > $(HANDOFF_DIR)/work/model_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/work/model_$$corner.log; exit 1; }; \
-	done
-	ls -l $(HANDOFF_DIR)
+include flow/handoff.mk
 
 # CLOCK SKEW
 # The core clock's skew over every register and macro clock pin, at each corner, on the

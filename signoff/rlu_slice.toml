@@ -15,6 +15,17 @@ sdc = ["constraints/rlu_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/rlu_slice.shift.sdc"]
 
+# COMMITTED HAND-OFF VIEWS
+# The abstract and the timing models under handoff/ are copies of the last hand-off build
+# (make handoff, then make handoff-views).
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
