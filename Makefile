@@ -18,6 +18,7 @@ include tools/tools.mk
 -include flow/pictures.mk
 -include flow/power.mk
 -include flow/reports.mk
+-include flow/integration.mk
 -include model/model.mk
 -include tools/checks.mk
 

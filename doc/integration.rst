@@ -8,7 +8,10 @@ south edge, and carries the packet buffer's 320-bit bus from west to east
 through two of that bus's pipeline stages.
 
 These notes give what the chip must provide and respect around the block. The
-port behaviour itself is specified in the Balaton-RLU interface.
+port behaviour itself is specified in the Balaton-RLU interface. The layout
+figures are those of run ``spares``, the layout with spare cells and scan
+chains ordered along the clock tree's leaves (commit ab8b0fb), and every table
+names the run that it comes from.
 
 Clocks and resets
 -----------------
@@ -46,6 +49,45 @@ clock edge, so the parser and the next-hop stage see them as ordinary
 registered outputs. A result that was offered until then is withdrawn and is
 not delivered, and the next-hop stage must accept that.
 
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The insertion is the mean arrival of the rising edge at the block's
+registers, measured from its clock pin with the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 264.0 ps
+     - 190.2 ps
+     - 148.9 ps
+   * - ``ring_clk``
+     - 144.1 ps
+     - 101.9 ps
+     - 78.3 ps
+
+The figures are the clock arrivals of the whole sign-off of run ``spares``,
+and the functional and shift modes give the same. At SS the port registers
+lie within 14.5 ps of the mean for ``clk`` and 4.4 ps for ``ring_clk``.
+
+The port budgets below are counted from this mean arrival and not from the
+clock pin. The chip's tree must therefore reach each slice's ``clk`` pin
+earlier than the registers of the parser, the next-hop stage and the packet
+buffer's neighbouring stages by the block's insertion, so that all of them
+see the same edge. ``ring_clk`` must likewise reach each slice that much
+earlier than the ring controller's registers, and all eight slices' pins at
+the same time. A clock tree builder takes this as the pin's insertion delay,
+and the Liberty models carry it as the clock tree path of each clock pin.
+The block's insertion at SS is about 1.8 times that at FF, and the chip's
+own tree need not scale alike, so a tree that is balanced at SS must be
+checked again for hold at FF across the boundary.
+
 Port timing budgets
 -------------------
 
@@ -79,34 +121,124 @@ mode constrains only the scan ports.
      - ``ring_clk``
      - 1.6 ns
 
-Every port lands on or leaves from a register next to its pins. The chip's
-clock tree must deliver ``clk`` to the block with the same insertion as to
-the parser, the next-hop stage and the packet buffer's neighbouring stages,
-because the budgets above assume that.
+Every port lands on or leaves from a register next to its pins. The Liberty
+models of the hand-off, one for each of SS, TT and FF, carry the block's own
+side of every port path as measured on the routed layout, clock insertion
+included, so the chip's timing with them checks the neighbours against the
+budgets directly. The models leave out the exceptions of the clock crossings,
+which end inside the block, and are the tighter for it.
 
 The bus adds exactly two ``clk`` cycles between ``bus_in`` and ``bus_out``.
 The packet buffer counts them as two of its own pipeline stages.
 
-Pin sides
----------
+Pins
+----
+
+The table gives each interface's pins as the LEF abstract of run ``spares``
+places them. Positions run along the edge from the die's south-west corner,
+in x on the north and south edges and in y on the west and east edges, over a
+die of 203.256 x 127.170 um. ``make pin-map`` writes the same table to
+``build/flow/pin_map.rpt`` from the abstract and fails on any pin that
+belongs to no interface or does not sit on one die edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 22 12 12 14 14 12
 
-   * - edge
+   * - interface
+     - side
+     - layers
+     - from (um)
+     - to (um)
      - pins
-   * - north
-     - Key port west of centre, result port east of centre, ``clk`` and
-       ``rst_n``.
-   * - west
-     - ``bus_in``, in the lowest 24 um of the edge.
-   * - east
-     - ``bus_out``, in the lowest 24 um of the edge.
-   * - south
-     - Ring ports, scan ports, ``ring_clk`` and ``rst_ring_n``.
+   * - key
+     - north
+     - M5, M7
+     - 91.264
+     - 93.728
+     - 46
+   * - result
+     - north
+     - M5, M7
+     - 141.024
+     - 142.104
+     - 20
+   * - bus in
+     - west
+     - M4, M6
+     - 2.304
+     - 24.888
+     - 320
+   * - bus out
+     - east
+     - M4, M6
+     - 2.304
+     - 24.888
+     - 320
+   * - ring in
+     - south
+     - M5, M7
+     - 40.320
+     - 68.896
+     - 86
+   * - ring out
+     - south
+     - M5, M7
+     - 103.680
+     - 108.320
+     - 86
+   * - clock ``clk``
+     - north
+     - M5
+     - 101.616
+     - 101.640
+     - 1
+   * - clock ``ring_clk``
+     - south
+     - M5
+     - 101.616
+     - 101.640
+     - 1
+   * - reset ``rst_n``
+     - north
+     - M5
+     - 101.136
+     - 101.160
+     - 1
+   * - reset ``rst_ring_n``
+     - south
+     - M5
+     - 102.096
+     - 102.120
+     - 1
+   * - scan
+     - south
+     - M5
+     - 3.168
+     - 200.088
+     - 17
 
-The exact pin positions and layers are in the LEF abstract.
+Both clocks enter at the centre of their edge. The scan pins of each chain
+are listed under Scan.
+
+Slices in a row
+---------------
+
+The bus chains the slices from west to east. ``bus_out`` of one slice feeds
+``bus_in`` of the slice to its east, and each slice adds its two cycles. The
+two edges do not hold bit *i* at the same height and layer (50 of the 320
+bits match in run ``spares``), so abutted slices are not connected by
+abutment and the chip routes the bus in a channel between them. With the
+block's own share of 400 ps at each edge, the wire between two slices has
+515 - 400 = 115 ps at SS, the difference in insertion between the two slices
+included.
+
+The ring runs the same way. ``ring_in`` lies west of the south edge's centre
+and ``ring_out`` east of it, so ``ring_out`` of one slice meets ``ring_in`` of
+its east neighbour over 135 to 169 um of wire, plus the channel between the
+two slices, and the hops stay short. With the slices in one row, the leg from
+the last slice back to the controller spans the row and is the longest wire
+of the ring.
 
 Ring controller
 ---------------
@@ -141,28 +273,180 @@ the ring.
 Power
 -----
 
-The block uses M1 to M7 for signals and M8 and M9 for power only. Its grid
-ends in wide M9 straps under the bumps, which are placed at a 50 um pitch
-over the whole block, alternating VDD and VSS in a checkerboard on a grid
-centred on the die. The chip supplies VDD at 0.7 V nominal and VSS through
-these bumps. No chip-level signal can cross the block, since every routing
-layer above it is in use.
+The block uses M1 to M7 for signals and M8 and M9 for power only. Its supply
+pins are the M9 straps, 3 um wide at a pitch of 8 um for each rail, which run
+the full height of the die, and the ends of the 2 um M8 straps on the west and
+east edges. The chip supplies VDD at 0.7 V nominal and VSS through bumps on
+the M9 straps.
+
+The block expects bumps at a 50 um pitch on a grid centred on the die, with
+VDD at the centre and the rails alternating in a checkerboard. Over the die
+that gives 15 sites:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - y / x (um)
+     - 1.628
+     - 51.628
+     - 101.628
+     - 151.628
+     - 201.628
+   * - 113.585
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 63.585
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 13.585
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Each bump is a 16 um pad, fed into the M9 straps of its own rail under the
+pad at three points on each strap, at the bump's height and 5.333 um above
+and below it. A bump inside the die covers two such straps and one of the
+west or east column covers one, since its pad reaches 6.4 um past the die
+edge. That makes 36 feed points for each rail, and they are the power sources
+of the sign-off configuration, which match the routed layout of run
+``spares``. On a chip-wide checkerboard of the same pitch a slice sees this
+pattern only if its centre sits on a VDD site. The centres of two slices
+must therefore be a whole number of pitches apart in x and in y, and the two
+numbers must add up to an even number.
+
+By the 4 mW rule, with the cells at TT under the activity of a netlist run
+and each SRAM at 4 mW per access a cycle at its measured access rate, the
+slice draws this much (run ``reset-flush``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - workload
+     - power
+     - current per rail at 0.70 V
+   * - virus
+     - 52.0 mW
+     - 74.2 mA
+   * - mixed stream
+     - 44.1 mW
+     - 63.0 mA
 
 The IR-drop limit is 3% of nominal at 1.25 times the virus power, or 2.4% at
 the virus power. The block is signed off at 2.4% static drop measured from its
 bumps, which is its whole share. A drop in any level above the bumps, in the
 package or the chip's supply, adds to the block's, so the limit for the chip
-as a whole must be shared out between the levels. The virus IR map at 1.25
-times is part of the hand-off, and its SRAM power is an estimate.
+as a whole must be shared out between the levels. The whole sign-off of run
+``spares`` measured 1.97% (13.8 mV) at the virus power. If the limit holds
+from the chip's supply down, that leaves 0.43% (3.0 mV) for the levels above
+the bumps. The virus
+IR map at 1.25 times is part of the hand-off, and its SRAM power is an
+estimate.
+
+Blockages and keep-outs
+-----------------------
+
+The LEF abstract blocks every metal from M1 to M9, and the threshold implant
+layers, over the whole die. The chip can therefore neither place cells nor
+route over the block, its own power included, and no chip signal crosses it.
+The chip reaches the signal pins from outside the die edge and the supply
+only through the bumps.
+
+The abstract has no halo beyond the die. The block's rows stop 2.16 um inside
+the die edge, so chip cells may stand against it. The chip's own M8 and M9
+straps must keep their spacing to the block's straps that end at the die edge
+(M9 on the north and south edges, M8 on the west and east edges), or join
+them on the same rail.
 
 Scan
 ----
 
-The block has full scan in 8 chains. Chains 0 to 6 are clocked by ``clk`` and
-chain 7 by ``ring_clk``, so no chain crosses a clock. Chain ``i`` runs from
-``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz on both clocks with
-``scan_en`` at 1, which also opens every clock gate. In the functional mode
-``scan_en`` must be 0. The chain lengths are in the runs table.
+The block has full scan in 8 chains, stitched by location after placement and
+reordered along the clock tree's leaves once the tree is built. Chains 0 to 6
+are clocked by ``clk`` and chain 7 by ``ring_clk``, so no chain crosses a
+clock. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at
+100 MHz on both clocks with ``scan_en`` at 1, which also opens every clock
+gate. In the functional mode ``scan_en`` must be 0. ``scan_en`` enters at
+103.116 um on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 18 22 22
+
+   * - chain
+     - clock
+     - flops
+     - polarity
+     - ``scan_in`` at x (um)
+     - ``scan_out`` at x (um)
+   * - 0
+     - ``clk``
+     - 1,024
+     - true
+     - 3.180
+     - 29.580
+   * - 1
+     - ``clk``
+     - 1,025
+     - inverting
+     - 31.596
+     - 57.996
+   * - 2
+     - ``clk``
+     - 1,025
+     - inverting
+     - 60.012
+     - 86.412
+   * - 3
+     - ``clk``
+     - 1,025
+     - inverting
+     - 88.428
+     - 114.828
+   * - 4
+     - ``clk``
+     - 1,025
+     - inverting
+     - 116.844
+     - 143.244
+   * - 5
+     - ``clk``
+     - 1,025
+     - inverting
+     - 145.260
+     - 171.660
+   * - 6
+     - ``clk``
+     - 1,025
+     - inverting
+     - 173.676
+     - 200.076
+   * - 7
+     - ``ring_clk``
+     - 760
+     - true
+     - 100.620
+     - 102.636
+
+The lengths and polarities are those of the scan chain report of run
+``spares``, and a shift simulation of the final netlist passed 200 bits
+through every chain with no error. An inverting chain delivers at
+``scan_out`` the complement of the bits shifted in. The chains hold all 7,934
+scan flops. The 80 spare flops are in no chain.
+
+A pattern takes 1,025 shift cycles for the longest chains and one capture
+cycle, so 1,026 cycles or 10.26 us at 100 MHz, with each unload overlapping
+the next load. Chain 7 is shorter and needs 265 cycles of padding at the
+tester.
 
 Hand-off views
 --------------
@@ -189,7 +473,68 @@ Hand-off views
      - Constraints of the functional and shift modes
 
 The virus IR map at 1.25 times and the virus run's vectors are handed over
-with them.
+with them. The SRAM macros have no layout in the kit and are empty cells in
+the GDS.
 
 The runs table records which views the last full run has built and whether
 that run was signed off. A view that it does not list has not been built yet.
+
+Checks at the chip level
+------------------------
+
+The block's sign-off covers the block alone. These must be checked again
+with the slices in place:
+
+* Timing across every slice boundary at SS, TT and FF with the Liberty
+  models, and once with the final netlist and SPEF of the hand-off in place
+  of the models, to confirm them.
+* The chip's insertion of ``clk`` and ``ring_clk`` at each slice against the
+  block's own (see `Clock insertion`_), at every corner, with hold at FF.
+* The ring at 4 ns, every hop and the return to the controller. The ring
+  budgets of 1.6 ns on each side do not by themselves close a hop between two
+  slices, because each side may use up to 2.372 ns inside its block.
+* The bus hop between slices, wire and difference in insertion together.
+* Static IR drop from the supply through the package, the bumps and the pads
+  down to the block's bumps, within the chip's share of the limit.
+* Antenna on every chip net that ends at a block pin. The abstract carries
+  no antenna gate area, so this needs the merged layout or the block's gate
+  areas.
+* DRC at the block boundary on the merged layout, around the pins and the
+  power straps that reach the die edge.
+* Scan shift through all eight chains of every slice from the chip's test
+  ports.
+
+Spare cells
+-----------
+
+For a later fix in metal alone, the block holds 64 spare groups. The spare
+cell report of the layout (``build/flow/spare_cells.rpt``) lists their
+positions. Each group holds one of each of these RVT cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cell
+     - use
+   * - ``TIELOx1``
+     - ties every input of the group low
+   * - ``NAND2xp5``, ``NOR2xp33``, ``INVx1``, ``BUFx2``
+     - logic
+   * - ``AO22x1``
+     - two-input mux with the group's inverter on its select, since the kit
+       has no mux cell
+   * - ``SDFHx1`` on ``clk``
+     - spare flop, in every group
+   * - ``SDFHx1`` on ``ring_clk``
+     - spare flop, in the 16 groups with a ``ring_clk`` register within
+       30 um
+
+The groups start from a grid of 12 by 6 over the core, move off the macros,
+their halos and the bus stage fences, and are dropped where they would stand
+within 8 um of another group. Every row of run ``spares`` lies within 17.5 um
+of a group. A flop's clock pin hangs on the nearest leaf of its clock's tree,
+added after the tree was balanced, and its data, scan input and scan enable
+are tied low. Outputs are open, and the gates and ties are kept from sizing
+and repair, so the group is intact for an ECO. In run ``spares`` the groups
+hold 464 cells.
