@@ -209,3 +209,90 @@ settled in the interface.
      - ``+test=ring``: every response is checked for op against its tag, and
        a poll carrying an overdue invalidation's tag gets an empty answer
        before the real acknowledge.
+
+Reading of the built design
+---------------------------
+
+A reading of the repository as built, from the point of view of chip
+integration and without running the flow, raised nine more cases. None
+changed the architecture. The design changed only in its scan order and its
+spare cells, the testbench and the documents in the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R18
+     - A thread context that is never loaded leaves a slice with one walk
+       fewer, and the bench passed it as a legal smaller slice. Miss
+       throughput scales with the thread count, so this is a defect.
+     - moderate
+     - The specification states that exactly ``THREADS`` walks are in
+       flight while misses wait, and the interface gives the timing of
+       ``THREADS`` + 1 walks offered together.
+     - ``+test=miss``, which now catches both lost-thread mutants.
+   * - R19
+     - The round-edge run caught its mutants only with delays tuned to the
+       present pipeline, so a pipeline change could let them survive.
+     - minor
+     - The run measures the sweeper round's end from an acknowledge and
+       posts over a range of leads around it.
+     - ``+test=round_edge``.
+   * - R20
+     - The ring-reset flush had no checked bound, the case of a sweeper
+       clear and a flush clear in one cycle was not aimed at, and "close to
+       an edge" had no number.
+     - moderate
+     - The interface gives the flush bounds as a formula, the order of the
+       two clears and 0.1 ns as close to an edge.
+     - ``+test=ring_reset``, with its bounds asserted, keys streamed under a
+       pending invalidation through the flush, and resets 0.05 ns either
+       side of an edge.
+   * - R21
+     - The worst paths and the 29 tracks over capacity after global routing
+       were not on record.
+     - minor
+     - None needed in the design.
+     - ``make worst-paths`` and the congestion picture, in the run record
+       of the layout with spare cells.
+   * - R22
+     - 2,983 hold buffers, 6% of the instances, with no account of what set
+       them.
+     - moderate
+     - Most sat on scan links between two clock tree leaves, which get
+       little of the common path back. The chains are restitched in leaf
+       order after the tree is built, with the hold margin at FF kept.
+     - ``make hold-buffers``, in the run record of the layout with spare
+       cells.
+   * - R23
+     - The routed picture was too small to read.
+     - minor
+     - Pictures at full width of the routed layout, placement density,
+       clock trees, congestion and drop maps.
+     - ``make runs-pictures``.
+   * - R24
+     - Sign-off's power figure counts each SRAM twice, and the documents
+       gave no power by the rule for integration.
+     - moderate
+     - The README and the integration notes give the slice's power with the
+       SRAMs by the 4 mW rule, for the virus and the mixed stream.
+     - ``make power-rule``.
+   * - R25
+     - A production block carried no spare cells, so a later fix would need
+       new base layers.
+     - moderate
+     - 64 spare groups over the core, inside the frozen outline, with timing,
+       routing and sign-off closed with them. Sign-off needed no entry for
+       them.
+     - The floorplan check's spare group, and the whole sign-off.
+   * - R26
+     - The protocol models ran outside CI, so a protocol change could land
+       unchecked.
+     - minor
+     - CI installs rumur and runs ``make model``.
+     - ``.ci/run``.
