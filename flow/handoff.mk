@@ -50,21 +50,40 @@ handoff-manifest:
 # session. The functional mode times every group, and shift the scan ports alone, since the
 # models are written from the functional SDC.
 VIEWS_CHECK_DIR := $(HANDOFF_DIR)/check
-# A model may read up to 5 ps better than flat timing, for its table interpolation. The
-# allowed pessimism is set in the comparison script.
+SIGNOFF_REPORTS += check-views check-views-bad handoff-manifest
+VIEWS_FLAT_DIR := $(VIEWS_CHECK_DIR)/flat
+VIEWS_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
+VIEWS_FLAT := $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_FLAT_DIR)/$(session)_flat.tsv)
+# The model's tables are interpolated, so it may read up to 5 ps either side of flat timing
+# without common-path credit. The script adds the measured difference in each clock port
+# driver's delay, which drives the model's lumped pin load instead of the routed net.
 VIEWS_TOLERANCE_PS := 5
-VIEWS_RUN = VIEWS_DIR=$(HANDOFF_DIR) VIEWS_WORK=$(VIEWS_CHECK_DIR) sta -threads $(CPUS) -no_splash -exit scripts/model_vs_flat.tcl
-VIEWS_COMPARE = python3 scripts/model_vs_flat.py --models $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rlu_slice_$(corner).lib) \
+VIEWS_RUN = VIEWS_DIR=$(HANDOFF_DIR) sta -no_splash -exit -threads $(1) scripts/model_vs_flat.tcl
+VIEWS_COMPARE = python3 scripts/model_vs_flat.py --flat $(VIEWS_FLAT_DIR) \
+  --models $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rlu_slice_$(corner).lib) \
   --tolerance-ps $(VIEWS_TOLERANCE_PS)
 
-check-views:
+# Flat timing takes 6 to 12 minutes a session, so it is kept until the layout, its SDC or the
+# script changes, and the four sessions run side by side on a thread each.
+$(VIEWS_FLAT_DIR)/%_flat.tsv: $(HANDOFF_DIR)/rlu_slice.v $(HANDOFF_DIR)/rlu_slice.spef \
+  $(foreach mode,$(HANDOFF_MODES),constraints/rlu_slice.$(mode).sdc) scripts/model_vs_flat.tcl
+	@mkdir -p $(VIEWS_FLAT_DIR)
+	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_VIEW=flat \
+	  VIEWS_WORK=$(VIEWS_FLAT_DIR) VIEWS_OUT=$@ $(call VIEWS_RUN,1) > $(VIEWS_FLAT_DIR)/$*_flat.log 2>&1 \
+	  || { rm -f $@; tail -20 $(VIEWS_FLAT_DIR)/$*_flat.log; exit 1; }
+
+views-flat:
+	$(MAKE) --no-print-directory -j $(CPUS) $(VIEWS_FLAT)
+
+# The model sessions take seconds and always run.
+check-views: views-flat
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	for mode in $(HANDOFF_MODES); do for corner in SS FF; do for view in flat model; do \
-	  session=$(VIEWS_CHECK_DIR)/$${mode}_$${corner}_$$view; \
-	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_VIEW=$$view VIEWS_OUT=$$session.tsv $(VIEWS_RUN) > $$session.log 2>&1 \
-	    || { tail -20 $$session.log; exit 1; }; \
-	done; done; done
-	$(VIEWS_COMPARE) --folder $(VIEWS_CHECK_DIR) --modes $(HANDOFF_MODES) --report $(HANDOFF_DIR)/model_vs_flat.rpt
+	for session in $(VIEWS_SESSIONS); do \
+	  VIEWS_MODE=$${session%_*} VIEWS_CORNER=$${session#*_} VIEWS_VIEW=model VIEWS_WORK=$(VIEWS_CHECK_DIR) \
+	    VIEWS_OUT=$(VIEWS_CHECK_DIR)/$${session}_model.tsv $(call VIEWS_RUN,$(CPUS)) \
+	    > $(VIEWS_CHECK_DIR)/$${session}_model.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/$${session}_model.log; exit 1; }; \
+	done
+	$(VIEWS_COMPARE) --model $(VIEWS_CHECK_DIR) --modes $(HANDOFF_MODES) --report $(HANDOFF_DIR)/model_vs_flat.rpt
 
 # The comparison must fail on an SS model whose clock-to-output arcs of key_ready are 40 ps
 # early. It reads the flat timing of the last check-views.
@@ -72,15 +91,17 @@ VIEWS_BAD_DIR := $(VIEWS_CHECK_DIR)/bad
 
 check-views-bad:
 	@mkdir -p $(VIEWS_BAD_DIR)
-	@test -s $(VIEWS_CHECK_DIR)/func_SS_flat.tsv || { echo "check-views-bad: run make check-views first" >&2; exit 1; }
+	@for file in $(filter $(VIEWS_FLAT_DIR)/func_%,$(VIEWS_FLAT)) $(VIEWS_CHECK_DIR)/func_FF_model.tsv; do \
+	  test -s $$file || { echo "check-views-bad: $$file is missing, run make check-views first" >&2; exit 1; }; \
+	done
 	python3 tests/cases/views_early_arc.py --pin key_ready --shift-ps -40 \
 	  $(HANDOFF_DIR)/rlu_slice_SS.lib $(VIEWS_BAD_DIR)/rlu_slice_SS.lib
-	cp $(VIEWS_CHECK_DIR)/func_SS_flat.tsv $(VIEWS_CHECK_DIR)/func_FF_flat.tsv $(VIEWS_CHECK_DIR)/func_FF_model.tsv $(VIEWS_BAD_DIR)/
-	VIEWS_MODE=func VIEWS_CORNER=SS VIEWS_VIEW=model VIEWS_MODEL=$(VIEWS_BAD_DIR)/rlu_slice_SS.lib \
-	  VIEWS_OUT=$(VIEWS_BAD_DIR)/func_SS_model.tsv $(VIEWS_RUN) > $(VIEWS_BAD_DIR)/func_SS_model.log 2>&1 \
+	cp $(VIEWS_CHECK_DIR)/func_FF_model.tsv $(VIEWS_BAD_DIR)/
+	VIEWS_MODE=func VIEWS_CORNER=SS VIEWS_VIEW=model VIEWS_MODEL=$(VIEWS_BAD_DIR)/rlu_slice_SS.lib VIEWS_WORK=$(VIEWS_BAD_DIR) \
+	  VIEWS_OUT=$(VIEWS_BAD_DIR)/func_SS_model.tsv $(call VIEWS_RUN,$(CPUS)) > $(VIEWS_BAD_DIR)/func_SS_model.log 2>&1 \
 	  || { tail -20 $(VIEWS_BAD_DIR)/func_SS_model.log; exit 1; }
-	@if $(VIEWS_COMPARE) --folder $(VIEWS_BAD_DIR) --modes func --report $(VIEWS_BAD_DIR)/model_vs_flat.rpt > /dev/null; then \
+	@if $(VIEWS_COMPARE) --model $(VIEWS_BAD_DIR) --modes func --report $(VIEWS_BAD_DIR)/model_vs_flat.rpt > /dev/null; then \
 	  echo "check-views-bad: a model with an early key_ready arc passed" >&2; exit 1; fi
 	$(call expect_failure,check-views-bad,$(VIEWS_BAD_DIR)/model_vs_flat.rpt,^func.setup.key.output.*FAIL)
 
-.PHONY: handoff-views handoff-manifest check-views check-views-bad
+.PHONY: handoff-views handoff-manifest views-flat check-views check-views-bad

@@ -6,12 +6,13 @@ import sys
 from pathlib import Path
 
 CHECKS = (("setup", "SS", "max"), ("hold", "FF", "min"))
-RING_PORTS = re.compile(r"^(ring_|scan_(in|out)\[7\])")
 
-# The model can't credit the clock path that its registers share with the reference register,
-# which flat timing removes as pessimism. That credit is at most the early and late derates
-# (5% each) on the reference arrival.
-SHARED_PATH_SHARE = 0.10
+
+def number(text, path, line_number):
+    try:
+        return float(text)
+    except ValueError:
+        raise SystemExit(f"model_vs_flat: {path}:{line_number}: '{text}' is not a number")
 
 
 def read_slacks(path):
@@ -19,31 +20,36 @@ def read_slacks(path):
         raise SystemExit(f"model_vs_flat: {path} is missing")
     references = {}
     slacks = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
+    for line_number, line in enumerate(path.read_text().splitlines(), 1):
         if not line or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if fields[0] == "reference" and len(fields) == 5:
-            references[fields[1]] = (float(fields[2]), float(fields[3]))
-        elif len(fields) == 6 and fields[2] in ("max", "min"):
-            group, direction, side, slack, pin, _ = fields
-            slacks[group, direction, side] = (None if slack == "none" else float(slack), pin)
+        if fields[0] == "reference" and len(fields) in (4, 7):
+            times = [number(field, path, line_number) for field in fields[2:6 if len(fields) == 7 else 4]]
+            references[fields[1]] = times
+        elif len(fields) == 9 and fields[2] in ("max", "min"):
+            group, direction, side, slack, pin, _, clock, credit, bare = fields
+            if slack == "none":
+                slacks[group, direction, side] = None
+            else:
+                slacks[group, direction, side] = {
+                    "slack": number(slack, path, line_number), "pin": pin, "clock": clock,
+                    "credit": number(credit, path, line_number), "bare": number(bare, path, line_number)}
         else:
-            raise SystemExit(f"model_vs_flat: {path}:{number}: unparsed line '{line}'")
+            raise SystemExit(f"model_vs_flat: {path}:{line_number}: unparsed line '{line}'")
+    if not slacks:
+        raise SystemExit(f"model_vs_flat: {path} holds no port group")
     return references, slacks
 
 
-def clock_of(pin):
-    port = pin.split("/")[-1]
-    return "ring_clk" if RING_PORTS.match(port) else "clk"
-
-
-# The model's top times its ports from the clock ports. Flat timing launches inputs and
-# captures outputs at the reference register's clock arrival instead.
-def at_reference(slack, direction, side, early, late):
-    if direction == "input":
-        return slack - late if side == "max" else slack + early
-    return slack + early if side == "max" else slack - late
+# The top times the model's ports from its clock ports, and flat timing from the reference
+# register, so the clock's insertion between the two is added back. The timer takes the
+# reference arrival of the path's own side, late for setup and early for hold, at an output
+# as well as at an input.
+def at_reference(slack, direction, side, insertion):
+    early, late = insertion
+    shift = late if side == "max" else -early
+    return slack - shift if direction == "input" else slack + shift
 
 
 def clock_to_output(liberty):
@@ -64,41 +70,56 @@ def clock_to_output(liberty):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--folder", type=Path, required=True)
+    parser.add_argument("--flat", type=Path, required=True, help="folder of the flat sessions")
+    parser.add_argument("--model", type=Path, required=True, help="folder of the model sessions")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--models", nargs=3, required=True, help="SS, TT and FF models")
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("--report", type=Path, required=True)
     args = parser.parse_args()
 
-    lines = [f"# optimism allowed {args.tolerance_ps:.1f} ps; pessimism allowed "
-             f"{SHARED_PATH_SHARE:.0%} of the reference register's late clock arrival",
-             "\t".join(("mode", "check", "group", "ports", "flat_ps", "model_ps", "difference_ps",
-                        "tolerance_ps", "result"))]
+    lines = [f"# The model must match flat timing without common-path credit within {args.tolerance_ps:.1f} ps "
+             f"either way, widened by the difference in the clock port driver's delay between the "
+             f"model's lumped pin load and the routed net. Against signed-off flat timing it may read "
+             f"worse by that credit too.",
+             "\t".join(("mode", "check", "group", "ports", "clock", "flat_ps", "credit_ps", "model_ps",
+                        "difference_ps", "tolerance_ps", "result"))]
     failures = 0
     for mode in args.modes:
         for check, corner, side in CHECKS:
-            references, flat = read_slacks(args.folder / f"{mode}_{corner}_flat.tsv")
-            _, model = read_slacks(args.folder / f"{mode}_{corner}_model.tsv")
-            if sorted(references) != ["clk", "ring_clk"]:
+            references, flat = read_slacks(args.flat / f"{mode}_{corner}_flat.tsv")
+            ports, model = read_slacks(args.model / f"{mode}_{corner}_model.tsv")
+            if sorted(references) != ["clk", "ring_clk"] or any(len(times) != 4 for times in references.values()):
                 raise SystemExit(f"model_vs_flat: {mode} {corner}: flat timing gave no reference arrivals")
+            if sorted(ports) != ["clk", "ring_clk"] or any(len(times) != 2 for times in ports.values()):
+                raise SystemExit(f"model_vs_flat: {mode} {corner}: the model's top gave no clock arrivals")
+            # Insertion from behind the clock port's driver to the reference register, and how
+            # far the driver's delay into the model's lumped pin load falls from that into the net
+            insertions = {clock: (early - root_early, late - root_late)
+                          for clock, (root_early, root_late, early, late) in references.items()}
+            drivers = {clock: max(abs(references[clock][0] - ports[clock][0]), abs(references[clock][1] - ports[clock][1]))
+                       for clock in references}
             keys = sorted({key[:2] for key in flat} | {key[:2] for key in model})
             for group, direction in keys:
-                flat_slack, _ = flat.get((group, direction, side), (None, ""))
-                model_slack, pin = model.get((group, direction, side), (None, ""))
+                flat_row = flat.get((group, direction, side))
+                model_row = model.get((group, direction, side))
                 row = [mode, check, group, direction]
-                if flat_slack is None or model_slack is None:
+                if flat_row is None or model_row is None:
                     failures += 1
-                    lines.append("\t".join(row + [str(flat_slack), str(model_slack), "-", "-", "FAIL no path"]))
+                    lines.append("\t".join(row + ["-", "-", "-", "-", "-", "-", "FAIL no path"]))
                     continue
-                early, late = references[clock_of(pin)]
-                model_slack = at_reference(model_slack, direction, side, early, late)
-                difference = model_slack - flat_slack
-                pessimism = SHARED_PATH_SHARE * late
-                passed = -pessimism <= difference <= args.tolerance_ps
+                clock = flat_row["clock"]
+                if model_row["clock"] != clock:
+                    raise SystemExit(f"model_vs_flat: {mode} {group} {direction}: clock {clock} in flat "
+                                     f"timing, {model_row['clock']} in the model's")
+                model_slack = at_reference(model_row["slack"], direction, side, insertions[clock])
+                difference = model_slack - flat_row["slack"]
+                credit = flat_row["slack"] - flat_row["bare"]
+                tolerance = args.tolerance_ps + drivers[clock]
+                passed = -credit - tolerance <= difference <= tolerance
                 failures += not passed
-                lines.append("\t".join(row + [f"{flat_slack:.1f}", f"{model_slack:.1f}", f"{difference:+.1f}",
-                                              f"-{pessimism:.1f}/+{args.tolerance_ps:.1f}",
+                lines.append("\t".join(row + [clock, f"{flat_row['slack']:.1f}", f"{credit:.1f}", f"{model_slack:.1f}",
+                                              f"{difference:+.1f}", f"-{credit + tolerance:.1f}/+{tolerance:.1f}",
                                               "PASS" if passed else "FAIL"]))
 
     # A model written with another corner's libraries loaded shows the slow clock-to-output.

@@ -4,6 +4,7 @@ set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set view $::env(VIEWS_VIEW)
+set constraints constraints/$design.$mode.sdc
 
 # LIBRARIES
 # The model session needs the kit's cells too, for the driving cell of the port environment.
@@ -26,26 +27,36 @@ if {$view eq "flat"} {
   link_design $design
   read_spef $views/$design.spef
   set ::clock_tree_built 1
-  read_sdc constraints/$design.$mode.sdc
+  read_sdc $constraints
 
-  # Clock arrival at each clock's reference register, for the model's port budgets
+  # Clock arrival behind each clock port's driver and at the clock's reference register, early
+  # and late. The model's arcs count from an undriven clock port, and a top adds the driver's
+  # delay itself, so the comparison adds back only the insertion between the two.
   set references {}
   foreach clock {clk ring_clk} {
-    set pin [lindex [at_mean_arrival $clock] 3]
-    sta::redirect_string_begin
-    report_arrival -digits 3 $pin
-    set text [sta::redirect_string_end]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      error "no rising arrival of $clock at [get_full_name $pin]"
+    set reference [lindex [at_mean_arrival $clock] 3]
+    set loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      error "$clock drives [llength $loads] pins, not one tree root"
     }
-    lappend references [list $clock $early $late [get_full_name $pin]]
+    set record [list $clock]
+    foreach pin [list $loads $reference] {
+      sta::redirect_string_begin
+      report_arrival -digits 3 $pin
+      set text [sta::redirect_string_end]
+      if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising arrival of $clock at [get_full_name $pin]"
+      }
+      lappend record $early $late
+    }
+    lappend references [list {*}$record [get_full_name $reference]]
   }
 }
 
 # MODEL IN A TOP
-# The top has the block's ports and one instance of the model, with clocks propagated as at a
-# top after its tree. Its port budgets count from the clock ports, since the model has no
-# reference register. The comparison adds the flat layout's reference arrival back.
+# The top has the block's ports and one instance of the model. Its clocks are propagated as
+# at a top after its tree, and the port budgets count from the clock ports, since the model
+# has no reference register.
 if {$view eq "model"} {
   set model [expr {[info exists ::env(VIEWS_MODEL)] ? $::env(VIEWS_MODEL) : "$views/${design}_$corner.lib"}]
   read_liberty $model
@@ -84,49 +95,83 @@ if {$view eq "model"} {
   read_verilog $top
   link_design ${design}_model_top
 
-  # The SDC's exceptions and derates on inner cells and pins match nothing here.
+  # The SDC's exceptions and derates on inner cells and pins match nothing here. The model's
+  # arcs are nominal delays, so its global derates apply to them as to any cell.
   set ::clock_tree_built 1
-  read_sdc constraints/$design.$mode.sdc
-  # The model's arcs were written under the SDC's derates, so they are not applied again.
-  unset_timing_derate
+  read_sdc $constraints
   set references {}
+
+  # Clock arrival behind each clock port's driver, which drives the model's lumped pin load
+  # where flat timing drives the routed net
+  foreach clock {clk ring_clk} {
+    sta::redirect_string_begin
+    report_arrival -digits 3 [get_pins u_block/$clock]
+    set text [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no rising arrival of $clock at the model"
+    }
+    lappend references [list $clock $early $late]
+  }
 }
 
 # WORST SLACK OF EACH PORT GROUP
-# The models are written from the functional SDC, so shift compares the scan ports alone.
-set groups {key {key_*} result {res_*} bus {bus_in* bus_out*} ring {ring_in_* ring_out_*} scan {scan_in* scan_out*}}
-if {$mode eq "shift"} {
-  set groups [dict filter $groups key scan]
+# Each group's ports are timed against one clock, so that one reference arrival serves the
+# whole group. Chain 7 of the scan ports runs on ring_clk.
+set groups {
+  key clk {key_*}
+  result clk {res_*}
+  bus clk {bus_in* bus_out*}
+  ring ring_clk {ring_in_* ring_out_*}
+  scan clk {{scan_in\[[0-6]\]} {scan_out\[[0-6]\]}}
+  scan_ring ring_clk {{scan_in\[7\]} {scan_out\[7\]}}
 }
-# A group's inputs are timed from the port and its outputs to it, setup (max) and hold (min).
+# The models are written from the functional SDC, so shift compares the scan ports alone.
+if {$mode eq "shift"} {
+  set groups [lrange $groups 12 end]
+}
 set inputs [lmap port [all_inputs] {get_full_name $port}]
 set outputs [lmap port [all_outputs] {get_full_name $port}]
 set report [open $::env(VIEWS_OUT) w]
+set paths [open [file rootname $::env(VIEWS_OUT)].paths w]
 puts $report "# view $view corner $corner mode $mode"
 foreach reference $references {
   puts $report [join [list reference {*}$reference] "\t"]
 }
-foreach {group patterns} $groups {
+foreach {group clock patterns} $groups {
   foreach direction {input output} {
     set members {}
     foreach pattern $patterns {
       lappend members {*}[lsearch -all -inline -glob [set ${direction}s] $pattern]
     }
     if {[llength $members] == 0} continue
+    set ports [get_ports $members]
+    set ends [expr {$direction eq "input" ? "-from" : "-to"}]
     foreach side {max min} {
-      if {$direction eq "input"} {
-        set found [find_timing_paths -from [get_ports $members] -path_delay $side -sort_by_slack -group_path_count 1]
-      } else {
-        set found [find_timing_paths -to [get_ports $members] -path_delay $side -sort_by_slack -group_path_count 1]
-      }
+      set found [find_timing_paths $ends $ports -path_delay $side -sort_by_slack -group_path_count 1]
       if {[llength $found] == 0} {
-        puts $report [join [list $group $direction $side none - -] "\t"]
+        puts $report [join [list $group $direction $side none - [llength $members] $clock - -] "\t"]
         continue
       }
       set path [lindex $found 0]
       set slack [format %.2f [expr {1e12 * [$path slack]}]]
-      puts $report [join [list $group $direction $side $slack [get_full_name [[$path path] pin]] [llength $members]] "\t"]
+      set pin [get_full_name [[$path path] pin]]
+
+      # Worst path in full, with its common-path credit
+      sta::redirect_string_begin
+      report_checks $ends $ports -path_delay $side -format full_clock_expanded -fields {slew cap input_pins} -digits 2
+      set text [sta::redirect_string_end]
+      puts $paths "### $group $direction $side\n$text"
+      set credit 0.00
+      regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit
+
+      # Worst slack again with no common-path credit, which a model can't take
+      set ::sta_crpr_enabled 0
+      set bare [lindex [find_timing_paths $ends $ports -path_delay $side -sort_by_slack -group_path_count 1] 0]
+      set bare_slack [format %.2f [expr {1e12 * [$bare slack]}]]
+      set ::sta_crpr_enabled 1
+      puts $report [join [list $group $direction $side $slack $pin [llength $members] $clock $credit $bare_slack] "\t"]
     }
   }
 }
+close $paths
 close $report
