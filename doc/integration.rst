@@ -325,7 +325,7 @@ numbers must add up to an even number.
 
 By the 4 mW rule, with the cells at TT under the activity of a netlist run
 and each SRAM at 4 mW per access a cycle at its measured access rate, the
-slice draws this much (run ``reset-flush``):
+slice draws this much (run ``spares``):
 
 .. list-table::
    :header-rows: 1
@@ -335,11 +335,11 @@ slice draws this much (run ``reset-flush``):
      - power
      - current per rail at 0.70 V
    * - virus
-     - 52.0 mW
-     - 74.2 mA
+     - 52.1 mW
+     - 74.5 mA
    * - mixed stream
-     - 44.1 mW
-     - 63.0 mA
+     - 44.3 mW
+     - 63.2 mA
 
 The IR-drop limit is 3% of nominal at 1.25 times the virus power, or 2.4% at
 the virus power. The block is signed off at 2.4% static drop measured from its
@@ -350,7 +350,9 @@ as a whole must be shared out between the levels. The whole sign-off of run
 from the chip's supply down, that leaves 0.43% (3.0 mV) for the levels above
 the bumps. The virus
 IR map at 1.25 times is part of the hand-off, and its SRAM power is an
-estimate.
+estimate. The run record Static IR drop under the power virus gives the
+workload, the power by region, both rails' maps with their worst spots, the
+grid as built and the margin with the SRAM power doubled.
 
 Blockages and keep-outs
 -----------------------

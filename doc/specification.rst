@@ -452,9 +452,22 @@ Test and clock gating
 The block has full scan with 8 chains. Chains 0 to 6 are on ``clk`` and chain
 7 on ``ring_clk``, so no chain crosses a clock. Flops are swapped for scan
 flops after the floorplan and stitched by location after the first global
-placement. The reset synchronizer flops stay out of the chains, and no chain
-ends on a synchronizer's first stage. Shift runs at 100 MHz with ``scan_en``
-at 1 on both clocks.
+placement. Once the clock tree is built, each chain is put in the order of the
+tree's leaves, so that a shift link between two flops of one leaf shares all
+of their clock path and needs no hold buffer. The reset synchronizer flops
+stay out of the chains, and no chain ends on a synchronizer's first stage.
+Shift runs at 100 MHz with ``scan_en`` at 1 on both clocks.
+
+Spare cells
+~~~~~~~~~~~
+
+For later fixes in metal alone, 64 groups of spare cells stand on a grid over
+the core, every row within 30 um of one. A group holds a NAND2, a NOR2, an
+inverter, a buffer, an AO22 as a mux (the kit has no two-input mux) and a scan
+flop on ``clk``, and, near the ring logic, a second scan flop on
+``ring_clk``. Inputs are tied low and outputs left open. The spare flops belong
+to no chain and hang on the nearest leaf of their clock's tree, outside its
+balancing. They add 464 cells, about 1% of the block.
 
 Clock gates are ``ICGx1`` cells behind ``rlu_clock_gate``, with the test
 enable on ``scan_en``. There is one for each thread context, each reorder

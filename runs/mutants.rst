@@ -25,9 +25,9 @@ logic, and the testbench must catch 85% and 70% of them.
      - 28
      - 20
 
-The last row is ``signoff run signoff/rlu_slice.toml --only mutants`` on the
-working tree with the bench changes, at the default seed. The draw is the same
-as in the row before. The runs that catch each mutant are listed in the run's
+The last row is the bench of commit 23f5956, at the default seed, first with
+``signoff run signoff/rlu_slice.toml --only mutants`` and then in the whole
+sign-off of run ``spares-record``. The draw is the same as in the row before. The runs that catch each mutant are listed in the run's
 ``mutants/mutants.csv``.
 
 The survivors of the ten-run bench sat in the root table's stride match, the

@@ -142,6 +142,66 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 50,563
 
+   * - spares-tree-sinks
+     - uncommitted, before a01faf0, dropped
+     - GDS with spare flops as tree sinks: the tree spread ``clk``'s
+       registers over 65.8 ps (58.3 before) and hold repair grew by 372
+       buffers at the tree stage
+     - +42.0 (flow)
+     - 0
+     - +10.5 (flow)
+     - 0 (20 over adjusted capacity)
+     - 0
+     - 24,439 core
+     - 51,780
+
+   * - spares-slew
+     - uncommitted, before a01faf0, failed
+     - tree stage: a hold repair delay cell drove three cache way pins at
+       362.9 ps slew against 320 (slew repaired after hold repair since)
+     - +32.6 (tree stage)
+     - 0
+     - +10.0 (tree stage)
+     - -
+     - -
+     - 24,439 core
+     - 49,779
+
+   * - spares-names
+     - uncommitted, before a01faf0, failed
+     - GDS, then sign-off's structure and crossings checks: its netlist reader
+       refused a tie net named like its tie cell (renamed in a01faf0)
+     - +35.5 (flow)
+     - 0
+     - +9.6 (flow)
+     - 0 (23 over adjusted capacity)
+     - 0
+     - 24,439 core
+     - 51,370
+
+   * - spares
+     - ab8b0fb, failed record only
+     - GDS, hand-off views, whole sign-off with ``--release``: 28 checks
+       passed, the record failed on the wire length (+2.6%)
+     - +51.1
+     - 0
+     - +10.0
+     - 0 (24 over adjusted capacity)
+     - 0
+     - 24,439 core
+     - 49,672
+
+   * - spares-record
+     - b0fdd9c
+     - whole sign-off with ``--record`` on the layout of run ``spares``
+     - +51.1
+     - 0
+     - +10.0
+     - 0 (24 over adjusted capacity)
+     - 0
+     - 24,439 core
+     - 49,672
+
 Records
 -------
 
@@ -152,9 +212,14 @@ Records
   and the change to 19, then 18 threads
 - ``first_full_pass.rst``: the first run to GDS and the first whole sign-off,
   at 16 threads
-- ``mutants.rst``: mutant results and the four survivors
+- ``mutants.rst``: mutant results and the survivors
 - ``full_pass.rst``: the full pass at 18 threads, its sign-off, and the RTL
   and outline freeze
 - ``final_signoff.rst``: the whole sign-off of the full pass, SIGNOFF PASS
 - ``reset_flush.rst``: the ring reset flush and the synchronized reset
-  assertion, the reset assertion check, and the sign-off of record
+  assertion, the reset assertion check, and its sign-off
+- ``spares.rst``: the spare cells, the scan chains in clock-leaf order, hold
+  buffers by path class, the worst paths and the congestion, and the sign-off
+  of record
+- ``ir_signoff.rst``: the static IR sign-off under the power virus, for chip
+  integration
