@@ -22,6 +22,9 @@ include tools/tools.mk
 -include model/model.mk
 -include tools/checks.mk
 
+# The view manifest comes last, once the virus activity view has been written.
+SIGNOFF_REPORTS += handoff-manifest
+
 # RESET ASSERTION CHECK
 # Both resets must reach the logic only through the plain flops of their synchronizers, on the
 # synthesized and on the routed netlist. Pin roles come from the kit's typical RVT Liberty.

@@ -50,7 +50,7 @@ handoff-manifest:
 # session. The functional mode times every group, and shift the scan ports alone, since the
 # models are written from the functional SDC.
 VIEWS_CHECK_DIR := $(HANDOFF_DIR)/check
-SIGNOFF_REPORTS += check-views check-views-bad handoff-manifest
+SIGNOFF_REPORTS += check-views check-views-bad
 VIEWS_FLAT_DIR := $(VIEWS_CHECK_DIR)/flat
 VIEWS_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
 VIEWS_FLAT := $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_FLAT_DIR)/$(session)_flat.tsv)
