@@ -202,6 +202,31 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 49,672
 
+   * - ci-559f953
+     - 559f953
+     - ``.ci/run`` on a clean clone: ``make test``, the protocol models, the
+       flow through global placement, the placed netlist's equivalence, the
+       early run and the floorplan check, passed in 14 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
+   * - release-1.0
+     - 559f953
+     - ``make signoff`` from a fresh clone with ``build/`` empty (SIGNOFF PASS,
+       the record compared), then the whole sign-off with ``--release``
+     - +51.1
+     - 0
+     - +10.0
+     - 0 (24 over adjusted capacity)
+     - 0
+     - 24,439 core
+     - 49,672
+
 Records
 -------
 
@@ -223,3 +248,5 @@ Records
   of record
 - ``ir_signoff.rst``: the static IR sign-off under the power virus, for chip
   integration
+- ``release_1_0.rst``: the release note, with the views and every check's
+  verdict in the clean-checkout release run
