@@ -224,6 +224,22 @@ because the loop bounds miss throughput. A leaf completes the thread. The
 result goes to the reorder buffer through a completion arbiter that takes one
 thread a cycle, and the fill goes to the cache write port.
 
+From release 1.1 a leaf whose value is one of the two reserved result codes
+(18'h3FFFF, 18'h3FFFE) completes and is answered as before but does not fill.
+The control plane parks a prefix on such a leaf while it rewrites the
+subtree, and writes the final leaf without an invalidation, so a cached
+reserved answer would outlive the rewrite. Release 1.0 fills such a leaf.
+
+The rule is a compare of bits 17 to 1 of the completion register's result,
+which clears the fill enable (``fill_valid``) in the cycle of the fill. The
+collision check that the sweeper reads and the write port's bypass follow
+that enable, so a reserved leaf neither writes the cache nor counts as a fill
+anywhere else. The change was made as an ECO on release 1.0's routed layout.
+On the spare cells alone the compare takes five weak gates, about 550 ps at
+SS, and missed setup at each place where it can be made (see `Spare cells`_),
+so it is built from six added cells beside the completion register and one
+spare inverter.
+
 The thread keeps an 11-bit window of the key, the address bits
 ``[31-pos .. 21-pos]`` with zeros past bit 0, and the lane takes its top ``s``
 bits. This keeps the lane return word and the crossbar narrow, since about 800
@@ -468,6 +484,11 @@ flop on ``clk``, and, near the ring logic, a second scan flop on
 ``ring_clk``. Inputs are tied low and outputs left open. The spare flops belong
 to no chain and hang on the nearest leaf of their clock's tree, outside its
 balancing. They add 464 cells, about 1% of the block.
+
+The spare gates are the kit's smallest, and each takes 100 to 160 ps at SS
+on the wire to its neighbours. A change in metal alone therefore suits logic
+of one or two levels, or a path with that much slack. Release 1.1 uses one
+spare inverter and leaves 463 spares.
 
 Clock gates are ``ICGx1`` cells behind ``rlu_clock_gate``, with the test
 enable on ``scan_en``. There is one for each thread context, each reorder
