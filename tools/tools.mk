@@ -47,4 +47,16 @@ equiv-placed: place
 	  $(EQ_RUN) --name placed --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages \
 	  $(if $(PHYSICAL_CELLS),--ignore-cells $(PHYSICAL_CELLS))
 
+# Synthesis of another source list, such as an ECO's patched copy, into a folder of its own.
+# $(call synth_copy,DESIGN_JSON,FOLDER)
+define synth_copy
+	@mkdir -p $(2)
+	$(STAGE) files $(1) $(2)/rlu_slice.f
+	$(STAGE) run --stamp $(2)/synth.inputs \
+	  --inputs $(1) @$(2)/rlu_slice.f tools/synth.tcl $(SYNTH_SDC) \
+	  --outputs $(2)/rlu_slice.v --value "$(SYNTH_VERSION)" --log $(2)/synth.log -- \
+	  $(SYNTH) --run-record $(2)/run.json tools/synth.tcl \
+	  -list $(2)/rlu_slice.f -sdc $(SYNTH_SDC) -out $(2) -cpus $(CPUS) $(if $(THREADS),-threads $(THREADS))
+endef
+
 .PHONY: synth equiv equiv-placed
