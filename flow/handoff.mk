@@ -6,20 +6,25 @@ HANDOFF_MODES := func shift
 HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 CLEAN_PATHS += $(HANDOFF_DIR)
 
-handoff: gds
-	@mkdir -p $(HANDOFF_DIR)/work
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/rlu_slice.gds
-	$(HANDOFF_ENV) $(FLOW_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/work/abstract.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/work/abstract.log; exit 1; }
+# $(call write_views,LAYOUT_FOLDER,VIEWS_FOLDER) writes the views of the final layout in a folder.
+define write_views
+	@mkdir -p $(2)/work
+	cp $(1)/final.gds $(2)/rlu_slice.gds
+	$(HANDOFF_ENV) FLOW_RESULTS=$(1) HANDOFF_DIR=$(2) $(FLOW_RUN) flow/abstract.tcl > $(2)/work/abstract.log 2>&1 \
+	  || { tail -20 $(2)/work/abstract.log; exit 1; }
 	for mode in $(HANDOFF_MODES); do \
-	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode $(FLOW_RUN) flow/constraints_view.tcl > $(HANDOFF_DIR)/work/sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/work/sdc_$$mode.log; exit 1; }; \
+	  $(HANDOFF_ENV) FLOW_RESULTS=$(1) HANDOFF_DIR=$(2) HANDOFF_MODE=$$mode $(FLOW_RUN) flow/constraints_view.tcl \
+	    > $(2)/work/sdc_$$mode.log 2>&1 || { tail -20 $(2)/work/sdc_$$mode.log; exit 1; }; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(FLOW_RUN) flow/timing_model.tcl > $(HANDOFF_DIR)/work/model_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/work/model_$$corner.log; exit 1; }; \
+	  $(HANDOFF_ENV) FLOW_RESULTS=$(1) HANDOFF_DIR=$(2) HANDOFF_CORNER=$$corner $(FLOW_RUN) flow/timing_model.tcl \
+	    > $(2)/work/model_$$corner.log 2>&1 || { tail -20 $(2)/work/model_$$corner.log; exit 1; }; \
 	done
-	ls -l $(HANDOFF_DIR)
+	ls -l $(2)
+endef
+
+handoff: gds
+	$(call write_views,$(FLOW_DIR),$(HANDOFF_DIR))
 
 # COMMITTED VIEWS
 # The LEF and the timing models are committed under handoff/, and sign-off holds them equal
@@ -38,11 +43,13 @@ handoff-views:
 # MANIFEST
 # Size and SHA-256 of every hand-off view. The virus activity comes from another target and is
 # listed when present.
+# $(call view_manifest,VIEWS_FOLDER)
+view_manifest = python3 scripts/manifest.py --folder $(1) --out $(1)/MANIFEST.tsv \
+  --view rlu_slice.gds rlu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rlu_slice_$(corner).lib) \
+  rlu_slice.v rlu_slice.spef $(foreach mode,$(HANDOFF_MODES),rlu_slice.$(mode).sdc) --optional 'rlu_slice.virus.*'
+
 handoff-manifest:
-	python3 scripts/manifest.py --folder $(HANDOFF_DIR) --out $(HANDOFF_DIR)/MANIFEST.tsv \
-	  --view rlu_slice.gds rlu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rlu_slice_$(corner).lib) \
-	  rlu_slice.v rlu_slice.spef $(foreach mode,$(HANDOFF_MODES),rlu_slice.$(mode).sdc) \
-	  --optional 'rlu_slice.virus.*'
+	$(call view_manifest,$(HANDOFF_DIR))
 
 # MODEL AGAINST FLAT
 # Each port group's worst slack from the timing model in a top of its own, against flat timing
