@@ -14,8 +14,9 @@ source $platform/setRC.tcl
 source flow/eco_common.tcl
 
 # The result bits of the completion register and the leaf flag. The flops give QN alone, so
-# each of these nets carries the inverted register value. The leaf flag's scan link stays
-# on the flop's own output.
+# each of these nets carries the inverted register value. Only the leaf flag's loads toward
+# the fill are moved: its scan link and the hold path back to its own D pin stay on the
+# flop's output, so the register keeps its next state.
 set leaf_flop [register_by_name {u_threads.done_leaf$}]
 set leaf_net [output_net $leaf_flop]
 set result_bits {}
@@ -23,13 +24,7 @@ for {set bit 1} {$bit < 18} {incr bit} {
   set flop [register_by_name "u_threads.done_result\[$bit\]\$"]
   lappend result_bits [list [output_net $flop] [inst_point $flop] "done_result\[$bit\]"]
 }
-set leaf_loads {}
-foreach iterm [$leaf_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
-    lappend leaf_loads $iterm
-  }
-}
-require {[llength $leaf_loads] > 0} "the leaf flag drives no functional load"
+set leaf_loads [fill_loads $leaf_flop $leaf_net]
 
 # ADDED CELLS
 # A new cell goes where fill alone covers its width in one row, nearest to a point. The fill

@@ -19,12 +19,7 @@ for {set bit 1} {$bit < 18} {incr bit} {
   set flop [register_by_name "u_threads.done_result\[$bit\]\$"]
   lappend result_bits [list [output_net $flop] [inst_point $flop] "done_result\[$bit\]"]
 }
-set leaf_loads {}
-foreach iterm [$leaf_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
-    lappend leaf_loads $iterm
-  }
-}
+set leaf_loads [fill_loads $leaf_flop $leaf_net]
 
 # Pairs of signals, nearest first. A signal is {net point label}.
 proc pair_nearest {signals} {

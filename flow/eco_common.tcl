@@ -45,6 +45,41 @@ proc signal_points {signals} {
   return $points
 }
 
+# Whether a cell's output reaches a pin through at most depth further cells.
+proc reaches_pin {inst pin depth} {
+  set net [output_net $inst]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $pin} {
+      return 1
+    }
+    if {$depth > 0 && [$iterm isInputSignal] && ![is_register [$iterm getInst]]
+        && ![[[$iterm getInst] getMaster] isBlock] && [reaches_pin [$iterm getInst] $pin [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The loads of a register's output that lead to other logic: neither its scan link nor the
+# few cells of the enable's hold path back to its own D pin.
+proc fill_loads {flop net} {
+  set d_pin [$flop findITerm D]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    if {[reaches_pin [$iterm getInst] $d_pin 1]} {
+      require {[llength [[output_net [$iterm getInst]] getITerms]] == 2} \
+        "[[$iterm getInst] getName] drives the hold path of [$flop getName] and other logic"
+      continue
+    }
+    lappend loads $iterm
+  }
+  require {[llength $loads] > 0} "[$flop getName] drives no load beyond its own hold path"
+  return $loads
+}
+
 # SPARE CELLS
 # The spare cell stage names each spare GROUP_KIND. A spare that is taken leaves the free list
 # and may be rewired.
