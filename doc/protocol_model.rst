@@ -297,3 +297,41 @@ invalidations posted while one miss is walking (generation width),
 a command arriving during the flush and a sweeper clear in a cycle where the
 flush would clear a set (silent entries, the flush and the controller restart), and ``+test=core_reset`` with a fifth invalidation
 waiting at the queue head (executed and acknowledged once).
+
+Release 1.1: parked leaves
+--------------------------
+
+From release 1.1 a leaf that holds a reserved result code is answered but not
+filled (interface, Result codes). The ECO's patched copy of the message model
+follows that rule, and ``make eco1-model`` runs it with its planted faults.
+Release 1.0's models above are unchanged.
+
+In the copy a leaf write may be parked, which stands for either reserved code.
+The controller's update then writes the new leaf parked, switches the pointer,
+posts the invalidation and, in the same step, sends the final leaf write for
+that leaf with no invalidation. Both words are one route version, so the
+ownership check lets the final write pass and a walk may return either word.
+A walk that ends in a parked leaf answers but does not fill. A new data check
+stops the model when a lookup hits a line that was filled from a parked leaf
+once that leaf holds its final word.
+
+The copy had 334,372 states and 1,763,192 rules fired in 29 s at four threads
+(``make eco1-model``). A planted fault in which a parked leaf fills, as in
+release 1.0, stops with that check after about 16,000 states: the parking
+update posts, the sweep runs, a walk fills the parked word, the final leaf is
+written and its entry retires, and the next lookup hits the parked word. Every
+planted fault of release 1.0's message model is still caught in the copy.
+
+The copy leaves out:
+
+- an update of a parked prefix before its final leaf, since the final leaf is
+  sent with the parking update (two fuller versions, with the final leaf sent
+  at any later time, found no error in 1,710,916 and 982,228 states but took up
+  to 157 s),
+- the difference between the two reserved codes, and the rewrite of a subtree
+  under a parked leaf,
+- parked leaves in the pipeline model, which has fills but no leaves. There a
+  reserved completion is a fill that is dropped, which the model already
+  covers for the generation check, while the RTL's write port, bypass and
+  sweeper collision follow the same gated enable. A copy with that choice took
+  249 s on an idle machine, too close to the five-minute limit.

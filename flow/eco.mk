@@ -82,6 +82,15 @@ eco1-layers-bad:
 	  echo "eco1-layers-bad: a layout without nets passed" >&2; exit 1; fi
 	$(call expect_failure,eco1-layers-bad,$(ECO1_DIR)/layers_bad.log,has no NETS section)
 
+# The patched copy's message model, which parks leaves on a reserved code, with release 1.0's
+# planted faults of that model and the copy's own (a parked leaf that fills). Its pipeline
+# model is release 1.0's.
+ECO1_MODEL_FAULTS = $(filter messages_%,$(MODEL_FAULTS)) messages_parked_fill
+
+eco1-model: eco1-source
+	$(MAKE) --no-print-directory -C $(ECO1_DIR)/src -f model/model.mk build/model/rlu_messages.pass \
+	  $(ECO1_MODEL_FAULTS:%=build/model/faults/%.caught)
+
 # PROJECT CHECKS OF THE ECO LEVEL
 # Scan shift, reset assertion, cell mix and clock skew on the ECO's layout, and the four-state
 # reset check on the patched RTL and its netlist.
@@ -165,4 +174,4 @@ eco1-manifest:
 	$(call view_manifest,$(ECO1_HANDOFF_DIR))
 
 .PHONY: eco1-source eco1-synth eco1-layout eco1-gds eco1-handoff eco1-metal eco1-fill-paths eco1-checks \
-  eco1-bench-bad eco1-test eco1-handoff-views eco1-check-views eco1-manifest eco1-layers eco1-layers-bad
+  eco1-bench-bad eco1-test eco1-handoff-views eco1-check-views eco1-manifest eco1-layers eco1-layers-bad eco1-model
