@@ -113,7 +113,7 @@ eco1-checks: eco1-handoff eco1-synth check-reset-liberty
 	$(call four_state_run,rlu_xstate_tb,$(ECO1_CHECKS_DIR)/rlu_slice.sim.v $(MACRO_MODELS) $(XSTATE_BENCH),$(ECO1_CHECKS_DIR)/xstate_netlist.log,xstate:)
 
 SIGNOFF_PREREQUISITES += eco1-checks
-SIGNOFF_REPORTS += eco1-fill-paths eco1-layers eco1-check-views eco1-manifest
+SIGNOFF_REPORTS += eco1-fill-paths eco1-layers eco1-model-diff eco1-check-views eco1-manifest
 
 # THE RESERVED-LEAF RUN ON BAD DESIGNS
 # The patched bench's update run must fail on release 1.0's RTL and on the patched RTL with
@@ -167,6 +167,24 @@ eco1-handoff-views:
 	cmp $(ECO1_HANDOFF_DIR)/rlu_slice.lef handoff/rlu_slice.lef
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(ECO1_HANDOFF_DIR)/rlu_slice_$(corner).lib) $(ECO1_RELEASE_VIEWS)/
 
+# How far each timing model of release 1.1 moved from release 1.0's committed one.
+eco1-model-diff:
+	for corner in $(HANDOFF_CORNERS); do \
+	  echo "corner $$corner"; \
+	  python3 scripts/liberty_diff.py handoff/rlu_slice_$$corner.lib $(ECO1_HANDOFF_DIR)/rlu_slice_$$corner.lib --top 5 \
+	    || exit 1; \
+	done | tee $(ECO1_DIR)/model_diff.rpt
+
+# The comparison must stop on a model cut short.
+TEST_CHECKS += eco1-model-diff-bad
+
+eco1-model-diff-bad:
+	@mkdir -p $(ECO1_DIR)
+	@head -n 20000 handoff/rlu_slice_SS.lib > $(ECO1_DIR)/model_bad.lib
+	@if python3 scripts/liberty_diff.py handoff/rlu_slice_SS.lib $(ECO1_DIR)/model_bad.lib \
+	  > $(ECO1_DIR)/model_diff_bad.log 2>&1; then echo "eco1-model-diff-bad: a model cut short passed" >&2; exit 1; fi
+	$(call expect_failure,eco1-model-diff-bad,$(ECO1_DIR)/model_diff_bad.log,the models differ in their tables)
+
 eco1-check-views:
 	$(MAKE) --no-print-directory check-views HANDOFF_DIR=$(ECO1_HANDOFF_DIR)
 
@@ -174,4 +192,4 @@ eco1-manifest:
 	$(call view_manifest,$(ECO1_HANDOFF_DIR))
 
 .PHONY: eco1-source eco1-synth eco1-layout eco1-gds eco1-handoff eco1-metal eco1-fill-paths eco1-checks \
-  eco1-bench-bad eco1-test eco1-handoff-views eco1-check-views eco1-manifest eco1-layers eco1-layers-bad eco1-model
+  eco1-bench-bad eco1-test eco1-handoff-views eco1-check-views eco1-manifest eco1-layers eco1-layers-bad eco1-model eco1-model-diff eco1-model-diff-bad

@@ -12,13 +12,13 @@ gds = "build/eco1/flow/final.gds"
 
 # FROZEN LAYOUT
 # The ECO starts from release 1.0's routed database. Ports, pins, pin order, outline, the clock
-# tree, the place of every start cell and the wiring on M7 and above are kept. The compare on
+# tree, the place of every start cell and the wiring from V6 up are kept. The compare on
 # the spare cells alone missed setup by 428 ps, so six cells were added where fill stood, and
 # the base layers are not kept.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M7", "V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
 # No start cell moves or changes size, and the cells added are the six of the compare. The nets
 # rerouted are the 26 whose pins changed (17 result bits, the leaf flag, one spare tie net and
