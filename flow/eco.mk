@@ -151,6 +151,11 @@ eco1-bench-bad: eco1-source
 	$(call eco1_bad_run,release_1_0,rtl)
 	$(call eco1_bad_run,ungated,$(ECO1_BAD_DIR)/ungated)
 
+# The ECO level's constraints judged early on its synthesized netlist, as CI does for every
+# level. Its layout starts from release 1.0's routed database, which CI does not build.
+eco1-early: eco1-synth
+	signoff run $(ECO1_CONFIG) --early $(ECO1_SYNTH_DIR)/rlu_slice.v --out $(ECO1_DIR)/signoff_early
+
 # The patched bench on the patched RTL, in every landing.
 eco1-test: eco1-source
 	signoff run $(ECO1_CONFIG) --only bench --out $(ECO1_DIR)/signoff_bench
@@ -192,4 +197,4 @@ eco1-manifest:
 	$(call view_manifest,$(ECO1_HANDOFF_DIR))
 
 .PHONY: eco1-source eco1-synth eco1-layout eco1-gds eco1-handoff eco1-metal eco1-fill-paths eco1-checks \
-  eco1-bench-bad eco1-test eco1-handoff-views eco1-check-views eco1-manifest eco1-layers eco1-layers-bad eco1-model eco1-model-diff eco1-model-diff-bad
+  eco1-bench-bad eco1-test eco1-handoff-views eco1-check-views eco1-manifest eco1-layers eco1-layers-bad eco1-model eco1-model-diff eco1-model-diff-bad eco1-early
