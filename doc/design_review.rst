@@ -296,3 +296,47 @@ spare cells, the testbench and the documents in the rest.
      - minor
      - CI installs rumur and runs ``make model``.
      - ``.ci/run``.
+
+ECO 1 (release 1.1)
+-------------------
+
+The change of release 1.1 and its making on the routed layout raised these
+cases. The first is the reason for the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R27
+     - The control plane parks a prefix on a leaf holding 18'h3FFFF while it
+       rewrites the subtree, then writes the final leaf without an
+       invalidation. A key that walked the parked leaf keeps 18'h3FFFF from
+       the cache until its entry is replaced.
+     - major
+     - From release 1.1 a leaf holding either reserved code is answered but
+       not filled. Release 1.0 is unchanged and the interface says so.
+     - ``+test=update`` (both codes and an ordinary leaf, each rewritten
+       without an invalidation), failing on release 1.0's RTL and on the
+       ungated copy (``make eco1-bench-bad``). The patched message model's
+       parked-result check (``make eco1-model``).
+   * - R28
+     - The spare cells were to serve a later fix in metal alone, but a
+       17-bit compare on them takes five levels of the kit's smallest gates,
+       about 550 ps at SS, more than any of the three places where this
+       rule can be made has to spare.
+     - moderate
+     - The compare is built from six added cells, so release 1.1 changes
+       base layers. The specification now states what the spares suit.
+     - ``make eco1-metal``, with the paths in ``runs/eco1.rst``.
+   * - R29
+     - An ECO that moves every load of a register's output also moves the
+       register's own enable feedback, and so changes its next state.
+     - moderate
+     - The ECO moves only the loads toward the fill, and stops on a cell that
+       serves both the feedback and other logic.
+     - Sign-off's equivalence and RTL checks of the ECO level.

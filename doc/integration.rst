@@ -540,3 +540,27 @@ added after the tree was balanced, and its data, scan input and scan enable
 are tied low. Outputs are open, and the gates and ties are kept from sizing
 and repair, so the group is intact for an ECO. In run ``spares`` the groups
 hold 464 cells.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with ECO 1: a leaf that holds a reserved
+result code is answered but no longer filled into the cache (interface,
+Result codes). For the chip nothing changes at the pins. The LEF abstract of
+1.1 equals 1.0's byte for byte, which the sign-off's rebuilt check holds, so
+the pin map, blockages, bump sites and power feeds above stand as they are.
+
+The ECO added six cells beside the completion register and used one spare
+inverter (run ``eco1``, ``runs/eco1.rst``), so a respin of a chip with 1.0
+would need the base layers too. The 1.1 timing models are committed under
+``handoff/release_1_1/``. Against 1.0's (``make eco1-model-diff``) their
+largest change is 0.63 ps, on the clock-to-output arcs of ``res_data[14]``
+at SS (0.38 ps at TT, 0.26 ps at FF), where a neighbour net was rerouted. The
+minimum period at TT moved by 0.28 ps, and the cell area by +0.685 um2. No
+other arc moved by more than 0.11 ps, so a chip timed with 1.0's models needs
+no new budget.
+
+The power by the 4 mW rule was not run again for 1.1, and the figures above
+are release 1.0's. The sign-off's own power of run ``eco1`` is 99.640 mW
+against 99.638 mW in release 1.0, and its drop at virus power 1.97% on both,
+so the chip's power budget and IR share stand.

@@ -18,3 +18,22 @@ rlu_slice,setup_slack_ns,0.051088
 rlu_slice,synth_cells,37920
 rlu_slice,timed_endpoints,35044
 rlu_slice,wire_length_um,532638
+rlu_slice_eco1,bench_hit_latency_cycles,5
+rlu_slice_eco1,bench_level_turnaround_cycles,4
+rlu_slice_eco1,bench_miss_keys_per_cycle,0.907
+rlu_slice_eco1,bench_mixed_keys_per_cycle,1
+rlu_slice_eco1,bench_virus_from_ns,1475.4
+rlu_slice_eco1,bench_virus_to_ns,5281.3
+rlu_slice_eco1,cell_area_um2,6598.65
+rlu_slice_eco1,core_area_um2,24439.3
+rlu_slice_eco1,die_area_um2,25848.1
+rlu_slice_eco1,excepted_endpoints,452
+rlu_slice_eco1,exceptions,22
+rlu_slice_eco1,hold_slack_ns,0.009972
+rlu_slice_eco1,max_delays_ns,0.943
+rlu_slice_eco1,period_ns,0.943
+rlu_slice_eco1,power_mw,99.6402
+rlu_slice_eco1,setup_slack_ns,0.051326
+rlu_slice_eco1,synth_cells,37858
+rlu_slice_eco1,timed_endpoints,35044
+rlu_slice_eco1,wire_length_um,532709
