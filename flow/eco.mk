@@ -91,6 +91,12 @@ eco1-model: eco1-source
 	$(MAKE) --no-print-directory -C $(ECO1_DIR)/src -f model/model.mk build/model/rlu_messages.pass \
 	  $(ECO1_MODEL_FAULTS:%=build/model/faults/%.caught)
 
+# The ECO's cells and nets over the routed layout around them, for the run record.
+eco1-picture: eco1-layout
+	LAYOUT_DEF=$(ECO1_FLOW_DIR)/final.def LAYOUT_PNG=$(ECO1_DIR)/eco1.png LAYOUT_VIEW=eco LAYOUT_WIDTH=900 \
+	  $(PICTURE_RUN)
+	convert $(ECO1_DIR)/eco1.png -colors 64 PNG8:runs/eco1.png
+
 # PROJECT CHECKS OF THE ECO LEVEL
 # Scan shift, reset assertion, cell mix and clock skew on the ECO's layout, and the four-state
 # reset check on the patched RTL and its netlist.
@@ -197,4 +203,4 @@ eco1-manifest:
 	$(call view_manifest,$(ECO1_HANDOFF_DIR))
 
 .PHONY: eco1-source eco1-synth eco1-layout eco1-gds eco1-handoff eco1-metal eco1-fill-paths eco1-checks \
-  eco1-bench-bad eco1-test eco1-handoff-views eco1-check-views eco1-manifest eco1-layers eco1-layers-bad eco1-model eco1-model-diff eco1-model-diff-bad eco1-early
+  eco1-bench-bad eco1-test eco1-handoff-views eco1-check-views eco1-manifest eco1-layers eco1-layers-bad eco1-model eco1-model-diff eco1-model-diff-bad eco1-early eco1-picture

@@ -104,6 +104,16 @@ again. No start cell moved or changed size (``build/eco1/flow/eco1.rpt``):
      - fill enable, inverted
      - 16.1 to its load
 
+.. image:: eco1.png
+   :alt: The ECO's cells and wires beside the completion register
+
+The picture (``make eco1-picture``, run ``eco1-record``'s layout) shows the
+ECO's cells and new wires in yellow and the result bit and leaf flag nets that
+it joined in magenta, over the cells around them, with the other wires
+hidden. The added cells stand among the completion register's flops, below
+the south-west corner of cache way 2 and above node bank 4, and the leaf
+flag's load lies to the north, west of cache way 2.
+
 Of the spare cells 463 are left. Every group is whole but ``spare_46`` (north
 centre), which lost its inverter: 12 groups stand in each third of the north
 half, and 9, 10 and 9 in the south half's west, centre and east thirds.

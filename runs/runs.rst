@@ -227,6 +227,56 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 49,672
 
+   * - eco1-metal
+     - 52b5701, failed
+     - ECO 1 on spare cells alone at three places, routed with no violation:
+       setup missed at each (``make eco1-metal``)
+     - -428.3 at the leaf flag, -261.2 at the write enables, -892.8 at the
+       register inputs
+     - -
+     - +10.9
+     - 0
+     - 0
+     - 24,439 core
+     - 49,672
+
+   * - eco1-first
+     - 52b5701, failed
+     - ECO 1 with six added cells, whole sign-off: equivalence and RTL
+       checks failed on ``done_leaf``, the mutant check stopped with a tool
+       error
+     - +51.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 24,439 core
+     - 49,678
+
+   * - eco1
+     - f30947c
+     - ECO 1 with the leaf flag's hold path kept, whole sign-off with
+       ``--record``: SIGNOFF PASS, one control mutant survived
+     - +51.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 24,439 core
+     - 49,678
+
+   * - eco1-record
+     - 66380ec
+     - the same layout with the bench's swept-set case, whole sign-off with
+       ``--record``: SIGNOFF PASS
+     - +51.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 24,439 core
+     - 49,678
+
 Records
 -------
 
@@ -250,3 +300,5 @@ Records
   integration
 - ``release_1_0.rst``: the release note, with the views and every check's
   verdict in the clean-checkout release run
+- ``eco1.rst``: ECO 1 of release 1.1, its trials on the spare cells, the
+  ECO as made, its paths, nets and layers, and its sign-off
