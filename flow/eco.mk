@@ -56,15 +56,17 @@ eco1-metal: route
 	  grep -E "^(worst slack|Check)" $(ECO1_METAL_DIR)/$$place/eco1.log; \
 	done
 
-# Paths through the fill enable in release 1.0 and after the ECO.
+# Paths through the fill enable in release 1.0 and after the ECO, one corner a session.
 eco1-fill-paths: eco1-layout
 	for release in 1.0 1.1; do \
 	  layout=$(FLOW_DIR)/final.odb; test $$release = 1.0 || layout=$(ECO1_FLOW_DIR)/final.odb; \
-	  $(FLOW_ENV) PATHS_LAYOUT=$$layout PATHS_REPORT=$(ECO1_DIR)/fill_paths_$$release.rpt \
-	    $(FLOW_RUN) scripts/fill_paths.tcl > $(ECO1_DIR)/fill_paths_$$release.log 2>&1 \
-	    || { tail -20 $(ECO1_DIR)/fill_paths_$$release.log; exit 1; }; \
+	  for corner in SS FF; do \
+	    $(FLOW_ENV) PATHS_LAYOUT=$$layout PATHS_CORNER=$$corner PATHS_REPORT=$(ECO1_DIR)/fill_paths_$${release}_$$corner.rpt \
+	      $(FLOW_RUN) scripts/fill_paths.tcl > $(ECO1_DIR)/fill_paths_$${release}_$$corner.log 2>&1 \
+	      || { tail -20 $(ECO1_DIR)/fill_paths_$${release}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	cat $(ECO1_DIR)/fill_paths_1.0.rpt $(ECO1_DIR)/fill_paths_1.1.rpt
+	cat $(ECO1_DIR)/fill_paths_*_SS.rpt $(ECO1_DIR)/fill_paths_*_FF.rpt
 
 # The nets whose wiring the ECO changed and the metal and via layers of the changes, the
 # masks that a respin in metal would need.
