@@ -132,7 +132,11 @@ Paths through the fill enable
 -----------------------------
 
 ``make eco1-fill-paths`` times the paths through the fill enable's load on
-the flow's own extraction, in release 1.0 and after the ECO:
+the flow's own extraction, in release 1.0 and after the ECO, setup at SS and
+hold at FF, each corner in a session of its own. The figures are those of
+run ``release-1.1``; an earlier form of the report, with both corners in one
+session, gave the same figures on the layout of run ``eco1-record`` but
+stopped on the router's message check in a clean build:
 
 .. list-table::
    :header-rows: 1

@@ -277,6 +277,33 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 49,678
 
+   * - release-1.1
+     - ae380c0
+     - ``make signoff`` from a fresh clone with ``build/`` empty: release 1.0
+       and the ECO level each SIGNOFF PASS with the record compared, then the
+       ECO level's whole sign-off with ``--release``
+     - +51.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 24,439 core
+     - 49,678
+
+   * - ci-ae380c0
+     - ae380c0
+     - ``.ci/run`` on a clean clone: ``make test`` with the ECO level's bench
+       and its bad designs, the protocol models with the ECO's message model,
+       the flow through global placement and the early runs, passed in 19
+       minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
 Records
 -------
 
@@ -302,3 +329,5 @@ Records
   verdict in the clean-checkout release run
 - ``eco1.rst``: ECO 1 of release 1.1, its trials on the spare cells, the
   ECO as made, its paths, nets and layers, and its sign-off
+- ``release_1_1.rst``: the release note of 1.1, with the views and every
+  check's verdict in the clean-checkout release run
