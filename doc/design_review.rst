@@ -322,8 +322,8 @@ cases. The first is the reason for the change.
        not filled. Release 1.0 is unchanged and the interface says so.
      - ``+test=update`` (both codes and an ordinary leaf, each rewritten
        without an invalidation), failing on release 1.0's RTL and on the
-       ungated copy (``make eco1-bench-bad``). The patched message model's
-       parked-result check (``make eco1-model``).
+       ungated copy (``make eco1-bench-bad``). The parked-result checks of
+       the patched message and pipeline models (``make eco1-model``).
    * - R28
      - The spare cells were to serve a later fix in metal alone, but a
        17-bit compare on them takes five levels of the kit's smallest gates,

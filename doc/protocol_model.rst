@@ -302,8 +302,8 @@ Release 1.1: parked leaves
 --------------------------
 
 From release 1.1 a leaf that holds a reserved result code is answered but not
-filled (interface, Result codes). The ECO's patched copy of the message model
-follows that rule, and ``make eco1-model`` runs it with its planted faults.
+filled (interface, Result codes). The ECO's patched copies of both models
+follow that rule, and ``make eco1-model`` runs them with their planted faults.
 Release 1.0's models above are unchanged.
 
 In the copy a leaf write may be parked, which stands for either reserved code.
@@ -322,6 +322,18 @@ update posts, the sweep runs, a walk fills the parked word, the final leaf is
 written and its entry retires, and the next lookup hits the parked word. Every
 planted fault of release 1.0's message model is still caught in the copy.
 
+The pipeline model has fills but no leaves. In its copy a walk that completes
+may end in a parked leaf: its result is answered but not filled, and a line
+records whether it was filled from one. A new data check stops the model when
+a lookup hits such a line. A parked completion takes only the newest route,
+since only a fill uses it, and is offered only to a walk that could fill, with
+no posting since its K1. The copy had 4,391,496 states and 38,766,525 rules
+fired in 200 s at four threads (``make eco1-model``), against 4,382,280 states
+in 152 s for release 1.0's (table above): the extra field in every line slows
+each state. The copy's limit is therefore 450 s in place of 300. A planted fault in which a parked walk fills stops with the new
+check after about 21,000 states, and every planted fault of release 1.0's
+pipeline model is still caught in the copy.
+
 The copy leaves out:
 
 - an update of a parked prefix before its final leaf, since the final leaf is
@@ -330,8 +342,5 @@ The copy leaves out:
   to 157 s),
 - the difference between the two reserved codes, and the rewrite of a subtree
   under a parked leaf,
-- parked leaves in the pipeline model, which has fills but no leaves. There a
-  reserved completion is a fill that is dropped, which the model already
-  covers for the generation check, while the RTL's write port, bypass and
-  sweeper collision follow the same gated enable. A copy with that choice took
-  249 s on an idle machine, too close to the five-minute limit.
+- in the pipeline model, the leaf itself and the control plane's update of
+  it, which the message model covers.

@@ -84,14 +84,11 @@ eco1-layers-bad:
 	  echo "eco1-layers-bad: a layout without nets passed" >&2; exit 1; fi
 	$(call expect_failure,eco1-layers-bad,$(ECO1_DIR)/layers_bad.log,has no NETS section)
 
-# The patched copy's message model, which parks leaves on a reserved code, with release 1.0's
-# planted faults of that model and the copy's own (a parked leaf that fills). Its pipeline
-# model is release 1.0's.
-ECO1_MODEL_FAULTS = $(filter messages_%,$(MODEL_FAULTS)) messages_parked_fill
-
+# The patched copy's protocol models, in which a walk may end in a leaf parked on a reserved
+# code, with release 1.0's planted faults and the copy's own (a parked leaf that fills, in each
+# model). The copy's model.mk lists them.
 eco1-model: eco1-source
-	$(MAKE) --no-print-directory -C $(ECO1_DIR)/src -f model/model.mk build/model/rlu_messages.pass \
-	  $(ECO1_MODEL_FAULTS:%=build/model/faults/%.caught)
+	$(MAKE) --no-print-directory -C $(ECO1_DIR)/src -f model/model.mk model model-faults
 
 # The ECO's cells and nets over the routed layout around them, for the run record.
 eco1-picture: eco1-layout

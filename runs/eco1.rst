@@ -12,7 +12,8 @@ under ``build/eco1/src``. In the RTL one term clears ``fill_valid`` when the
 completion register's result is either code. The bench's ``+test=update``
 ends with three leaf cases (each reserved code and an ordinary value), each
 looked up, rewritten over the ring without an invalidation and looked up
-again. The reference model and the message model follow the rule in the copy.
+again. The reference model and both protocol models follow the rule in the
+copy.
 The patched RTL is synthesized in the copy as the equivalence reference and
 is not laid out.
 

@@ -5,7 +5,9 @@ Release 1.1 of Balaton-RLU is release 1.0's layout with ECO 1 (a leaf that
 holds a reserved result code is answered but not filled into the cache), built
 from commit ae380c0. Its figures of record are those of run ``eco1-record``
 (``runs/signoff.csv``, rows ``rlu_slice_eco1``), and the ECO itself is
-described in ``runs/eco1.rst``. Run ``release-1.1`` rebuilt everything from a
+described in ``runs/eco1.rst``. A later commit gives the patched copy of the
+pipeline protocol model parked leaves (model files only), which changes no
+RTL, bench, layout or view. Run ``release-1.1`` rebuilt everything from a
 fresh clone of ae380c0 with ``build/`` empty, on 8 threads:
 
 - ``make signoff``: synthesis, release 1.0's layout flow to GDS and its views,
@@ -162,6 +164,4 @@ Open
 - The router moved the wiring of one clock leaf net beside the change; its
   cells and sinks are unchanged.
 - Two mutants of release 1.0 survive (``runs/mutants.rst``).
-- The pipeline protocol model does not model parked leaves; the message
-  model does.
 - The power by the 4 mW rule was not run again for the ECO level.
