@@ -118,7 +118,7 @@ eco1-checks: eco1-handoff eco1-synth check-reset-liberty
 	$(call four_state_run,rlu_xstate_tb,$(ECO1_CHECKS_DIR)/rlu_slice.sim.v $(MACRO_MODELS) $(XSTATE_BENCH),$(ECO1_CHECKS_DIR)/xstate_netlist.log,xstate:)
 
 SIGNOFF_PREREQUISITES += eco1-checks
-SIGNOFF_REPORTS += eco1-fill-paths eco1-layers eco1-model-diff eco1-check-views eco1-manifest
+SIGNOFF_REPORTS += eco1-fill-paths eco1-layers eco1-model-diff eco1-check-views eco1-manifest eco1-power-rule
 
 # THE RESERVED-LEAF RUN ON BAD DESIGNS
 # The patched bench's update run must fail on release 1.0's RTL and on the patched RTL with
@@ -201,5 +201,17 @@ eco1-check-views:
 eco1-manifest:
 	$(call view_manifest,$(ECO1_HANDOFF_DIR))
 
+# Power by the 4 mW rule on the ECO level: its layout, netlist, parasitics and sign-off run.
+# The access rates are release 1.0's RTL runs, since the virus and mixed streams hold no
+# reserved leaf; the ECO's netlist must see the same windows cycle for cycle.
+ECO1_POWER_DIR := $(ECO1_DIR)/power
+
+eco1-power-rule:
+	$(MAKE) --no-print-directory power-rule POWER_DIR=$(ECO1_POWER_DIR) POWER_REPORT=$(ECO1_DIR)/power_rule.rpt \
+	  POWER_LAYOUT=$(ECO1_FLOW_DIR)/final POWER_NETLIST=$(ECO1_FLOW_DIR)/final.v \
+	  POWER_SPEF=$(ECO1_HANDOFF_DIR)/rlu_slice.spef POWER_SDC=$(ECO1_HANDOFF_DIR)/rlu_slice.func.sdc \
+	  POWER_SIGNOFF=$(BUILD)/signoff/rlu_slice_eco1 VIRUS_ACTIVITY=$(ECO1_POWER_DIR)/rlu_slice.virus.saif \
+	  SIGNOFF_CONFIG=signoff/rlu_slice_eco1.toml
+
 .PHONY: eco1-source eco1-synth eco1-layout eco1-gds eco1-handoff eco1-metal eco1-fill-paths eco1-checks \
-  eco1-bench-bad eco1-test eco1-handoff-views eco1-check-views eco1-manifest eco1-layers eco1-layers-bad eco1-model eco1-model-diff eco1-model-diff-bad eco1-early eco1-picture
+  eco1-bench-bad eco1-test eco1-handoff-views eco1-check-views eco1-manifest eco1-layers eco1-layers-bad eco1-model eco1-model-diff eco1-model-diff-bad eco1-early eco1-picture eco1-power-rule
