@@ -560,7 +560,11 @@ minimum period at TT moved by 0.28 ps, and the cell area by +0.685 um2. No
 other arc moved by more than 0.11 ps, so a chip timed with 1.0's models needs
 no new budget.
 
-The power by the 4 mW rule was not run again for 1.1, and the figures above
-are release 1.0's. The sign-off's own power of run ``eco1`` is 99.640 mW
-against 99.638 mW in release 1.0, and its drop at virus power 1.97% on both,
-so the chip's power budget and IR share stand.
+The power by the 4 mW rule of 1.1 (``make eco1-power-rule``, run
+``eco1-power`` on the build of run ``release-1.1``) is 52.14 mW under the
+virus and 44.26 mW under the mixed stream, 74.5 and 63.2 mA a rail, as in
+release 1.0 to within 0.01 mW in every region. The ECO's netlist saw the same
+virus and mixed windows, cycle for cycle, as release 1.0's RTL runs. The
+sign-off's own power of run ``eco1-record`` is 99.640 mW against 99.638 mW in
+release 1.0, and its drop at virus power 1.97% on both, so the chip's power
+budget and IR share stand.

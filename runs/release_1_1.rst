@@ -146,6 +146,12 @@ The project's own checks on the ECO level in the same ``make signoff``
      - setup at SS +78.5 ps (+221.6 in release 1.0), hold at FF +137.0 ps
        (+73.4 in release 1.0, on the leaf flag's own loop)
 
+After the release run, ``make eco1-power-rule`` on the same build (run
+``eco1-power``, from commit c628045, which adds the target) gave the power by the
+4 mW rule on the ECO level: 52.14 mW under the virus and 44.26 mW under the
+mixed stream, equal to release 1.0's to within 0.01 mW in every region, with
+the ECO's netlist seeing release 1.0's virus and mixed windows cycle for cycle.
+
 The update run's failure on release 1.0's RTL and on the ungated copy, and the
 patched bench on the patched RTL, are part of ``make test`` and passed in the
 CI run of the same commit (below).
@@ -164,4 +170,3 @@ Open
 - The router moved the wiring of one clock leaf net beside the change; its
   cells and sinks are unchanged.
 - Two mutants of release 1.0 survive (``runs/mutants.rst``).
-- The power by the 4 mW rule was not run again for the ECO level.

@@ -290,6 +290,19 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 49,678
 
+   * - eco1-power
+     - c628045
+     - ``make eco1-power-rule`` on the build of run ``release-1.1``: power by
+       the 4 mW rule on the ECO level, 52.14 mW virus and 44.26 mW mixed, as
+       in release 1.0 to within 0.01 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - 49,678
+
    * - ci-ae380c0
      - ae380c0
      - ``.ci/run`` on a clean clone: ``make test`` with the ECO level's bench
