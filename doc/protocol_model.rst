@@ -330,9 +330,11 @@ since only a fill uses it, and is offered only to a walk that could fill, with
 no posting since its K1. The copy had 4,391,496 states and 38,766,525 rules
 fired in 200 s at four threads (``make eco1-model``), against 4,382,280 states
 in 152 s for release 1.0's (table above): the extra field in every line slows
-each state. The copy's limit is therefore 450 s in place of 300. A planted fault in which a parked walk fills stops with the new
-check after about 21,000 states, and every planted fault of release 1.0's
-pipeline model is still caught in the copy.
+each state (206 s in the CI run ``ci-d7916e2``). The copy's limit is
+therefore 450 s in place of 300. A planted fault in which a parked walk fills
+stops with the new check, after 21,146 states in the first run and 33,311 in
+the CI run, since the four threads race to the first error. Every planted
+fault of release 1.0's pipeline model is still caught in the copy.
 
 The copy leaves out:
 

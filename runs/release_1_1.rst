@@ -152,6 +152,13 @@ After the release run, ``make eco1-power-rule`` on the same build (run
 mixed stream, equal to release 1.0's to within 0.01 mW in every region, with
 the ECO's netlist seeing release 1.0's virus and mixed windows cycle for cycle.
 
+Run ``signoff-f07a892`` repeated ``make signoff`` from a fresh clone of
+f07a892, which holds both later commits, with ``build/`` empty: SIGNOFF PASS
+for release 1.0 and for the ECO level, each with the record compared, every
+report passed (the ECO level's power rule among them), exit status 0, in 90
+minutes. Both routed DEFs came out byte for byte equal to this run's, and
+every view in both manifests too, the GDS's date fields aside.
+
 The update run's failure on release 1.0's RTL and on the ungated copy, and the
 patched bench on the patched RTL, are part of ``make test`` and passed in the
 CI run of the same commit (below).

@@ -317,6 +317,33 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - -
 
+   * - ci-d7916e2
+     - d7916e2
+     - ``.ci/run`` on a clean clone, with both patched protocol models and
+       their planted faults, passed in 37 minutes beside a sign-off run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
+   * - signoff-f07a892
+     - f07a892
+     - ``make signoff`` from a fresh clone with ``build/`` empty, with the
+       patched pipeline model and the ECO level's power rule: release 1.0 and
+       the ECO level each SIGNOFF PASS with the record compared, every report
+       passed, exit status 0, 90 minutes; routed DEFs and views equal to run
+       ``release-1.1``'s, the GDS's date fields aside
+     - +51.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 24,439 core
+     - 49,678
+
 Records
 -------
 
