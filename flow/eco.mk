@@ -118,7 +118,8 @@ eco1-checks: eco1-handoff eco1-synth check-reset-liberty
 	$(call four_state_run,rlu_xstate_tb,$(ECO1_CHECKS_DIR)/rlu_slice.sim.v $(MACRO_MODELS) $(XSTATE_BENCH),$(ECO1_CHECKS_DIR)/xstate_netlist.log,xstate:)
 
 SIGNOFF_PREREQUISITES += eco1-checks
-SIGNOFF_REPORTS += eco1-fill-paths eco1-layers eco1-model-diff eco1-check-views eco1-manifest eco1-power-rule
+SIGNOFF_REPORTS += eco1-fill-paths eco1-layers eco1-model-diff eco1-check-views eco1-manifest eco1-power-rule \
+  eco1-equiv-final
 
 # THE RESERVED-LEAF RUN ON BAD DESIGNS
 # The patched bench's update run must fail on release 1.0's RTL and on the patched RTL with
@@ -201,6 +202,19 @@ eco1-check-views:
 eco1-manifest:
 	$(call view_manifest,$(ECO1_HANDOFF_DIR))
 
+# The ECO level's routed netlist, fill left out, proved equal to the patched RTL by the
+# project's own equivalence run, beside the sign-off's.
+eco1-equiv-final: eco1-handoff eco1-synth
+	$(call equiv_copy,eco1_final,$(ECO1_HANDOFF_DIR)/rlu_slice.v,$(ECO1_SYNTH_DIR))
+
+# The same run must refuse release 1.0's routed netlist, which fills a reserved-code leaf.
+eco1-equiv-final-bad: handoff eco1-synth
+	@mkdir -p $(ECO1_DIR) $(EQ_DIR)
+	@if $(call equiv_copy_run,eco1_final_bad,$(HANDOFF_DIR)/rlu_slice.v,$(ECO1_SYNTH_DIR)) \
+	  > $(ECO1_DIR)/equiv_final_bad.log 2>&1; then \
+	  echo "eco1-equiv-final-bad: release 1.0's netlist passed against the patched RTL" >&2; exit 1; fi
+	$(call expect_failure,eco1-equiv-final-bad,$(ECO1_DIR)/equiv_final_bad.log,$(EQ_NOT_EQUAL))
+
 # Power by the 4 mW rule on the ECO level: its layout, netlist, parasitics and sign-off run.
 # The access rates are release 1.0's RTL runs, since the virus and mixed streams hold no
 # reserved leaf; the ECO's netlist must see the same windows cycle for cycle.
@@ -214,4 +228,4 @@ eco1-power-rule:
 	  SIGNOFF_CONFIG=signoff/rlu_slice_eco1.toml
 
 .PHONY: eco1-source eco1-synth eco1-layout eco1-gds eco1-handoff eco1-metal eco1-fill-paths eco1-checks \
-  eco1-bench-bad eco1-test eco1-handoff-views eco1-check-views eco1-manifest eco1-layers eco1-layers-bad eco1-model eco1-model-diff eco1-model-diff-bad eco1-early eco1-picture eco1-power-rule
+  eco1-bench-bad eco1-test eco1-handoff-views eco1-check-views eco1-manifest eco1-layers eco1-layers-bad eco1-model eco1-model-diff eco1-model-diff-bad eco1-early eco1-picture eco1-power-rule eco1-equiv-final eco1-equiv-final-bad
