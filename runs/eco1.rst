@@ -239,6 +239,18 @@ In the first layout's whole run the mutant check stopped with a tool error
 (``prlimit: failed to execute ... Text file busy``), and it passed in both
 later runs.
 
+The project's own equivalence run
+----------------------------------
+
+Beside the sign-off's equivalence and RTL checks, ``make eco1-equiv-final``
+(run ``eco1-equiv``, on the build of run ``signoff-f07a892``) proved the ECO
+level's routed netlist, fill left out, equal to the patched RTL with
+``scan_en`` held at 0, in 1.5 minutes. ``make eco1-equiv-final-bad`` ran the
+same check on release 1.0's routed netlist, which fills a reserved-code leaf,
+and it was refused, the first difference found at cache way 0's write enable,
+in 10.5 minutes. ``make signoff`` runs the first after the sign-off; the
+second is run by hand.
+
 Not done
 --------
 

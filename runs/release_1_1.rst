@@ -140,6 +140,11 @@ The project's own checks on the ECO level in the same ``make signoff``
    * - timing models against release 1.0's
      - largest change 0.63 ps (``res_data[14]`` clock-to-output at SS), cell
        area +0.685 um2
+   * - the project's equivalence run, routed netlist against the patched
+       RTL
+     - PASS in run ``eco1-equiv`` on the build of run ``signoff-f07a892``
+       (``make eco1-equiv-final``, from commit 2aac715); release 1.0's
+       netlist refused (``make eco1-equiv-final-bad``)
    * - layers of the ECO's wiring
      - 28 nets (7 new, 21 with changed wiring), M1 to M6 and V1 to V5
    * - paths through the fill enable

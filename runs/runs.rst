@@ -344,6 +344,19 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 49,678
 
+   * - eco1-equiv
+     - 2aac715
+     - ``make eco1-equiv-final`` on the build of run ``signoff-f07a892``: the
+       ECO level's routed netlist equal to the patched RTL; ``make
+       eco1-equiv-final-bad``: release 1.0's routed netlist refused
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - 49,678
+
 Records
 -------
 
