@@ -357,6 +357,18 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 49,678
 
+   * - ci-b02afbf
+     - b02afbf
+     - ``.ci/run`` on a clean clone with the ECO level's power rule and
+       equivalence targets in place, passed in 25 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
 Records
 -------
 
