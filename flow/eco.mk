@@ -203,12 +203,17 @@ eco1-manifest:
 	$(call view_manifest,$(ECO1_HANDOFF_DIR))
 
 # The ECO level's routed netlist, fill left out, proved equal to the patched RTL by the
-# project's own equivalence run, beside the sign-off's.
-eco1-equiv-final: eco1-handoff eco1-synth
+# project's own equivalence run, beside the sign-off's. Like the power rule, these read the
+# views that make signoff built and judged, and write none again; a missing view fails.
+eco1-equiv-final: eco1-synth
+	@test -s $(ECO1_HANDOFF_DIR)/rlu_slice.v \
+	  || { echo "eco1-equiv-final: no $(ECO1_HANDOFF_DIR)/rlu_slice.v (make eco1-handoff first)" >&2; exit 1; }
 	$(call equiv_copy,eco1_final,$(ECO1_HANDOFF_DIR)/rlu_slice.v,$(ECO1_SYNTH_DIR))
 
 # The same run must refuse release 1.0's routed netlist, which fills a reserved-code leaf.
-eco1-equiv-final-bad: handoff eco1-synth
+eco1-equiv-final-bad: eco1-synth
+	@test -s $(HANDOFF_DIR)/rlu_slice.v \
+	  || { echo "eco1-equiv-final-bad: no $(HANDOFF_DIR)/rlu_slice.v (make handoff first)" >&2; exit 1; }
 	@mkdir -p $(ECO1_DIR) $(EQ_DIR)
 	@if $(call equiv_copy_run,eco1_final_bad,$(HANDOFF_DIR)/rlu_slice.v,$(ECO1_SYNTH_DIR)) \
 	  > $(ECO1_DIR)/equiv_final_bad.log 2>&1; then \
