@@ -24,6 +24,9 @@ SIM_ACTIVITY_RUN = $(SIM_FOURSTATE) --timescale 1ns/1ps -initreg random:1 --x-in
 sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
 sim_parameter = -G $(1)
 
+# A testbench run on RTL. $(call sim_top,TOP) names the top module.
+SIM_BENCH_RUN = $(SIM_FOURSTATE) --timescale 1ns/1ps
+sim_top = --top $(1)
 
 # $(call four_state_run,TOP,FILES,LOG,SUMMARY)
 # The run fails on a non-zero exit and also when the bench never printed its summary line.

@@ -47,4 +47,34 @@ equiv-placed: place
 	  $(EQ_RUN) --name placed --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages \
 	  $(if $(PHYSICAL_CELLS),--ignore-cells $(PHYSICAL_CELLS))
 
+# Synthesis of another source list, such as an ECO's patched copy, into a folder of its own.
+# $(call synth_copy,DESIGN_JSON,FOLDER)
+define synth_copy
+	@mkdir -p $(2)
+	$(STAGE) files $(1) $(2)/rlu_slice.f
+	$(STAGE) run --stamp $(2)/synth.inputs \
+	  --inputs $(1) @$(2)/rlu_slice.f tools/synth.tcl $(SYNTH_SDC) \
+	  --outputs $(2)/rlu_slice.v --value "$(SYNTH_VERSION)" --log $(2)/synth.log -- \
+	  $(SYNTH) --run-record $(2)/run.json tools/synth.tcl \
+	  -list $(2)/rlu_slice.f -sdc $(SYNTH_SDC) -out $(2) -cpus $(CPUS) $(if $(THREADS),-threads $(THREADS))
+endef
+
+# Equivalence of a netlist against another synthesis run's source list, such as an ECO level's
+# routed netlist against its patched copy. EQ_NOT_EQUAL is what the checker prints for a
+# netlist that differs.
+# $(call equiv_copy_run,NAME,NETLIST,SYNTH_FOLDER): the command alone
+# $(call equiv_copy,NAME,NETLIST,SYNTH_FOLDER): the command as a stage, redone when its inputs change
+EQ_NOT_EQUAL := NOT equivalent
+equiv_copy_run = python3 tools/eqcheck/run.py --folder $(EQ_DIR) --list $(3)/rlu_slice.f --libs $(3)/rlu_slice.libs \
+  --cpus $(EQ_CPUS) $(if $(THREADS),--threads $(THREADS)) --name $(1) --netlist $(2) --stages $(3)/stages \
+  $(if $(PHYSICAL_CELLS),--ignore-cells $(PHYSICAL_CELLS))
+
+define equiv_copy
+	mkdir -p $(EQ_DIR)
+	$(STAGE) run --stamp $(EQ_DIR)/$(1).inputs \
+	  --inputs $(2) @$(3)/rlu_slice.f tools/eqcheck/run.py \
+	  --outputs $(EQ_DIR)/$(1)/report.json --value "$(EQ_VERSION)" "$(SYNTH_VERSION)" -- \
+	  $(call equiv_copy_run,$(1),$(2),$(3))
+endef
+
 .PHONY: synth equiv equiv-placed
