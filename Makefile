@@ -19,6 +19,7 @@ include tools/tools.mk
 -include flow/power.mk
 -include flow/reports.mk
 -include flow/integration.mk
+-include flow/eco.mk
 -include model/model.mk
 -include tools/checks.mk
 
@@ -62,9 +63,11 @@ test: $(TEST_CHECKS)
 
 # SIGNOFF_PREREQUISITES names the final layout stage and the project checks. SIGNOFF_REPORTS
 # read the sign-off run's activity, parasitics or timing reports, so they follow that run. A
-# failing report does not stop the others.
+# failing report does not stop the others. Release 2.0 is signed off first, then each ECO
+# level on its own layout.
 signoff: synth equiv gds $(SIGNOFF_PREREQUISITES)
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	for config in $(ECO_SIGNOFF_CONFIGS); do signoff run $$config || status=1; done; \
 	$(MAKE) --no-print-directory --keep-going $(SIGNOFF_REPORTS) || status=1; exit $$status
 
 clean:

@@ -4,8 +4,8 @@ set picture [expr {[info exists ::env(LAYOUT_PNG)] ? $::env(LAYOUT_PNG) : "build
 set view [expr {[info exists ::env(LAYOUT_VIEW)] ? $::env(LAYOUT_VIEW) : "cells"}]
 set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 1200}]
 
-if {$view ni {cells routed density clock}} {
-  puts stderr "layout_picture: unknown view '$view' (cells, routed, density or clock)"
+if {$view ni {cells routed density clock eco}} {
+  puts stderr "layout_picture: unknown view '$view' (cells, routed, density, clock or eco)"
   exit 1
 }
 if {![file readable $layout]} {
@@ -112,6 +112,45 @@ proc draw_picture {picture view width macros} {
         }
       }
       label_macros $macros gray
+    }
+    eco {
+      # The ECO's cells and new nets in one colour and the nets that it rewired in another,
+      # over the cells around them. Other wires are hidden. The ECO's nets are named after it.
+      set prefix $::env(LAYOUT_ECO)_
+      gui::set_display_controls "Nets/*" visible false
+      set box {}
+      foreach net [[ord::get_db_block] getNets] {
+        if {![string match $prefix* [$net getName]]} {
+          continue
+        }
+        gui::highlight_net [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isOutputSignal]} {
+            gui::highlight_inst [$inst getName] 1
+            foreach input [$inst getITerms] {
+              if {[$input isInputSignal] && [$input getNet] ne "NULL"
+                  && ![string match $prefix* [[$input getNet] getName]]} {
+                gui::highlight_net [[$input getNet] getName] 3
+              }
+            }
+          }
+          set cell [$inst getBBox]
+          lappend box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+        }
+      }
+      if {[llength $box] == 0} {
+        puts stderr "layout_picture: no ECO net in the layout"
+        exit 1
+      }
+      set margin [expr {15 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+      set left [expr {[tcl::mathfunc::min {*}[lmap b $box {lindex $b 0}]] - $margin}]
+      set bottom [expr {[tcl::mathfunc::min {*}[lmap b $box {lindex $b 1}]] - $margin}]
+      set right [expr {[tcl::mathfunc::max {*}[lmap b $box {lindex $b 2}]] + $margin}]
+      set top [expr {[tcl::mathfunc::max {*}[lmap b $box {lindex $b 3}]] + $margin}]
+      save_image -width $width -area [list [ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom] \
+        [ord::dbu_to_microns $right] [ord::dbu_to_microns $top]] $picture
+      return
     }
   }
   gui::fit
