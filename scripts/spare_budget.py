@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Delay at SS of the reserved-code compare built from spare cells, against the fill enable's slack."""
+"""Delay at SS of the reserved-code compare built from spare cells, against the fill enable's slack,
+or of the logic that a metal ECO chose, before it is routed."""
 
 import argparse
 import gzip
@@ -173,6 +174,9 @@ class Library:
                     text = handle.read()
             except OSError as error:
                 raise BudgetError(f"Liberty: {error}")
+            # The kit's INVBUF libraries end each cell's area without a semicolon, which would swallow
+            # the cell's pins, so the semicolon is put back first.
+            text = re.sub(r"^(\s*area\s*:\s*[-\d.eE+]+)[ \t]*$", r"\1;", text, flags=re.M)
             self.texts[path] = text
             for name, body in re.findall(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^}]*)\}", text):
                 variables = re.findall(r"variable_\d\s*:\s*(\w+)\s*;", body)
@@ -194,6 +198,8 @@ class Library:
             if match:
                 stream = tokens(text[match.end():])
                 cell = Cell(master, parse_group(stream, "cell", [master]), self, path)
+                if not cell.pins:
+                    raise BudgetError(f"cell {master}: no pins read from {path.name}")
                 self.cells[master] = cell
                 return cell
         raise BudgetError(f"cell {master} is not in the {THRESHOLDS[suffix]} {self.corner} libraries")
@@ -325,12 +331,16 @@ class Edge:
         self.slew = slew
 
 
-def gate(cell, output, inputs, load):
-    """Latest output edges when the latest input edge is taken on every arc of the cell."""
+def gate(cell, output, inputs, load, related=None, causes=None):
+    """Latest output edges when the latest input edge is taken on every arc of the cell, or on
+    the arcs from the pins in related. causes, if given, gets the input edge behind each output edge."""
     result = {}
     for out in ("rise", "fall"):
         best = None
+        cause = None
         for arc in cell.arcs(output):
+            if related is not None and arc.related not in related:
+                continue
             if arc.sense == "positive_unate":
                 sources = [out]
             elif arc.sense == "negative_unate":
@@ -341,6 +351,8 @@ def gate(cell, output, inputs, load):
                 edge = inputs[source]
                 arrival = edge.arrival + arc.tables[f"cell_{out}"](edge.slew, load)
                 slew = arc.tables[f"{out}_transition"](edge.slew, load)
+                if best is None or arrival > best.arrival:
+                    cause = source
                 if best is None:
                     best = Edge(arrival, slew)
                 else:
@@ -348,15 +360,21 @@ def gate(cell, output, inputs, load):
         if best is None:
             raise BudgetError(f"cell {cell.master} has no arc to {output}")
         result[out] = best
+        if causes is not None:
+            causes[out] = cause
     return result
+
+
+def delayed(edges, delay):
+    return {out: Edge(edge.arrival + delay, math.hypot(edge.slew, SLEW_PER_ELMORE * delay))
+            for out, edge in edges.items()}
 
 
 def through_wire(edges, wire, sink_ff):
     if wire is None:
         return edges, 0.0
     delay = wire.elmore(sink_ff)
-    return ({out: Edge(edge.arrival + delay, math.hypot(edge.slew, SLEW_PER_ELMORE * delay))
-             for out, edge in edges.items()}, delay)
+    return delayed(edges, delay), delay
 
 
 def worst(edges):
@@ -459,6 +477,382 @@ def made_levels(rc):
     ]
 
 
+# ECO LOGIC
+# One line a pin, tab-separated: kind, net, instance, master, pin, x um, y um, last field.
+#   driver    the pin driving the net; clock_slew_ps=S for a start register, inputs=PIN:NET,... for a gate
+#   sink/end  an input pin that the ECO put on the net, the end pins being the ones predicted; last field -
+#   old       an input pin that was on an existing net before the ECO and still is; last field -
+#   existing  a net that was there before the ECO, load_ff=F as the timer saw it; other fields -
+ECO_KINDS = ("driver", "sink", "end", "old", "existing")
+
+
+class EcoPin:
+    def __init__(self, line, kind, net, instance, master, pin, x, y):
+        self.line = line
+        self.kind = kind
+        self.net = net
+        self.instance = instance
+        self.master = master
+        self.pin = pin
+        self.x = x
+        self.y = y
+        self.clock_slew = None                   # a start register
+        self.inputs = {}                         # a gate, pin to net
+        self.capacitance = 0.0
+
+    def name(self):
+        return f"{self.instance}/{self.pin}"
+
+
+def eco_number(text, where, what):
+    try:
+        value = float(text)
+    except ValueError:
+        raise BudgetError(f"{where}: {what} '{text}' is not a number")
+    if not math.isfinite(value) or value < 0:
+        raise BudgetError(f"{where}: {what} {text} must be a finite number, 0 or more")
+    return value
+
+
+def eco_pin(library, record, direction, where):
+    try:
+        cell = library.cell(record.master)
+    except BudgetError as error:
+        raise BudgetError(f"{where}: {error}")
+    pin = cell.pins.get(record.pin)
+    if pin is None:
+        raise BudgetError(f"{where}: cell {record.master} has no pin {record.pin}")
+    if pin.attributes.get("direction") != direction:
+        raise BudgetError(f"{where}: {record.master}/{record.pin} is not an {direction}")
+    return cell
+
+
+def read_eco(path, library):
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise BudgetError(f"ECO logic: {error}")
+
+    # LINES
+    records = []
+    existing = {}
+    for number, raw in enumerate(text.splitlines(), 1):
+        if raw.startswith("#") or not raw.strip():
+            continue
+        where = f"{path}:{number}"
+        fields = raw.split("\t")
+        if len(fields) != 8:
+            raise BudgetError(f"{where}: {len(fields)} tab-separated fields, not 8: '{raw}'")
+        kind, net, instance, master, pin, x, y, last = fields
+        if kind not in ECO_KINDS:
+            raise BudgetError(f"{where}: kind '{kind}' is none of {', '.join(ECO_KINDS)}")
+        if not net:
+            raise BudgetError(f"{where}: no net name")
+        if kind == "existing":
+            if fields[2:7] != ["-"] * 5:
+                raise BudgetError(f"{where}: an existing line has - in the instance to y fields")
+            key, sep, value = last.partition("=")
+            if key != "load_ff" or not sep:
+                raise BudgetError(f"{where}: an existing line ends in load_ff=F, not '{last}'")
+            if net in existing:
+                raise BudgetError(f"{where}: net {net} already has an existing load, line {existing[net][0]}")
+            existing[net] = (number, eco_number(value, where, "load_ff"))
+            continue
+        article = "an" if kind in ("end", "old") else "a"
+        if not all((instance, master, pin)) or "-" in (instance, master, pin):
+            raise BudgetError(f"{where}: {article} {kind} line names an instance, a master and a pin")
+        record = EcoPin(number, kind, net, instance, master, pin,
+                        eco_number(x, where, "x"), eco_number(y, where, "y"))
+        if kind in ("sink", "end", "old"):
+            if last != "-":
+                raise BudgetError(f"{where}: {article} {kind} line ends in -, not '{last}'")
+        elif last.startswith("clock_slew_ps="):
+            record.clock_slew = eco_number(last.partition("=")[2], where, "clock_slew_ps")
+        elif last.startswith("inputs="):
+            for item in last.partition("=")[2].split(","):
+                input_pin, sep, input_net = item.partition(":")
+                if not sep or not input_pin or not input_net:
+                    raise BudgetError(f"{where}: input '{item}' is not PIN:NET")
+                if input_pin in record.inputs:
+                    raise BudgetError(f"{where}: input pin {input_pin} is listed twice")
+                record.inputs[input_pin] = input_net
+        else:
+            raise BudgetError(f"{where}: a driver line ends in clock_slew_ps=S or inputs=PIN:NET,..., "
+                              f"not '{last}'")
+        records.append(record)
+
+    # CELLS AND PINS
+    masters = {}
+    drivers = {}
+    sinks = {}
+    olds = {}
+    for record in records:
+        where = f"{path}:{record.line}"
+        cell = eco_pin(library, record, "output" if record.kind == "driver" else "input", where)
+        seen = masters.setdefault(record.instance, record)
+        if seen.master != record.master:
+            raise BudgetError(f"{where}: {record.instance} is {record.master} here and {seen.master} "
+                              f"on line {seen.line}")
+        if record.kind == "driver":
+            if record.net in drivers:
+                raise BudgetError(f"{where}: net {record.net} has two drivers, lines {drivers[record.net].line} "
+                                  f"and {record.line}")
+            drivers[record.net] = record
+            if record.clock_slew is not None:
+                if not cell.arcs(record.pin, kinds=("rising_edge",)):
+                    raise BudgetError(f"{where}: {record.master} has no clock arc to {record.pin}")
+                continue
+            related = {arc.related for arc in cell.arcs(record.pin)}
+            for input_pin in record.inputs:
+                if input_pin not in cell.pins:
+                    raise BudgetError(f"{where}: cell {record.master} has no pin {input_pin}")
+                if input_pin not in related:
+                    raise BudgetError(f"{where}: {record.master} has no arc from {input_pin} to {record.pin}")
+        else:
+            key = (record.instance, record.pin)
+            seen = sinks.get(key) or olds.get(key)
+            if seen is not None:
+                raise BudgetError(f"{where}: {record.name()} is already on line {seen.line} as {seen.kind}")
+            record.capacitance = cell.capacitance(record.pin)
+            (olds if record.kind == "old" else sinks)[key] = record
+
+    # CONNECTIONS
+    if not any(record.kind == "end" for record in records):
+        raise BudgetError(f"{path}: no end line, so there is nothing to predict")
+    for record in records:
+        where = f"{path}:{record.line}"
+        if record.net not in drivers:
+            raise BudgetError(f"{where}: net {record.net} has no driver line")
+        if record.kind == "old" and record.net not in existing:
+            raise BudgetError(f"{where}: old pin {record.name()} is on net {record.net}, which has no existing line")
+        for input_pin, input_net in record.inputs.items():
+            if input_net not in drivers:
+                raise BudgetError(f"{where}: net {input_net} at {record.instance}/{input_pin} has no driver line")
+            sink = sinks.get((record.instance, input_pin)) or olds.get((record.instance, input_pin))
+            if sink is not None and sink.net != input_net:
+                raise BudgetError(f"{where}: {sink.name()} is on {input_net} here and on {sink.net} "
+                                  f"on line {sink.line}")
+            if sink is None and input_net not in existing:
+                raise BudgetError(f"{where}: {record.instance}/{input_pin} on {input_net} has no sink line, "
+                                  f"and {input_net} has no existing load to hold it")
+    for (instance, pin), sink in list(sinks.items()) + list(olds.items()):
+        for driver in drivers.values():
+            if driver.instance != instance or driver.clock_slew is not None or pin in driver.inputs:
+                continue
+            if any(arc.related == pin for arc in library.cell(driver.master).arcs(driver.pin)):
+                raise BudgetError(f"{path}:{sink.line}: {sink.name()} is on {sink.net} but not in the inputs "
+                                  f"of line {driver.line}, which would take it as a constant")
+    for net, (number, _) in existing.items():
+        if net not in drivers:
+            raise BudgetError(f"{path}:{number}: net {net} has no driver line")
+
+    # ORDER
+    order = []
+    waiting = {net: set(driver.inputs.values()) for net, driver in drivers.items()}
+    while waiting:
+        ready = sorted(net for net, inputs in waiting.items() if not inputs & waiting.keys())
+        if not ready:
+            raise BudgetError(f"{path}: a loop through nets {', '.join(sorted(waiting))}")
+        order += ready
+        for net in ready:
+            del waiting[net]
+    return order, drivers, sinks, olds, existing
+
+
+def start_edges(cell, output, clock_slew, load):
+    edges = None
+    for arc in cell.arcs(output, kinds=("rising_edge",)):
+        found = {out: Edge(arc.tables[f"cell_{out}"](clock_slew, load),
+                           arc.tables[f"{out}_transition"](clock_slew, load)) for out in ("rise", "fall")}
+        if edges is None:
+            edges = found
+        else:
+            edges = {out: Edge(max(edges[out].arrival, found[out].arrival), max(edges[out].slew, found[out].slew))
+                     for out in ("rise", "fall")}
+    return edges
+
+
+# SPANNING TREES
+def spanning_tree(points):
+    """Parent of each point in Prim's rectilinear minimum spanning tree grown from points[0].
+    Ties go to the lower index, so a tree depends only on the order of the lines."""
+    parents = [None] * len(points)
+    distance = [math.inf] * len(points)
+    distance[0] = 0.0
+    waiting = set(range(len(points)))
+    while waiting:
+        index = min(waiting, key=lambda item: (distance[item], item))
+        waiting.remove(index)
+        x, y = points[index]
+        for other in waiting:
+            length = abs(points[other][0] - x) + abs(points[other][1] - y)
+            if length < distance[other]:
+                distance[other] = length
+                parents[other] = index
+    return parents
+
+
+def tree_wires(rc, points, parents):
+    return [None if parent is None else
+            hop(rc, (abs(point[0] - points[parent][0]), abs(point[1] - points[parent][1])))
+            for point, parent in zip(points, parents)]
+
+
+class NetTree:
+    """A net's driver, old pins and ECO pins on one spanning tree, and the wire that the ECO pins add
+    to the tree over the driver and the old pins alone."""
+
+    def __init__(self, rc, driver, old, new):
+        self.pins = [driver] + old + new
+        points = [(pin.x, pin.y) for pin in self.pins]
+        self.parents = spanning_tree(points)
+        self.wires = tree_wires(rc, points, self.parents)
+        before = tree_wires(rc, points[:1 + len(old)], spanning_tree(points[:1 + len(old)]))
+
+        # A negative growth is not taken off the measured load, because the old wire as routed
+        # need not follow the old tree.
+        self.added_ff = max(0.0, sum(wire.capacitance() for wire in self.wires[1:])
+                            - sum(wire.capacitance() for wire in before[1:]))
+        self.added_um = max(0.0, sum(wire.length() for wire in self.wires[1:])
+                            - sum(wire.length() for wire in before[1:]))
+
+        # Elmore delay from the driver, each edge loaded by the pins and wire beyond it
+        downstream = [pin.capacitance for pin in self.pins]
+        downstream[0] = 0.0
+        for index in self.leaves_first():
+            parent = self.parents[index]
+            if parent is not None:
+                downstream[parent] += self.wires[index].capacitance() + downstream[index]
+        self.delay = [0.0] * len(self.pins)
+        self.length = [0.0] * len(self.pins)
+        for index in reversed(self.leaves_first()):
+            parent = self.parents[index]
+            if parent is not None:
+                self.delay[index] = self.delay[parent] + self.wires[index].elmore(downstream[index])
+                self.length[index] = self.length[parent] + self.wires[index].length()
+
+    def leaves_first(self):
+        depth = [0] * len(self.pins)
+        for index in range(1, len(self.pins)):
+            parent = self.parents[index]
+            while parent is not None:
+                depth[index] += 1
+                parent = self.parents[parent]
+        return sorted(range(len(self.pins)), key=lambda index: (-depth[index], index))
+
+
+def eco_timing(library, rc, order, drivers, sinks, olds, existing):
+    nets = {}
+    pins = {}                                    # (instance, pin) to (edges, wire ps), ECO and old pins
+    causes = {}                                  # (net, edge) to (input pin, its net, its edge)
+    for net in order:
+        driver = drivers[net]
+        cell = library.cell(driver.master)
+        on_net = [sink for sink in sinks.values() if sink.net == net]
+        old = [pin for pin in olds.values() if pin.net == net]
+        tree = NetTree(rc, driver, old, on_net)
+        load = existing.get(net, (0, 0.0))[1] + sum(sink.capacitance for sink in on_net) + tree.added_ff
+
+        if driver.clock_slew is not None:
+            edges = start_edges(cell, driver.pin, driver.clock_slew, load)
+        else:
+            edges = None
+            for input_pin, input_net in sorted(driver.inputs.items()):
+                arriving = pins[driver.instance, input_pin][0] if (driver.instance, input_pin) in pins \
+                    else nets[input_net][1]
+                senses = {}
+                found = gate(cell, driver.pin, arriving, load, related={input_pin}, causes=senses)
+                for out in ("rise", "fall"):
+                    if edges is None or found[out].arrival > edges[out].arrival:
+                        causes[net, out] = (input_pin, input_net, senses[out])
+                if edges is None:
+                    edges = found
+                else:
+                    edges = {out: Edge(max(edges[out].arrival, found[out].arrival),
+                                       max(edges[out].slew, found[out].slew)) for out in ("rise", "fall")}
+        farthest = max(tree.length[1 + len(old):], default=0.0)
+        nets[net] = (load, edges, tree.added_um, farthest, len(on_net))
+
+        for pin, delay in zip(tree.pins[1:], tree.delay[1:]):
+            pins[pin.instance, pin.pin] = (delayed(edges, delay), delay)
+    return nets, pins, causes
+
+
+def latest(edges):
+    return max(("rise", "fall"), key=lambda out: edges[out].arrival)
+
+
+def eco_path(drivers, nets, pins, causes, end):
+    edges, wire_ps = pins[end.instance, end.pin]
+    out = latest(edges)
+    rows = [(end.name(), end.master, wire_ps, None, out, edges[out])]
+    net = end.net
+    while True:
+        driver = drivers[net]
+        output = nets[net][1][out]
+        if driver.clock_slew is not None:
+            rows.append((f"{driver.instance}/{driver.pin}", driver.master, None, output.arrival, out, output))
+            return driver, rows[::-1]
+        input_pin, input_net, source = causes[net, out]
+        if (driver.instance, input_pin) in pins:
+            arriving, wire_ps = pins[driver.instance, input_pin]
+        else:
+            arriving, wire_ps = nets[input_net][1], 0.0
+        rows.append((f"{driver.instance}/{input_pin}>{driver.pin}", driver.master, wire_ps,
+                     output.arrival - arriving[source].arrival, out, output))
+        net, out = input_net, source
+
+
+def eco_report(path, library, rc, corner):
+    order, drivers, sinks, olds, existing = read_eco(path, library)
+    nets, pins, causes = eco_timing(library, rc, order, drivers, sinks, olds, existing)
+    ends = [sink for sink in sinks.values() if sink.kind == "end"]
+    paths = [(end,) + eco_path(drivers, nets, pins, causes, end) for end in sorted(ends, key=lambda record: record.line)]
+
+    print(f"ECO logic of {path} at {corner}, gates from the kit's {corner} Liberty, before routing")
+    for layer in ("M2", "M3"):
+        print(f"  {layer}: {rc[layer][0] * 1000:.2f} ohm/um, {rc[layer][1]:.4f} fF/um (kit setRC.tcl)")
+    print("  a net's load is its existing load plus the pins the ECO put on it and the wire they add to a")
+    print("  rectilinear spanning tree (x on M2, y on M3) over the driver and the old pins; a pin's wire delay")
+    print("  is Elmore along the whole tree; times are from the start registers' clock edge")
+    print()
+
+    net_width = max(len("net"), *(len(net) for net in order))
+    pin_width = max(len("driver pin"), *(len(drivers[net].name()) for net in order))
+    cell_width = max(len("cell"), *(len(record.master) for record in list(drivers.values()) + list(sinks.values())))
+    print("Nets in timing order: driver's load, wire the ECO adds, tree path to its farthest ECO pin, and the")
+    print("latest edge at the driver")
+    print(f"  {'net':<{net_width}} {'driver pin':<{pin_width}} {'cell':<{cell_width}} {'old fF':>6} "
+          f"{'pins':>4} {'load fF':>7} {'added um':>8} {'path um':>7} {'edge':>4} {'slew ps':>7} {'at ps':>7}")
+    for net in order:
+        load, edges, added, farthest, count = nets[net]
+        out = latest(edges)
+        old = f"{existing[net][1]:6.2f}" if net in existing else f"{'-':>6}"
+        print(f"  {net:<{net_width}} {drivers[net].name():<{pin_width}} {drivers[net].master:<{cell_width}} "
+              f"{old} {count:4d} {load:7.2f} {added:8.1f} {farthest:7.1f} {out:>4} {edges[out].slew:7.1f} "
+              f"{edges[out].arrival:7.1f}")
+    print()
+
+    for end, start, rows in paths:
+        step_width = max(len("step"), *(len(row[0]) for row in rows))
+        print(f"Worst path to {end.name()} from the clock edge of {start.instance}: wire into each pin, "
+              f"then the cell's arc")
+        print(f"  {'step':<{step_width}} {'cell':<{cell_width}} {'wire ps':>7} {'gate ps':>7} {'edge':>4} "
+              f"{'slew ps':>7} {'at ps':>7}")
+        for step, master, wire_ps, gate_ps, out, edge in rows:
+            wire_text = f"{wire_ps:7.1f}" if wire_ps is not None else f"{'':>7}"
+            gate_text = f"{gate_ps:7.1f}" if gate_ps is not None else f"{'':>7}"
+            print(f"  {step:<{step_width}} {master:<{cell_width}} {wire_text} {gate_text} {out:>4} "
+                  f"{edge.slew:7.1f} {edge.arrival:7.1f}")
+        print()
+
+    # Several end pins give one path each; the last line names the latest.
+    end, start, rows = max(paths, key=lambda item: item[2][-1][5].arrival)
+    print(f"predicted: {end.name()} at {rows[-1][5].arrival:.1f} ps after the clock edge of {start.instance} "
+          f"(clock-to-{start.pin} included)")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
@@ -466,6 +860,9 @@ def main():
                         default=Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms" / "asap7")
     parser.add_argument("--replace", action="append", default=[], metavar="OLD=NEW",
                         help="use cell NEW wherever the plan names OLD")
+    parser.add_argument("--eco", type=Path, metavar="FILE",
+                        help="predict the end pins' arrival through the ECO logic that FILE describes, "
+                             "in place of the plan's cases")
     args = parser.parse_args()
 
     try:
@@ -475,6 +872,10 @@ def main():
         place_pad = int(tcl_setting(settings, "place_pad"))
         rc = layer_rc(args.platform / "setRC.tcl")
         library = Library(args.platform, corner)
+        if args.eco is not None:
+            if args.replace:
+                raise BudgetError("--replace changes the plan's cases, which --eco does not print")
+            return eco_report(args.eco, library, rc, corner)
 
         replace = {}
         for item in args.replace:
