@@ -64,3 +64,4 @@ eco-layers-bad:
 
 .PHONY: spare-budget-eco-bad eco-layers-bad
 
+include flow/eco2.mk
