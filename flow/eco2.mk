@@ -10,12 +10,12 @@ ECO2_FLOW_DIR := $(ECO2_DIR)/flow
 ECO2_HANDOFF_DIR := $(ECO2_DIR)/handoff
 ECO2_CHECKS_DIR := $(ECO2_DIR)/checks
 ECO2_CONFIG := signoff/rlu_slice_eco2.toml
-ECO2_BENCH_RUN := +test=uncached
+ECO2_BENCH_RUN := +test=latency
 ECO_SIGNOFF_CONFIGS += $(ECO2_CONFIG)
 CLEAN_PATHS += $(ECO2_DIR)
 
 eco2-source:
-	python3 scripts/eco_source.py --patch eco/eco2.patch --out $(ECO2_DIR) --bench-run $(ECO2_BENCH_RUN)
+	python3 scripts/eco_source.py --patch eco/eco2.patch --out $(ECO2_DIR)
 
 eco2-synth: eco2-source
 	$(call synth_copy,$(ECO2_DESIGN),$(ECO2_SYNTH_DIR))
@@ -62,9 +62,22 @@ eco2-picture: eco2-layout
 	  LAYOUT_WIDTH=900 $(PICTURE_RUN)
 	convert $(ECO2_DIR)/eco2.png -colors 64 PNG8:runs/eco2.png
 
-# The patched copy's protocol models, with their planted faults.
+# Power of the ECO's layout by the 4 mW rule and by class of cell, as for release 2.0, with
+# release 2.0's bench and access rates: the virus case is the same in both releases, and the
+# access rates of release 2.0 count the fills that release 2.1 leaves out, so they are high.
+eco2-power:
+	$(MAKE) --no-print-directory power-classes POWER_DIR=$(ECO2_DIR)/power POWER_REPORT=$(ECO2_DIR)/power_rule.rpt \
+	  POWER_CLASSES_REPORT=$(ECO2_DIR)/power_classes.rpt POWER_LAYOUT=$(ECO2_FLOW_DIR)/final \
+	  POWER_NETLIST=$(ECO2_FLOW_DIR)/final.v POWER_SPEF=$(ECO2_HANDOFF_DIR)/rlu_slice.spef \
+	  POWER_SDC=$(ECO2_HANDOFF_DIR)/rlu_slice.func.sdc POWER_SIGNOFF=$(BUILD)/signoff/rlu_slice_eco2 \
+	  VIRUS_ACTIVITY=$(ECO2_HANDOFF_DIR)/rlu_slice.virus.saif
+
+# The patched copy's protocol models, and their planted faults, outside CI as for the release.
 eco2-model: eco2-source
-	$(MAKE) --no-print-directory -C $(ECO2_DIR)/src -f model/model.mk model model-faults
+	$(MAKE) --no-print-directory -C $(ECO2_DIR)/src -f model/model.mk model
+
+eco2-model-faults: eco2-source
+	$(MAKE) --no-print-directory -C $(ECO2_DIR)/src -f model/model.mk model-faults
 
 # PROJECT CHECKS OF THE ECO LEVEL
 # Scan shift, reset assertion, cell mix and clock skew on the ECO's layout, and the four-state
@@ -88,11 +101,12 @@ eco2-checks: eco2-handoff eco2-synth check-reset-liberty
 	$(call four_state_run,rlu_xstate_tb,$(ECO2_CHECKS_DIR)/rlu_slice.sim.v $(MACRO_MODELS) $(XSTATE_BENCH),$(ECO2_CHECKS_DIR)/xstate_netlist.log,xstate:)
 
 SIGNOFF_PREREQUISITES += eco2-checks eco2-equiv eco2-equiv-bad
-SIGNOFF_REPORTS += eco2-budget eco2-paths eco2-layers eco2-model-diff eco2-check-views eco2-manifest
+SIGNOFF_REPORTS += eco2-budget eco2-paths eco2-layers eco2-model-diff eco2-check-views eco2-power eco2-manifest
 
-# THE UNCACHED RUN ON BAD DESIGNS
-# The patched bench's uncached run must pass on the patched RTL and fail on release 2.0's RTL
-# and on each copy of the patched RTL with one range left out, in the four-state simulator.
+# THE UNCACHED KEYS ON BAD DESIGNS
+# The patched bench's latency run, whose second part looks up the ranges' edges, must pass on
+# the patched RTL and fail on release 2.0's RTL and on each copy of the patched RTL with one
+# range left out, in the four-state simulator.
 ECO2_BAD_DIR := $(ECO2_DIR)/bad
 ECO2_BAD_SAYS := inside the uncached range
 ECO2_RANGES := this_network loopback multicast
@@ -110,7 +124,7 @@ endef
 define eco2_bad_run
 	$(call eco2_run,$(1),$(2))
 	@if [ "$$(cat $(ECO2_BAD_DIR)/$(1).status)" = 0 ] && tail -n 1 $(ECO2_BAD_DIR)/$(1).log | grep -q "^BENCH PASS"; then \
-	  echo "eco2-bench-bad: the uncached run passed on $(1)" >&2; exit 1; fi
+	  echo "eco2-bench-bad: the latency run passed on $(1)" >&2; exit 1; fi
 	$(call expect_failure,eco2-bench-bad ($(1)),$(ECO2_BAD_DIR)/$(1).log,$(ECO2_BAD_SAYS))
 endef
 
@@ -123,7 +137,7 @@ eco2-bench-bad: eco2-source
 	done
 	$(call eco2_run,patched,$(ECO2_DIR)/src/rtl)
 	@test "$$(cat $(ECO2_BAD_DIR)/patched.status)" = 0 && tail -n 1 $(ECO2_BAD_DIR)/patched.log | grep -q "^BENCH PASS" \
-	  || { echo "eco2-bench-bad: the uncached run failed on the patched RTL, see $(ECO2_BAD_DIR)/patched.log" >&2; exit 1; }
+	  || { echo "eco2-bench-bad: the latency run failed on the patched RTL, see $(ECO2_BAD_DIR)/patched.log" >&2; exit 1; }
 	$(call eco2_bad_run,release_2_0,rtl)
 	$(call eco2_bad_run,this_network,$(ECO2_BAD_DIR)/this_network)
 	$(call eco2_bad_run,loopback,$(ECO2_BAD_DIR)/loopback)
@@ -165,5 +179,5 @@ eco2-manifest:
 	$(call view_manifest,$(ECO2_HANDOFF_DIR))
 
 .PHONY: eco2-source eco2-synth eco2-layout eco2-gds eco2-handoff eco2-equiv eco2-equiv-bad eco2-budget \
-  eco2-paths eco2-layers eco2-picture eco2-model eco2-checks eco2-bench-bad eco2-early eco2-test \
+  eco2-paths eco2-layers eco2-picture eco2-power eco2-model eco2-model-faults eco2-checks eco2-bench-bad eco2-early eco2-test \
   eco2-handoff-views eco2-model-diff eco2-check-views eco2-manifest

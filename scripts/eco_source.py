@@ -17,8 +17,6 @@ def main():
     parser.add_argument("--patch", required=True, help="unified diff against the project root, for patch -p1")
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the project root")
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--bench-run", action="append", default=[], metavar="PLUSARGS",
-                        help="a bench run that the copy adds to the design's list")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -26,14 +24,13 @@ def main():
         sys.exit("eco_source: --out must be relative to the project root, since design.json names it")
     source = out / "src"
 
-    # The copy is made again only when the patch, a copied file or the run list changes, so
+    # The copy is made again only when the patch or a copied file changes, so
     # that a run reading the copy never sees it rewritten under it.
     digest = hashlib.sha256()
     for path in [Path(args.patch), Path(args.design)] + sorted(
             file for folder in COPIED for file in Path(folder).rglob("*")
             if file.is_file() and "__pycache__" not in file.parts):
         digest.update(str(path).encode() + b"\0" + path.read_bytes() + b"\0")
-    digest.update(" ".join(args.bench_run).encode())
     stamp = out / "src.sha256"
     if source.exists() and stamp.exists() and stamp.read_text().strip() == digest.hexdigest():
         print(f"eco_source: {source} is up to date")
@@ -64,7 +61,6 @@ def main():
     design = json.loads(Path(args.design).read_text())
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-    design["bench"]["plusargs"] += [run for run in args.bench_run if run not in design["bench"]["plusargs"]]
     design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
     design["model"] = moved(design["model"])
     text = json.dumps(design, indent=2) + "\n"
