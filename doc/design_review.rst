@@ -348,3 +348,74 @@ cases. The first is the reason for the change.
        serves both the feedback and other logic.
      - Sign-off's equivalence and RTL checks of the ECO level, in release
        1.1's commit.
+   * - R30
+     - Release 2.1 leaves out the fill of keys to 0.0.0.0/8, 127.0.0.0/8 and
+       224.0.0.0/4. Of the mixed stream's 1,470 repeated keys, 141 go to
+       those ranges, so under the rule they walk, hits fall to 1,329 of 3,000
+       (44.3%) and the stream no longer holds half of its keys hitting.
+     - serious
+     - In the ECO's copy the case generator takes a repeat or an invalidation
+       target that lands in a range from the nearest earlier key outside them,
+       with every random draw unchanged, so the hot set lies outside the
+       ranges.
+     - ``+test=mixed`` on the patched RTL: 1,470 hits (49.0%), 1.0 keys a
+       cycle, and the all-miss stream's 0.907 unchanged (runs ``eco2-bench``
+       and ``eco2-record``).
+   * - R31
+     - A lookup of a set in the cycle in which a suppressed fill would have
+       written it. If the collision check still took the fill's word, the key
+       in K2 would see a line that the cache does not hold and hit on a key
+       that is never cached.
+     - serious
+     - The range gate sits on the fill enable, ahead of both the write port
+       and the collision check, so a suppressed fill writes no way and takes
+       no part in the check (interface, Destinations that are not cached).
+     - Sign-off's equivalence of the ECO's netlist with the patched RTL. The
+       pipeline protocol model of the ECO's copy (uncached keys in set 0
+       only). No bench run aims a lookup at that cycle; it occurs only at
+       random in the mixed, update and walks runs.
+   * - R32
+     - An uncached miss advances the victim counter but writes no way, so the
+       next fill of a full set takes another way than under release 2.0.
+     - minor
+     - None: the victim is chosen at every miss's lookup, as the interface
+       states, and only the write is left out. The reference model follows
+       the same counter.
+     - The reference model's expectations in every run. No run checks the way
+       order after an uncached miss.
+   * - R33
+     - A decode of the wrong width, such as 224.0.0.0/3, would also leave out
+       192.0.0.0 to 223.255.255.255, and one range left out would cache its
+       keys again.
+     - serious
+     - The bench's latency run, in its second part, looks up the first and
+       last address of each range and the nearest one outside it on each
+       side, twice each, in three VRFs.
+     - ``+test=latency``, which fails on release 2.0's RTL and on each copy
+       with one range left out (``make eco2-bench-bad``), and the three
+       planted faults of the ECO level's sign-off.
+   * - R34
+     - A key in a range whose leaf holds a reserved code meets both no-fill
+       rules. A gate that took one rule for the other would fill it.
+     - minor
+     - Both terms stand side by side in the fill enable.
+     - ``+test=latency``: 127.0.0.0 on 18'h3FFFF and 224.0.0.0 on 18'h3FFFE
+       in one VRF walk every time.
+   * - R35
+     - The spare budget's model put a straight wire from the driver to each
+       new pin on top of a net's measured load. On ECO 2 it gave 439.7 ps to
+       the fill logic against 393.8 ps routed, 11.7% high.
+     - moderate
+     - The model takes a spanning tree over all of a net's pins and adds only
+       its growth over the old pins (Spare cells in the specification). It
+       now gives 409.1 ps, 3.9% high.
+     - ``make eco2-budget`` against ``make eco2-paths`` (run ``eco2``).
+   * - R36
+     - An ECO route limited to M2 to M6 to keep M7 made the detailed router
+       take every existing net that used M7 off it: 2,972 nets changed
+       wiring.
+     - serious
+     - The ECO routes on the flow's own layers (M2 to M7), and the sign-off's
+       frozen check holds V7 to M9 and the count of rerouted nets.
+     - Runs ``eco2-m6`` (failed) and ``eco2``; the frozen check and the
+       nets_rerouted goal of the ECO level.

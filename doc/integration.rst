@@ -609,3 +609,38 @@ virus and 44.01 mW (62.9 mA) under the mixed stream (run ``respin``,
 own power is 99.28 mW and its drop at the virus power 1.99% on VDD and 1.46%
 on VSS (run ``respin-record``), against 1.97% and 1.47%, so the chip's power
 budget and IR share stand. The spare groups are those of `Spare cells`_.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's routed layout with one change made in metal on
+its spare cells (ECO 2): a key to 0.0.0.0/8, 127.0.0.0/8 or 224.0.0.0/4 is
+answered as before but never filled into the route cache (interface,
+Destinations that are not cached). No cell was added, removed, moved or
+resized, and the wiring changed only on M1 to M7 and V1 to V6, which the
+sign-off's frozen check holds (run ``eco2-record``).
+
+For the chip nothing changes at the pins. The LEF abstract of 2.1 equals
+2.0's byte for byte, and the pins, blockages, power feeds, scan chains and
+clock insertion are 2.0's. The timing models of 2.1 are under
+``handoff/release_2_1/``. Against 2.0's (``make eco2-model-diff``) the cell
+area is the same, and 84 of 3,594 tables at SS moved, by 1.19 ps at most
+(``res_data[0]``'s clock-to-output), since the router moved 18 short nets
+beside the ECO's own. A chip timed with 2.0's models keeps every budget.
+
+Keys to the three ranges always walk, so a stream of them (an address scan, a
+multicast burst) is carried at the all-miss rate of their depth in the trie,
+0.907 keys a cycle at four levels, and no longer evicts the unicast routes
+from the cache. The mixed stream, with its repeated keys outside the ranges,
+is carried at 1.0 keys a cycle as before. A chip whose keys to these
+destinations repeat often sees more walks than with 2.0, and so more node
+bank reads.
+
+By the 4 mW rule the slice draws 51.82 mW under the virus and 44.18 mW under
+the mixed stream (run ``eco2``, ``make eco2-power``), against 51.80 and 44.01 mW
+in 2.0. These runs use release 2.0's bench and SRAM access rates: the virus
+case is the same in both releases, 2.0's mixed case holds 141 repeats to the
+ranges that walk under 2.1, and 2.0's access rates count the fills that 2.1
+leaves out, so the figures are slightly high. Sign-off's own power is
+99.29 mW and its drop at the virus power 1.99% on VDD and 1.46% on VSS (run
+``eco2-record``), as in 2.0.

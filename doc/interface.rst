@@ -247,6 +247,43 @@ walk. The same holds for a leaf whose value is 18'h3FFFF or 18'h3FFFE (see
 rewritten without an invalidation is still answered from the cache with its
 old value, as before.
 
+Destinations that are not cached
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 a key whose destination lies in one of these ranges, in any
+VRF, is answered exactly as any other key but is never filled into the cache:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - range
+     - ``key_addr[31:24]``
+     - destinations
+   * - 0.0.0.0/8
+     - 8'h00
+     - 0.0.0.0 to 0.255.255.255
+   * - 127.0.0.0/8
+     - 8'h7F
+     - 127.0.0.0 to 127.255.255.255
+   * - 224.0.0.0/4
+     - 8'hE0 to 8'hEF
+     - 224.0.0.0 to 239.255.255.255
+
+Such a key always misses, since no entry is ever filled for it. Its walk returns
+its leaf's result in key order with the latency of any other walk, and every
+later lookup of the key walks again. Only the fill is left out: the walk,
+the result, the reserved-code rule and a drop of the fill by an invalidation
+or a sweeper clear are as for any other key. Its lookup chooses a victim way
+and advances the victim counter like any other miss, though nothing is then
+written. A suppressed fill writes no way
+and takes no part in the collision check of `Requests that meet`_, so a
+lookup of the same set in that cycle reads the cache as it stands. The
+neighbouring destinations (1.0.0.0, 126.255.255.255, 128.0.0.0,
+223.255.255.255 and 240.0.0.0 and above) fill as before.
+
+Releases 2.0 and earlier fill these keys like any other.
+
 Key and cache index
 ~~~~~~~~~~~~~~~~~~~
 
@@ -352,7 +389,9 @@ first. Additions are modulo 2048.
 
 A walk therefore reads at most eight nodes. A leaf result is filled into the
 cache unless it is dropped (see `Requests that meet`_). A walk error is not
-filled, and neither is a leaf whose value is 18'h3FFFF or 18'h3FFFE.
+filled, and neither is a leaf whose value is 18'h3FFFF or 18'h3FFFE, nor,
+from release 2.1, the leaf of a key in one of the ranges of `Destinations
+that are not cached`_.
 
 Ring
 ----

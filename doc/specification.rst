@@ -514,6 +514,12 @@ invalidation of the prefix. The slice guarantees:
 * A fill is dropped if the generation has changed since its key was looked up
   in K1, since its walk may have read the old trie. It is also dropped if the
   sweeper writes clears in its cycle.
+* From release 2.1 a fill is also dropped for a key whose destination lies in
+  0.0.0.0/8, 127.0.0.0/8 or 224.0.0.0/4 (interface, Destinations that are
+  not cached), so that an address scan or a multicast burst does not evict
+  the unicast routes. Release 2.0 and earlier fill such keys. The rule is
+  made in metal on release 2.0's layout (ECO 2), and its RTL stands in the
+  ECO's patch, so the RTL of this tree is release 2.0's.
 * An entry retires, and its acknowledge is sent, when its round has visited
   all 128 sets and every key taken before it has left the reorder buffer. The
   controller may reuse the old nodes only after that acknowledge.
@@ -807,6 +813,24 @@ loads standing one group spacing apart. The extra groups of the dense area
 stand 15.8 um from their neighbours in a straight line but 22.25 um by route,
 so they shorten the way from the logic to a group and not the hops of the
 compare.
+
+ECO 2 of release 2.1 used the spares for an 8-bit compare of the destination's
+first byte. ``make eco2-budget`` runs the same model on the gates that the ECO
+stage chose, before routing, from a description that the stage writes of each
+net: its driver, its pins before the change, the pins that the change put on
+it and its load on the start layout's extraction. The first form of the model
+hung a straight wire from the driver to each new pin on top of the net's
+measured load. It gave 439.7 ps from the clock edge to the fill logic's pin
+where the routed path took 393.8 ps (run ``eco2``), 11.7% high, most of it at
+the start register, whose net it loaded with 21.1 fF against 16.1 fF routed. The
+router rebuilds such a net as one tree over its old and new pins, so the model
+now takes a rectilinear spanning tree over all of a net's pins (x on M2, y on
+M3), adds to the measured load only the tree's growth over the old pins and
+the new pins' capacitance, and gives each pin the Elmore delay of its path in
+the tree. It then predicts 409.1 ps, 3.9% high. What remains is mostly a net
+that the router rebuilt shorter than its old detour, which the measured load
+still holds. The plan's cases above, which have no existing net, read the same
+in both forms.
 
 Clock gates are ``ICGx1`` cells behind ``rlu_clock_gate``, with the test
 enable on ``scan_en``. There is one for each thread context, each reorder
