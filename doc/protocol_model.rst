@@ -352,3 +352,29 @@ The models leave out:
   under a parked leaf,
 - in the pipeline model, the leaf itself and the control plane's update of
   it, which the message model covers.
+
+Uncached destinations (release 2.1)
+-----------------------------------
+
+From release 2.1 a key to 0.0.0.0/8, 127.0.0.0/8 or 224.0.0.0/4 is answered
+but never filled. The copy of both models in ECO 2's patch carries the rule
+(``make eco2-model``, with the planted faults in ``make eco2-model-faults``).
+
+In the message model each lookup may go to an uncached destination. Such a key
+matches only a line of its own, its walk carries the flag and never fills, and
+a hit on such a line stops with "uncached destination answered from the
+cache". The model had 506,336 states in 42 s at four threads (run
+``eco2-bench``), against 334,372 for release 2.0's, since an uncached key may
+walk while the cached key's line is valid. A planted fault that lets an
+uncached walk fill is caught after 224 states.
+
+In the pipeline model the key of set 0 goes to an uncached destination and
+the key of set 1 to a cached one, fixed at the compare in K2. A free choice
+on either key, or on the key of set 0 alone, ran past the 450 s limit at more
+than 5.2 million states, twice. The fixed choice gave 1,207,933 states in
+98 s at four threads, and its planted fault, an uncached walk that fills, is
+caught after 9,208 states; the parked-leaf fault is still caught. So the copy
+leaves out a set that holds both kinds of key, whose lines an uncached key
+must pass over, and checks the rule's own effects: no fill, no hit, the
+collision check and the sweeper with a suppressed fill. Release 2.0's model
+checks both sets with cached keys.
