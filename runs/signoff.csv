@@ -37,3 +37,22 @@ rlu_slice_eco1,setup_slack_ns,0.051326
 rlu_slice_eco1,synth_cells,37858
 rlu_slice_eco1,timed_endpoints,35044
 rlu_slice_eco1,wire_length_um,532709
+rlu_slice_eco2,bench_hit_latency_cycles,5
+rlu_slice_eco2,bench_level_turnaround_cycles,4
+rlu_slice_eco2,bench_miss_keys_per_cycle,0.907
+rlu_slice_eco2,bench_mixed_keys_per_cycle,1
+rlu_slice_eco2,bench_virus_from_ns,1475.4
+rlu_slice_eco2,bench_virus_to_ns,5281.3
+rlu_slice_eco2,cell_area_um2,6608.41
+rlu_slice_eco2,core_area_um2,24439.3
+rlu_slice_eco2,die_area_um2,25848.1
+rlu_slice_eco2,excepted_endpoints,452
+rlu_slice_eco2,exceptions,22
+rlu_slice_eco2,hold_slack_ns,0.008436
+rlu_slice_eco2,max_delays_ns,0.943
+rlu_slice_eco2,period_ns,0.943
+rlu_slice_eco2,power_mw,99.291
+rlu_slice_eco2,setup_slack_ns,0.054085
+rlu_slice_eco2,synth_cells,38291
+rlu_slice_eco2,timed_endpoints,35044
+rlu_slice_eco2,wire_length_um,519847
