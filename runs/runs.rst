@@ -475,6 +475,110 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 49,713
 
+   * - eco2-first
+     - before 1ad4f38
+     - ECO 2 on release 2.0's database, true polarity from the nearest of each
+       flop's own inverters, routed on M2 to M6; failed: setup on the fill
+       path, and every net on M7 moved
+     - -21.6
+     - -
+     - +10.1
+     - -
+     - 0
+     - 24,439 core
+     - 49,713
+
+   * - eco2-m6
+     - before 1ad4f38
+     - the strongest of each flop's inverters, a spare inverter for bit 30,
+       still routed on M2 to M6; failed: 2,972 nets changed wiring, V6 and M7
+       among the layers
+     - +14.8
+     - -
+     - +9.4
+     - -
+     - 0
+     - 24,439 core
+     - 49,713
+
+   * - eco2-taps
+     - before 1ad4f38
+     - the same on the flow's layers, M2 to M7: 67 nets changed or added, 38
+       of them neighbours of the flops' long inverter nets
+     - +44.6
+     - 0
+     - +10.1
+     - -
+     - 0
+     - 24,439 core
+     - 49,713
+
+   * - eco2
+     - efa660f
+     - ECO 2 as made: a spare inverter for every bit, 16 spares of six groups,
+       49 nets rerouted; its paths, prediction, layers and power
+     - +44.6
+     - 0
+     - +10.1
+     - -
+     - 0
+     - 24,439 core
+     - 49,713
+
+   * - eco2-bench
+     - efa660f
+     - the patched bench in sign-off's simulator with the ranges' edges in a
+       13th run, ``+test=uncached``, failing on release 2.0's RTL and on each
+       copy with one range left out, the copy's message model, and the
+       pipeline model past its 450 s limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - eco2-signoff
+     - efa660f
+     - whole sign-off of the ECO level: SIGNOFF FAIL, the design check refused
+       a 13th bench run (at most 12); every other check passed, the frozen
+       check with 49 nets rerouted and no cell added, moved or resized
+     - +54.1
+     - 0
+     - +8.4
+     - -
+     - 0
+     - 24,439 core
+     - 49,713
+
+   * - eco2-models
+     - 99c8bb4 and later
+     - the copy's protocol models: the pipeline model with uncached keys at
+       any time and with set 0 alone outside resets and flushes ran past
+       450 s twice; with set 0's key fixed to an uncached destination,
+       1,207,933 states in 98 s, both pipeline faults caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - eco2-record
+     - 99c8bb4
+     - whole sign-off of the ECO level with ``--record``: SIGNOFF PASS, 31
+       checks, 49 nets rerouted and no cell added, moved or resized, three
+       planted faults caught
+     - +54.1
+     - 0
+     - +8.4
+     - -
+     - 0
+     - 24,439 core
+     - 49,713
+
 Records
 -------
 
@@ -506,4 +610,9 @@ Records
   spare plan, the frozen pins, the bench's new checks, its figures beside
   1.0's and 1.1's, and the power by class of cell
 - ``release_2_0.rst``: the release note of 2.0, with the views and every
+  check's verdict in the clean-checkout release run
+- ``eco2.rst``: ECO 2 of release 2.1 in metal: the change, the spares used
+  and left, the predicted and measured delay, the paths, nets and layers,
+  the trials and its sign-off
+- ``release_2_1.rst``: the release note of 2.1, with the views and every
   check's verdict in the clean-checkout release run
