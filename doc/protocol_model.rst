@@ -377,4 +377,7 @@ caught after 9,208 states; the parked-leaf fault is still caught. So the copy
 leaves out a set that holds both kinds of key, whose lines an uncached key
 must pass over, and checks the rule's own effects: no fill, no hit, the
 collision check and the sweeper with a suppressed fill. Release 2.0's model
-checks both sets with cached keys.
+checks both sets with cached keys. Of release 2.0's planted faults, every one
+is caught in the copy but the collision of a flush clear with a sweeper clear,
+which needs lines in both sets and is left to release 2.0's model; the copy's
+list drops it, so ``make eco2-model-faults`` runs 22 faults, all caught.

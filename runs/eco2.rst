@@ -380,8 +380,12 @@ The copy's message model passed with 506,336 states in 42 s. Its pipeline
 model ran past the 450 s limit twice with a free choice of uncached keys
 (above 5.2 million states), so in the copy the key of set 0 goes to an
 uncached destination and the key of set 1 to a cached one: 1,207,933 states
-in 98 s, with both pipeline faults (an uncached walk that fills, a parked
-walk that fills) caught (Protocol models, Uncached destinations).
+in 98 s. With ``make eco2-model-faults`` all 22 planted faults of the copy
+are caught, the two new ones (an uncached walk that fills, one in each
+model) among them. Release 2.0's fault of a flush clear that meets a sweeper
+clear was not caught there (no error in 1,217,607 states), since it needs
+lines in both sets, and the copy's list leaves it to release 2.0's model
+(Protocol models, Uncached destinations).
 
 Not done or not checked
 -----------------------

@@ -557,7 +557,9 @@ stage was not reached or the figure was not measured.
      - the copy's protocol models: the pipeline model with uncached keys at
        any time and with set 0 alone outside resets and flushes ran past
        450 s twice; with set 0's key fixed to an uncached destination,
-       1,207,933 states in 98 s, both pipeline faults caught
+       1,207,933 states in 98 s; 22 of the copy's planted faults caught, and
+       release 2.0's flush-collision fault not caught there, since it needs
+       lines in both sets
      - -
      - -
      - -
