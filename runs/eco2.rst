@@ -373,6 +373,64 @@ refused release 2.0's routed netlist against it (``make eco2-equiv``,
 ``make eco2-equiv-bad``). The timing models moved from release 2.0's by at
 most 1.19 ps (``make eco2-model-diff``), and the LEF abstract equals 2.0's.
 
+Power
+-----
+
+``make eco2-power`` runs the power rule and its split by class of cell on the
+ECO's layout, as ``make power-rule`` and ``make power-classes`` do for release
+2.0, with release 2.0's bench and SRAM access rates (the virus case is the
+same in both releases; 2.0's mixed case holds 141 repeats to the ranges that
+walk under 2.1, and 2.0's access rates count the fills that 2.1 leaves out).
+The 16 spares used count as logic in 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - class (mW)
+     - virus, 2.0
+     - virus, 2.1
+     - mixed, 2.0
+     - mixed, 2.1
+   * - clock tree
+     - 3.580
+     - 3.580
+     - 3.403
+     - 3.422
+   * - registers
+     - 7.066
+     - 7.071
+     - 6.494
+     - 6.540
+   * - repeaters
+     - 3.523
+     - 3.522
+     - 3.144
+     - 3.185
+   * - logic
+     - 3.764
+     - 3.775
+     - 3.482
+     - 3.545
+   * - spares
+     - 0.087
+     - 0.086
+     - 0.087
+     - 0.086
+   * - all cells
+     - 18.72
+     - 18.73
+     - 17.28
+     - 17.45
+   * - total with the SRAMs by the rule
+     - 51.80
+     - 51.82
+     - 44.01
+     - 44.18
+
+The mixed stream draws 0.17 mW more in 2.1, from the walks of its repeats to
+the ranges. The hold buffers are the same cells in both releases.
+
 Protocol models
 ---------------
 
