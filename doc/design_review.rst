@@ -358,9 +358,13 @@ cases. The first is the reason for the change.
        target that lands in a range from the nearest earlier key outside them,
        with every random draw unchanged, so the hot set lies outside the
        ranges.
-     - ``+test=mixed`` on the patched RTL: 1,470 hits (49.0%), 1.0 keys a
-       cycle, and the all-miss stream's 0.907 unchanged (runs ``eco2-bench``
-       and ``eco2-record``).
+     - ``+test=mixed`` on the patched RTL: 1,470 repeated keys (49.0%), none
+       in the ranges, 1.0 keys a cycle, and the all-miss stream's 0.907
+       unchanged (runs ``eco2-bench`` and ``eco2-record``). A count of hits at
+       the cache's lookup stage gave 771 of the measuring window's 2,000 keys
+       (38.6%), against 734 (36.7%) for release 2.0's RTL and case (run
+       ``hit-probe``), so the hit share did not fall. In neither release does
+       it reach half.
    * - R31
      - A lookup of a set in the cycle in which a suppressed fill would have
        written it. If the collision check still took the fill's word, the key
@@ -370,10 +374,15 @@ cases. The first is the reason for the change.
      - The range gate sits on the fill enable, ahead of both the write port
        and the collision check, so a suppressed fill writes no way and takes
        no part in the check (interface, Destinations that are not cached).
-     - Sign-off's equivalence of the ECO's netlist with the patched RTL. The
-       pipeline protocol model of the ECO's copy (uncached keys in set 0
-       only). No bench run aims a lookup at that cycle; it occurs only at
-       random in the mixed, update and walks runs.
+     - ``+test=latency``: one key inside each range and one beside it,
+       offered every cycle for 62 lookups in two VRFs, each walking eight
+       nodes in eight banks. A hit among a range key's walks brings 19
+       results closer than 32 cycles. The bursts failed on a copy whose
+       collision check took the fill ahead of the range gate, which the run
+       without them passed, and on release 2.0's RTL with the run's limit of
+       ten errors lifted (run ``eco2-bursts``).
+       Also sign-off's equivalence of the ECO's netlist with the patched RTL
+       and the copy's pipeline protocol model (uncached keys in set 0 only).
    * - R32
      - An uncached miss advances the victim counter but writes no way, so the
        next fill of a full set takes another way than under release 2.0.

@@ -26,7 +26,9 @@ reverse order, two reserved-code leaves inside ranges, and a full set that the
 range keys must not disturb. It was first a run of its own,
 ``+test=uncached``, which the sign-off's design check refused as a 13th run
 (at most 12, run ``eco2-signoff``), so its keys and checks now follow the
-latency run's own, whose figures come from its own part alone. The patched RTL is synthesized in the copy as the
+latency run's own, whose figures come from its own part alone. A third part
+offers one key of each range, and a neighbour of each, every cycle (see
+Bursts of one key). The patched RTL is synthesized in the copy as the
 equivalence reference and is not laid out.
 
 Spare cells used
@@ -373,6 +375,71 @@ refused release 2.0's routed netlist against it (``make eco2-equiv``,
 ``make eco2-equiv-bad``). The timing models moved from release 2.0's by at
 most 1.19 ps (``make eco2-model-diff``), and the LEF abstract equals 2.0's.
 
+Bursts of one key
+-----------------
+
+The latency run's edge part looks each key up alone, so no lookup met the
+cycle in which a suppressed fill would have written its set (review R31). Its
+third part, added after run ``eco2-record`` (commit ab441ce), offers a key
+every cycle for 62 lookups, in two VRFs, for one key inside each range and
+one just outside it. Each key walks eight nodes in eight banks, so its walks
+never wait for each other's reads. Results leave in key order, so a hit among
+walks leaves a cycle after the walk ahead of it and its latency shows
+nothing. The check is on spacing instead: each walk holds one of the 18
+threads for at least 34 cycles, so 19 results of a range key's burst must
+span at least 32 cycles. The first key is answered within 42 cycles (4n + 10
+at eight levels), and 20 more keys follow that, so 35 lookups of each burst
+were taken after its first result. The neighbours' keys must be offered
+where a hit puts them, and one of their bursts must give 19 results in under
+32 cycles, which shows that the spacing can see a hit.
+
+Run ``eco2-bursts``, on the patched RTL::
+
+    uncached range 0.0.0.0/8: 2 bursts of one key a cycle in 2 VRFs, 70 lookups taken after the first result; 19 results span 34 cycles at least
+    neighbours: 6 bursts of one key a cycle in 2 VRFs, 210 lookups taken after the first result, 210 of them offered when a hit would be; 19 results span 18 cycles at least
+    BENCH PASS
+
+A copy whose collision check took the fill ahead of the range gate, with the
+write port still gated, passed the latency run without the bursts and failed
+with them::
+
+    key 207 (3e1/00bf4e7a), lookup 36 of the burst from key 171, taken in cycle 4729, 10 cycles after the burst's first result:
+    destination 0.191.78.122 inside the uncached range 0.0.0.0/8 answered 3a07f in cycle 4771, 18 cycles after key 189, ...
+
+On release 2.0's RTL and on the copies with one range left out, the edge
+part reaches the run's limit of ten errors first. With the limit lifted in a
+copy of the bench, each of the six range bursts failed 26 times on 2.0's RTL,
+and only the removed range's two bursts on each copy. That copy of the bench
+and the collision copy were not committed. The latency run's simulated time
+grew from 3,983 to 6,048 ns.
+
+Hit share of the mixed stream
+-----------------------------
+
+The bench counts the mixed stream's repeated keys, 1,470 of 3,000, not its
+hits. Run ``hit-probe`` counted the cycles in which the lookup stage
+(``u_lookup``, K2) held a valid key that hit, by a counter added to a copy
+of the bench, in the mixed run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - lookups that hit
+     - release 2.0 RTL and case
+     - release 2.1 copy
+   * - whole run, of 3,000
+     - 1,125 (37.5%)
+     - 1,175 (39.2%)
+   * - measuring window, of 2,000
+     - 734 (36.7%)
+     - 771 (38.6%)
+
+The hit share did not fall. A repeat misses when its key's first walk is
+still in flight, when it was evicted, or when an invalidation covers it, so
+in both releases fewer than half of the keys hit. The 1.0 keys a cycle was
+thus met with more misses than the requirement's half.
+
 Power
 -----
 
@@ -448,9 +515,12 @@ lines in both sets, and the copy's list leaves it to release 2.0's model
 Not done or not checked
 -----------------------
 
-- No bench run aims a lookup at the cycle in which a fill is suppressed
-  (review R31); the gate sits ahead of both the write and the collision
-  check, which the equivalence checks hold.
+- Run ``eco2-record`` signed off the bench before the bursts of one key.
+  The release run ``release-2.1`` signed off the patch with them.
+- The collision copy that the bursts catch is not among the bad inputs of
+  ``make eco2-bench-bad``, which aim at the ranges' decode.
+- The mixed stream hits 38.6% of its window's keys, not half, in 2.1 as in
+  2.0 (36.7%). No stream with half of its keys hitting has been run.
 - The pipeline model of the copy holds no set with both kinds of key.
 - Release 2.1's power comes from release 2.0's bench and SRAM access rates,
   so it counts fills that 2.1 leaves out.

@@ -581,6 +581,34 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 49,713
 
+   * - eco2-bursts
+     - ab441ce
+     - the copy's latency run with bursts of one key a cycle inside each range
+       and beside it: passes on the patched RTL, fails on a copy whose
+       collision check takes the fill ahead of the range gate, and, with the
+       error limit lifted, on release 2.0's RTL and each copy with one range
+       left out; the copy's whole bench passes (16 items)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - hit-probe
+     - ab441ce
+     - the mixed run with a count of hits at the cache's lookup stage: 734 of
+       the window's 2,000 keys on release 2.0's RTL and case, 771 on the
+       release 2.1 copy
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records
 -------
 
