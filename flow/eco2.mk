@@ -143,6 +143,27 @@ eco2-bench-bad: eco2-source
 	$(call eco2_bad_run,loopback,$(ECO2_BAD_DIR)/loopback)
 	$(call eco2_bad_run,multicast,$(ECO2_BAD_DIR)/multicast)
 
+# The share of the mixed stream's keys that hit at the cache's lookup stage, in release 2.0
+# and in the copy, from a copy of each bench with a counter. The bench itself counts repeats.
+ECO2_HITS_DIR := $(ECO2_DIR)/hits
+
+# $(call eco2_hit_run,NAME,RTL_FOLDER,BENCH)
+define eco2_hit_run
+	python3 scripts/hit_count_bench.py $(3) $(ECO2_HITS_DIR)/$(1)_tb.sv
+	$(SIM_BENCH_RUN) $(call sim_top,rlu_tb) $(2)/rlu_pkg.sv $$(ls $(2)/*.sv | grep -v /rlu_pkg.sv$$) $(MACRO_MODELS) \
+	  $(ECO2_HITS_DIR)/$(1)_tb.sv +test=mixed +period_ns=0.943 > $(ECO2_HITS_DIR)/$(1).log 2>&1 \
+	  || { echo "eco2-hit-share: the mixed run failed on $(1), see $(ECO2_HITS_DIR)/$(1).log" >&2; exit 1; }
+	@grep -q "^BENCH PASS$$" $(ECO2_HITS_DIR)/$(1).log && grep -q "^lookup hits: " $(ECO2_HITS_DIR)/$(1).log \
+	  || { echo "eco2-hit-share: no pass or no hit count in $(ECO2_HITS_DIR)/$(1).log" >&2; exit 1; }
+	@echo "$(1): $$(grep "^lookup hits: " $(ECO2_HITS_DIR)/$(1).log)" >> $(ECO2_HITS_DIR)/hits.rpt
+endef
+
+eco2-hit-share: eco2-source
+	@rm -rf $(ECO2_HITS_DIR) && mkdir -p $(ECO2_HITS_DIR)
+	$(call eco2_hit_run,release_2_0,rtl,tb/rlu_tb.sv)
+	$(call eco2_hit_run,release_2_1,$(ECO2_DIR)/src/rtl,$(ECO2_DIR)/src/tb/rlu_tb.sv)
+	cat $(ECO2_HITS_DIR)/hits.rpt
+
 # The ECO level's constraints judged early on its synthesized netlist, as CI does for every
 # level. Its layout starts from release 2.0's routed database, which CI does not build.
 eco2-early: eco2-synth
@@ -179,5 +200,5 @@ eco2-manifest:
 	$(call view_manifest,$(ECO2_HANDOFF_DIR))
 
 .PHONY: eco2-source eco2-synth eco2-layout eco2-gds eco2-handoff eco2-equiv eco2-equiv-bad eco2-budget \
-  eco2-paths eco2-layers eco2-picture eco2-power eco2-model eco2-model-faults eco2-checks eco2-bench-bad eco2-early eco2-test \
+  eco2-paths eco2-layers eco2-picture eco2-power eco2-model eco2-model-faults eco2-checks eco2-bench-bad eco2-hit-share eco2-early eco2-test \
   eco2-handoff-views eco2-model-diff eco2-check-views eco2-manifest

@@ -417,9 +417,12 @@ Hit share of the mixed stream
 -----------------------------
 
 The bench counts the mixed stream's repeated keys, 1,470 of 3,000, not its
-hits. Run ``hit-probe`` counted the cycles in which the lookup stage
-(``u_lookup``, K2) held a valid key that hit, by a counter added to a copy
-of the bench, in the mixed run:
+hits. ``make eco2-hit-share`` counts the cycles in which the lookup stage
+(``u_lookup``, K2) holds a valid key that hits, by a counter added to a copy
+of each release's bench, in the mixed run (run ``hit-probe``)::
+
+    release_2_0: lookup hits: run 1125 of 3000, window 734 of 2000 (cycles 2429 to 4429)
+    release_2_1: lookup hits: run 1175 of 3000, window 771 of 2000 (cycles 2429 to 4429)
 
 .. list-table::
    :header-rows: 1
@@ -435,10 +438,11 @@ of the bench, in the mixed run:
      - 734 (36.7%)
      - 771 (38.6%)
 
-The hit share did not fall. A repeat misses when its key's first walk is
-still in flight, when it was evicted, or when an invalidation covers it, so
-in both releases fewer than half of the keys hit. The 1.0 keys a cycle was
-thus met with more misses than the requirement's half.
+The hit share did not fall, but in both releases fewer than half of the
+keys hit. A repeat misses if its key's first walk is still in flight, if its
+entry was evicted or if an invalidation covers it, and the counts were not
+split by cause. The 1.0 keys a cycle was thus met with more misses than the
+requirement's half.
 
 Power
 -----

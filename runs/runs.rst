@@ -598,9 +598,9 @@ stage was not reached or the figure was not measured.
 
    * - hit-probe
      - ab441ce
-     - the mixed run with a count of hits at the cache's lookup stage: 734 of
-       the window's 2,000 keys on release 2.0's RTL and case, 771 on the
-       release 2.1 copy
+     - ``make eco2-hit-share``, the mixed run with a count of hits at the
+       cache's lookup stage: 734 of the window's 2,000 keys on release 2.0's
+       RTL and case, 771 on the release 2.1 copy
      - -
      - -
      - -
