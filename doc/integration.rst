@@ -627,6 +627,9 @@ clock insertion are 2.0's. The timing models of 2.1 are under
 area is the same, and 84 of 3,594 tables at SS moved, by 1.19 ps at most
 (``res_data[0]``'s clock-to-output), since the router moved 18 short nets
 beside the ECO's own. A chip timed with 2.0's models keeps every budget.
+The hand-off SDC files of 2.1 hold 2.0's values, but their port budgets of
+``clk`` refer to another register, the one nearest the mean clock arrival on
+the ECO's parasitics (run ``release-2.1``).
 
 Keys to the three ranges always walk, so a stream of them (an address scan, a
 multicast burst) is carried at the all-miss rate of their depth in the trie,

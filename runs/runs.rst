@@ -609,6 +609,34 @@ stage was not reached or the figure was not measured.
      - -
      - -
 
+   * - ci-f5a4faa
+     - f5a4faa
+     - ``.ci/run`` on a clean clone: ``make test`` with the patched bench and
+       its bad copies, the protocol models, the flow through global
+       placement, the early runs of both levels and the floorplan check,
+       passed in 11 minutes beside the release run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
+   * - release-2.1
+     - ab441ce
+     - ``make signoff`` from a fresh clone with ``build/`` empty (release 2.0
+       SIGNOFF PASS, 30 checks; the ECO level SIGNOFF PASS, 32 checks; both
+       records compared; 33 minutes), then the ECO level's whole sign-off
+       with ``--release`` (SIGNOFF PASS, 32 checks, 9 minutes)
+     - +54.1
+     - 0
+     - +8.4
+     - -
+     - 0
+     - 24,439 core
+     - 49,713
+
 Records
 -------
 
