@@ -4,8 +4,8 @@ Release 2.1
 Release 2.1 of Balaton-RLU is commit ab441ce: release 2.0's routed
 layout with ECO 2, made in metal alone on its spare cells, by which a key to
 0.0.0.0/8, 127.0.0.0/8 or 224.0.0.0/4 is answered but not filled
-(``runs/eco2.rst``). Its layout is that of run ``eco2`` and its figures of
-record are those of run ``eco2-record`` (``runs/signoff.csv``, rows
+(``runs/eco2.rst``). Its layout was first made in run ``eco2``, and its
+figures of record are those of run ``eco2-record`` (``runs/signoff.csv``, rows
 ``rlu_slice_eco2``). Run ``release-2.1`` rebuilt everything from a fresh
 clone of ab441ce with ``build/`` empty and the locked limits beside the
 clone, on 8 threads:
