@@ -377,6 +377,14 @@ def through_wire(edges, wire, sink_ff):
     return delayed(edges, delay), delay
 
 
+def later(first, second):
+    """The later arrival and the larger slew of each output edge, first None for none yet."""
+    if first is None:
+        return second
+    return {out: Edge(max(first[out].arrival, second[out].arrival), max(first[out].slew, second[out].slew))
+            for out in ("rise", "fall")}
+
+
 def worst(edges):
     return max(edges.values(), key=lambda edge: edge.arrival)
 
@@ -395,11 +403,7 @@ def result_register(library, master, load, slew_ps=None):
             clock = RESULT_ARRIVAL_PS - arc.tables["cell_rise"](clock_slew, RESULT_FANOUT_FF)
             edges = {out: Edge(clock + arc.tables[f"cell_{out}"](clock_slew, load),
                                arc.tables[f"{out}_transition"](clock_slew, load)) for out in ("rise", "fall")}
-            if best is None:
-                best = edges
-            else:
-                best = {out: Edge(max(best[out].arrival, edges[out].arrival), max(best[out].slew, edges[out].slew))
-                        for out in ("rise", "fall")}
+            best = later(best, edges)
     if slew_ps is not None:
         best["rise"] = Edge(best["rise"].arrival, slew_ps)
     return best
@@ -664,11 +668,7 @@ def start_edges(cell, output, clock_slew, load):
     for arc in cell.arcs(output, kinds=("rising_edge",)):
         found = {out: Edge(arc.tables[f"cell_{out}"](clock_slew, load),
                            arc.tables[f"{out}_transition"](clock_slew, load)) for out in ("rise", "fall")}
-        if edges is None:
-            edges = found
-        else:
-            edges = {out: Edge(max(edges[out].arrival, found[out].arrival), max(edges[out].slew, found[out].slew))
-                     for out in ("rise", "fall")}
+        edges = later(edges, found)
     return edges
 
 
@@ -765,11 +765,7 @@ def eco_timing(library, rc, order, drivers, sinks, olds, existing):
                 for out in ("rise", "fall"):
                     if edges is None or found[out].arrival > edges[out].arrival:
                         causes[net, out] = (input_pin, input_net, senses[out])
-                if edges is None:
-                    edges = found
-                else:
-                    edges = {out: Edge(max(edges[out].arrival, found[out].arrival),
-                                       max(edges[out].slew, found[out].slew)) for out in ("rise", "fall")}
+                edges = later(edges, found)
         farthest = max(tree.length[1 + len(old):], default=0.0)
         nets[net] = (load, edges, tree.added_um, farthest, len(on_net))
 
