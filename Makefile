@@ -9,7 +9,7 @@ TEST_CHECKS :=
 SIGNOFF_REPORTS :=
 
 # Output folders and stamps of every stage, extended by the included files.
-CLEAN_PATHS := $(BUILD)/synth $(BUILD)/eq $(BUILD)/synth.inputs $(BUILD)/equiv.inputs $(BUILD)/equiv-placed.inputs
+CLEAN_PATHS := $(BUILD)/synth $(BUILD)/eq
 
 .DEFAULT_GOAL := test
 

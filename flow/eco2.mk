@@ -18,7 +18,7 @@ eco2-source:
 	python3 scripts/eco_source.py --patch eco/eco2.patch --out $(ECO2_DIR)
 
 eco2-synth: eco2-source
-	$(call synth_copy,$(ECO2_DESIGN),$(ECO2_SYNTH_DIR))
+	$(call synthesize,$(ECO2_DESIGN),$(ECO2_SYNTH_DIR))
 
 eco2-layout: route
 	$(call eco_layout,eco2,flow/eco2.tcl,$(FLOW_DIR),$(ECO2_FLOW_DIR))
@@ -32,11 +32,11 @@ eco2-handoff: eco2-gds
 # The routed netlist, fill left out, proved equal to the patched RTL, and release 2.0's
 # routed netlist refused against it.
 eco2-equiv: eco2-layout eco2-synth
-	$(call equiv_copy,eco2_final,$(ECO2_FLOW_DIR)/final.v,$(ECO2_SYNTH_DIR))
+	$(call equiv_check,eco2_final,$(ECO2_FLOW_DIR)/final.v,$(ECO2_SYNTH_DIR),$(EQ_IGNORE_PHYSICAL))
 
 eco2-equiv-bad: route eco2-synth
 	@mkdir -p $(ECO2_CHECKS_DIR)
-	@if $(call equiv_copy_run,eco2_release_2_0,$(FLOW_DIR)/final.v,$(ECO2_SYNTH_DIR)) \
+	@if $(call equiv_command,eco2_release_2_0,$(FLOW_DIR)/final.v,$(ECO2_SYNTH_DIR),$(EQ_IGNORE_PHYSICAL)) \
 	  > $(ECO2_CHECKS_DIR)/equiv_bad.log 2>&1; then \
 	  echo "eco2-equiv-bad: release 2.0's netlist passed against the patched RTL" >&2; exit 1; fi
 	$(call expect_failure,eco2-equiv-bad,$(ECO2_CHECKS_DIR)/equiv_bad.log,$(EQ_NOT_EQUAL))
