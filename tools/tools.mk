@@ -60,9 +60,4 @@ equiv-placed: place
 	@test -n "$(PLACED_NETLIST)" || { echo "equiv-placed: the flow sets no PLACED_NETLIST" >&2; exit 1; }
 	$(call equiv_check,placed,$(PLACED_NETLIST),$(SYNTH_DIR),$(EQ_IGNORE_PHYSICAL))
 
-# Former names, kept until their last caller has moved.
-synth_copy = $(call synthesize,$(1),$(2))
-equiv_copy = $(call equiv_check,$(1),$(2),$(3),$(EQ_IGNORE_PHYSICAL))
-equiv_copy_run = $(call equiv_command,$(1),$(2),$(3),$(EQ_IGNORE_PHYSICAL))
-
 .PHONY: synth equiv equiv-placed
