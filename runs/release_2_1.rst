@@ -21,15 +21,21 @@ clone, on 8 threads:
   ``report.json`` marks the run as a release with nothing left unrun.
 
 Release 2.0's views came out equal to ``handoff/MANIFEST.tsv`` byte for byte,
-all but the GDS, whose size is the same and whose hash differs. Its records
-were not compared this time, since 2.0's GDS file is not kept; in run
-``release-2.0`` the two GDS files differed only in date fields. The ECO
+all but the GDS, whose size is the same and whose hash differs. The ECO
 level's LEF equals 2.0's, and its three timing models equal those under
 ``handoff/release_2_1/`` (rebuilt check, 4 of 4). The ECO's reports gave run
 ``eco2``'s figures again: 409.1 ps predicted and 393.8 ps measured to the
 fill enable at SS, +63.4 ps setup at SS and +118.8 ps hold at FF through the
 new logic, 49 nets rerouted (33 changed and 16 added), layers M1 to M7 and
 V1 to V6, and 84 of 3,594 tables at SS moved by at most 1.19 ps.
+
+Run ``signoff-9c5389d`` made the same ``make signoff`` from a fresh clone of
+9c5389d, where synthesis and equivalence run through the general make
+functions. Both levels gave SIGNOFF PASS, and the synthesized netlists, the
+routed DEFs and every view equal those of run ``release-2.1``. The GDS files
+of both levels hold the same records but for 344 date records (the library's
+and 343 cells'), so release 2.0's GDS also differs from
+``handoff/MANIFEST.tsv`` by its dates alone, as in run ``release-2.0``.
 
 Commit ab441ce carries the latency run's bursts of one key a cycle (run
 ``eco2-bursts``), which run ``eco2-record`` did not have; the record compare

@@ -637,6 +637,33 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 49,713
 
+   * - release-2.1-stopped
+     - 68602dd
+     - the first clean-clone ``make signoff`` for release 2.1, stopped after
+       release 2.0's SIGNOFF PASS so that the release could carry the
+       latency run's bursts; nothing of it was kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - signoff-9c5389d
+     - 9c5389d
+     - ``make signoff`` from a fresh clone after synthesis and equivalence
+       moved to the general make functions: both levels SIGNOFF PASS; the
+       netlists, routed DEFs and every view equal to run ``release-2.1``'s,
+       the two GDS files of each level equal but for 344 date records
+     - +54.1
+     - 0
+     - +8.4
+     - -
+     - 0
+     - 24,439 core
+     - 49,713
+
 Records
 -------
 
