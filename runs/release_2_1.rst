@@ -34,8 +34,8 @@ Run ``signoff-9c5389d`` made the same ``make signoff`` from a fresh clone of
 functions. Both levels gave SIGNOFF PASS, and the synthesized netlists, the
 routed DEFs and every view equal those of run ``release-2.1``. The GDS files
 of both levels hold the same records but for 344 date records (the library's
-and 343 cells'), so release 2.0's GDS also differs from
-``handoff/MANIFEST.tsv`` by its dates alone, as in run ``release-2.0``.
+and 343 cells'). The GDS file behind ``handoff/MANIFEST.tsv`` was not at
+hand, so it was compared by its hash alone.
 
 Commit ab441ce carries the latency run's bursts of one key a cycle (run
 ``eco2-bursts``), which run ``eco2-record`` did not have; the record compare
