@@ -63,5 +63,3 @@ eco-layers-bad:
 	$(call expect_failure,eco-layers-bad,$(BUILD)/checks/eco_layers/bad.log,has no NETS section)
 
 .PHONY: spare-budget-eco-bad eco-layers-bad
-
-include flow/eco2.mk

@@ -72,3 +72,21 @@ spare-budget-bad:
 	@echo "spare-budget-bad: the missing cell fails as expected"
 
 .PHONY: spare-budget spare-budget-bad
+
+# MIXED STREAM'S HIT SHARE
+# The share of the mixed stream's keys that hit at the cache's lookup stage, from a copy of the
+# bench with a counter (the bench itself counts repeats, not hits). A report, not a goal.
+HIT_SHARE_DIR := $(BUILD)/checks/hit_share
+CLEAN_PATHS += $(HIT_SHARE_DIR)
+
+hit-share:
+	@rm -rf $(HIT_SHARE_DIR) && mkdir -p $(HIT_SHARE_DIR)
+	python3 scripts/hit_count_bench.py tb/rlu_tb.sv $(HIT_SHARE_DIR)/rlu_tb.sv
+	$(SIM_BENCH_RUN) $(call sim_top,rlu_tb) rtl/rlu_pkg.sv $$(ls rtl/*.sv | grep -v /rlu_pkg.sv$$) $(MACRO_MODELS) \
+	  $(HIT_SHARE_DIR)/rlu_tb.sv +test=mixed +period_ns=0.943 > $(HIT_SHARE_DIR)/mixed.log 2>&1 \
+	  || { echo "hit-share: the mixed run failed, see $(HIT_SHARE_DIR)/mixed.log" >&2; exit 1; }
+	@grep -q "^BENCH PASS$$" $(HIT_SHARE_DIR)/mixed.log && grep -q "^lookup hits: " $(HIT_SHARE_DIR)/mixed.log \
+	  || { echo "hit-share: no pass or no hit count in $(HIT_SHARE_DIR)/mixed.log" >&2; exit 1; }
+	grep "^lookup hits: " $(HIT_SHARE_DIR)/mixed.log | tee $(HIT_SHARE_DIR)/hits.rpt
+
+.PHONY: hit-share

@@ -35,6 +35,8 @@ KEY_REFILL = 230      # alone, the first walk since a ring reset of a key cached
 KEY_FIRST_HIT = 231   # alone, right after its refill: must hit
 KEY_TIMED = 232       # one of a group of THREADS walks whose result spacing follows the grant order
 KEY_SPACING_LSB = 233  # cycles from the previous result of its group, 0 for the group's first key
+KEY_UNCACHED_SECTION = 238  # counted in the uncached summary, kept out of the latency figures
+KEY_BACK_TO_BACK = 239  # one of a burst of one key offered every cycle, whose first key is alone
 LINE_END = 255
 
 CLASS_NONE = 0
@@ -104,6 +106,8 @@ VRF_PARKED = 0xD4E
 VRF_ARBITER = 0xE71
 ROOT_ARBITER = 14     # the sparse VRF's entry, which the miss test does not use
 ROOT_PARKED = 9       # a bad-stride VRF's entry, which the update test takes over
+VRF_BURST = (0x3E1, 0x9F2)
+ROOT_BURST = (10, 11)  # the other bad-stride VRFs' entries, taken over for the latency test's bursts
 STRIDE_FAMILIES = ([9, 7, 5, 8, 3], [9, 6, 9, 8], [9, 5, 6, 7, 5], [9, 8, 8, 7])
 
 THREADS = 18          # the slice's thread count
@@ -359,7 +363,8 @@ class Key:
     def __init__(self, vrf, addr, gap=0, isolate=False, klass=CLASS_NONE, ready_mode=READY_KEEP,
                  forced_slots=False, window_start=False, window_end=False, hot=False, spell=0, burst=False,
                  must_miss=False, leaf_case=LEAF_NONE, leaf_result=None, leaf_hit=False, rewritten=False,
-                 flush_probe=False, refill=False, first_hit=False, reads=None, spacing=None):
+                 flush_probe=False, refill=False, first_hit=False, reads=None, spacing=None, uncached_section=False,
+                 first_world=0, back_to_back=False):
         self.vrf = vrf
         self.addr = addr
         self.gap = gap
@@ -382,6 +387,9 @@ class Key:
         self.first_hit = first_hit
         self.reads = reads
         self.spacing = spacing
+        self.uncached_section = uncached_section
+        self.first_world = first_world
+        self.back_to_back = back_to_back
 
 
 class Command:
@@ -501,6 +509,8 @@ class Case:
 
         # A key is unfilled while no earlier lookup of it can have ended in a leaf. A lookup sees
         # no world that starts at or after a held command that waits for it to leave the slice.
+        # A key with a first world waited for that world's acknowledges, so the worlds before it
+        # carry its first world's result.
         filled = set()
         parked = set()
         key_lines = []
@@ -508,11 +518,12 @@ class Case:
             last_world = next((count for at_key, count in holds if at_key > index), len(worlds) - 1)
             results = []
             reads = None
-            for world in worlds:
+            for world in worlds[key.first_world:]:
                 result, nodes = world.lookup(key.vrf, key.addr)
                 results.append(result)
                 if reads is None:
                     reads = len(nodes)
+            results = [results[0]] * key.first_world + results
             results += [results[-1]] * (WORLDS - len(results))
             if key.leaf_case != LEAF_NONE:
                 results = [key.leaf_result] * WORLDS
@@ -521,9 +532,9 @@ class Case:
                 reads = key.reads
             unfilled = (key.vrf, key.addr) not in filled
             was_parked = unfilled and (key.vrf, key.addr) in parked
-            if any(world.fills(key.vrf, key.addr) for world in worlds[:last_world + 1]):
+            if any(world.fills(key.vrf, key.addr) for world in worlds[key.first_world:last_world + 1]):
                 filled.add((key.vrf, key.addr))
-            if any(parks(world, key.vrf, key.addr) for world in worlds[:last_world + 1]):
+            if any(parks(world, key.vrf, key.addr) for world in worlds[key.first_world:last_world + 1]):
                 parked.add((key.vrf, key.addr))
             value = (key.vrf << 32) | key.addr
             for world, result in enumerate(results):
@@ -550,6 +561,8 @@ class Case:
             value |= int(key.first_hit) << KEY_FIRST_HIT
             if key.spacing is not None:
                 value |= 1 << KEY_TIMED | key.spacing << KEY_SPACING_LSB
+            value |= int(key.uncached_section) << KEY_UNCACHED_SECTION
+            value |= int(key.back_to_back) << KEY_BACK_TO_BACK
             key_lines.append(value)
         key_lines.append(1 << LINE_END)
 
@@ -640,6 +653,8 @@ def case_latency(tries):
             case.key(VRF_MULTI, addr, gap=8, isolate=True, klass=CLASS_EXACT)
     for vrf in VRF_NO_ROUTE + VRF_BAD_STRIDE:
         case.key(vrf, case.rng.getrandbits(32), gap=8, isolate=True, klass=CLASS_EXACT)
+    add_uncached(case)
+    add_uncached_bursts(case)
     return case
 
 
@@ -649,10 +664,19 @@ def case_mixed(tries):
     shuffle = list(range(16))
     history = []
     total = 3000
+
+    # A repeat that lands on a key to an uncached destination takes the nearest earlier key
+    # outside those ranges instead, so that half of the stream still hits and every draw stays
+    # as it was.
+    def hot(position):
+        while m.uncached(history[position][1]):
+            position -= 1
+        return history[position]
+
     for index in range(total):
         repeat = index >= 60 and case.rng.random() < 0.5
         if repeat:
-            vrf, addr = history[-case.rng.randint(40, min(400, len(history)))]
+            vrf, addr = hot(-case.rng.randint(40, min(400, len(history))))
         elif case.rng.random() < 0.5:
             if index % 16 == 0:
                 case.rng.shuffle(shuffle)
@@ -664,7 +688,7 @@ def case_mixed(tries):
         case.key(vrf, addr, window_start=index == 600, window_end=index == 2600)
     # narrow prefixes over keys that come back later, posted inside the window
     for at_key in (700, 1100, 1500, 1900, 2300):
-        vrf, addr = history[min(len(history) - 1, at_key // 2 - 100)]
+        vrf, addr = hot(min(len(history) - 1, at_key // 2 - 100))
         length = case.rng.choice((24, 28, 32))
         case.command(m.invalidate(vrf, addr, length), at_key=at_key)
     return case
@@ -1736,6 +1760,147 @@ def case_round_edge(tries):
             case.command(m.invalidate(VRF_MULTI, wide, 21), at_key=len(case.keys), edge_lead=lead, hold_keys=True)
             for addr in edge_keys:
                 case.key(VRF_MULTI, addr, gap=4, isolate=True, must_miss=True)
+    return case
+
+
+def add_uncached(case):
+    """Destinations that are never cached, and their neighbours, looked up alone in three VRFs."""
+    ranges = ((0x00, 0x00), (0x7F, 0x7F), (0xE0, 0xEF))
+    inside = (0x00000000, 0x00FFFFFF, 0x7F000000, 0x7FFFFFFF, 0xE0000000, 0xEFFFFFFF)
+    outside = (0x01000000, 0x7EFFFFFF, 0x80000000, 0xDFFFFFFF, 0xF0000000)
+
+    def uncached(addr):
+        return any(low <= addr >> 24 <= high for low, high in ranges)
+
+    # The parked VRF parks 127.0.0.0/16 on 18'h3FFFF and 224.0.0.0/8 on 18'h3FFFE.
+    rng = random.Random(25)
+    routes = [(0, 0, random_result(rng)), (0x00000000, 8, random_result(rng)), (0x80000000, 1, random_result(rng)),
+              (0x7F000000, 16, m.RESULT_NO_ROUTE), (0xE0000000, 8, m.RESULT_BAD_WALK)]
+    parked = m.Trie(routes, [4, 4, 4, 4], m.Allocator(*UPDATE_REGION))
+
+    # Second load, once every earlier key has left the slice. It opens a world of its own, since
+    # the parked VRF takes over a bad-stride VRF's root entry, and the keys below wait for its
+    # last acknowledge.
+    start = len(case.keys)
+    earlier = {(key.vrf, key.addr) for key in case.keys}
+    nodes = case.tries.nodes_of(["zero"])
+    nodes.update(parked.nodes)
+    for index, addr in enumerate(sorted(nodes)):
+        case.command(m.node_write(addr, nodes[addr]), at_key=start, switch=index == 0, hold_keys=index == 0)
+    case.command(m.root_write(ROOT_PARKED, parked.root(VRF_PARKED)), at_key=start, drain=True, hold_keys=True,
+                 post=True)
+    loaded_state(case)
+    world = sum(1 for command in case.commands if command.switch or command.reset_ring)
+    vrfs = (VRF_MULTI, VRF_ZERO, VRF_PARKED)
+
+    def reserved(vrf, addr):
+        return case.walk(vrf, addr)[0] in (m.RESULT_NO_ROUTE, m.RESULT_BAD_WALK)
+
+    # A repeated key hits unless its destination is uncached or its leaf holds a reserved code.
+    def lookup(vrf, addr, repeat):
+        reads = case.walk(vrf, addr)[1]
+        if not reads or not case.state.nodes[reads[-1]] >> 63:
+            raise ValueError("uncached: %03x/%08x does not end in a leaf" % (vrf, addr))
+        hit = repeat and not uncached(addr) and not reserved(vrf, addr)
+        case.key(vrf, addr, gap=4, isolate=True, klass=CLASS_EXACT if hit else CLASS_WALK, uncached_section=True,
+                 first_world=world)
+
+    # every edge of each range, twice in a row, then once more in reverse order
+    edges = [(vrf, addr) for vrf in vrfs for addr in inside + outside]
+    for vrf, addr in edges:
+        lookup(vrf, addr, repeat=False)
+        lookup(vrf, addr, repeat=True)
+    for vrf, addr in reversed(edges):
+        lookup(vrf, addr, repeat=True)
+    if sum(1 for vrf, addr in edges if uncached(addr) and reserved(vrf, addr)) != 2:
+        raise ValueError("uncached: the parked VRF's reserved-code leaves are not reached")
+
+    # No set holds more than four filled keys, those of the earlier keys included, so none is
+    # evicted before its third lookup.
+    filled = [m.cache_index(vrf, addr) for vrf, addr in edges if not uncached(addr) and not reserved(vrf, addr)]
+    cached = [m.cache_index(vrf, addr) for vrf, addr in earlier if case.state.fills(vrf, addr)]
+    if max((filled + cached).count(index) for index in filled) > 4:
+        raise ValueError("uncached: more than four filled keys share a set")
+
+    # Four neighbours fill every way of a set of their own. A key of each range then walks in that
+    # set, and since its fill writes no way, the four must still hit afterwards.
+    target = rng.choice([index for index in range(128) if index not in filled])
+    if target in cached:
+        raise ValueError("uncached: an earlier key is cached in the neighbours' set")
+    neighbours = []
+    while len(neighbours) < 4:
+        addr = place_key(VRF_MULTI, rng.getrandbits(32), target)
+        if not uncached(addr) and addr not in neighbours and not reserved(VRF_MULTI, addr):
+            neighbours.append(addr)
+    range_keys = [place_key(VRF_MULTI, (top << 24) | rng.getrandbits(24), target)
+                  for top in (0x00, 0x7F, rng.randint(0xE0, 0xEF))]
+    for addr in neighbours + range_keys:
+        lookup(VRF_MULTI, addr, repeat=False)
+        lookup(VRF_MULTI, addr, repeat=True)
+    for addr in neighbours:
+        lookup(VRF_MULTI, addr, repeat=True)
+    return case
+
+
+def add_uncached_bursts(case):
+    """A key of each uncached range and a neighbour of it, each offered every cycle, in two VRFs."""
+    rng = random.Random(26)
+    pairs = (((0x00, 0x01), (0x7F, 0x7E), (0xE0, 0xDF)),
+             ((0x00, 0x01), (0x7F, 0x80), (0xEF, 0xF0)))
+    root_stride = 8
+    stride = 3
+
+    # Eight reads hold a thread for at least 34 cycles, so THREADS walks fall behind a key a cycle
+    # and a hit among them shows in the spacing of the results.
+    reads = 8
+
+    # Each key walks a chain of its own, below a root array of stride 8 indexed by the first
+    # octet. The chain's eight nodes lie in eight different banks, so that the walks of one key
+    # never wait for each other's reads and the first walk of a burst takes its time alone.
+    free = [addr for addr in range(*FILLER_REGION) if addr not in case.state.nodes]
+    nodes = {}
+    roots = []
+    keys = []
+    for root, vrf, tops in zip(ROOT_BURST, VRF_BURST, pairs):
+        octets = [top for pair in tops for top in pair]
+        base = next(base for base in free if all(base + octet in free for octet in octets))
+        roots.append(m.root_write(root, m.root_entry(vrf, root_stride, base)))
+        for octet in octets:
+            free.remove(base + octet)
+        for octet in octets:
+            addr = (octet << 24) | rng.getrandbits(24)
+            node = base + octet
+            for level in range(1, reads):
+                child = next(child for child in free if child % BANKS == (node + 1) % BANKS)
+                free.remove(child)
+                entry = m.address_bits(addr, root_stride + stride * (level - 1), stride)
+                nodes[node] = m.pointer(stride, child - entry)
+                node = child
+            nodes[node] = m.leaf(random_result(rng))
+            keys.append((vrf, addr))
+
+    # Third load, once every earlier key has left the slice, in a world of its own
+    start = len(case.keys)
+    for index, addr in enumerate(sorted(nodes)):
+        case.command(m.node_write(addr, nodes[addr]), at_key=start, switch=index == 0, hold_keys=index == 0)
+    for index, word in enumerate(roots):
+        last = index == len(roots) - 1
+        case.command(word, at_key=start, drain=last, hold_keys=last, post=last)
+    loaded_state(case)
+    world = sum(1 for command in case.commands if command.switch or command.reset_ring)
+
+    # The first key, alone, is answered within 4n + 10 cycles, and a key taken after that result
+    # is looked up after the cycle in which its walk would have filled. Keys are taken at most one
+    # a cycle, so keys from 4n + 11 on are, and THREADS + 1 of them span the threads once more.
+    length = LEVEL_CYCLES * reads + 11 + THREADS + 1
+    for vrf, addr in keys:
+        path = case.walk(vrf, addr)[1]
+        if len(path) != reads or len({node % BANKS for node in path}) != reads or not nodes[path[-1]] >> 63:
+            raise ValueError("bursts: %03x/%08x does not walk %d nodes in as many banks" % (vrf, addr, reads))
+        for index in range(length):
+            case.key(vrf, addr, gap=8 if index == 0 else 0, isolate=index == 0,
+                     klass=CLASS_WALK if index == 0 else CLASS_NONE, uncached_section=True, first_world=world,
+                     back_to_back=True)
     return case
 
 

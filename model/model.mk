@@ -34,12 +34,15 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 # PLANTED FAULTS
 # Each copy carries one fault and must stop with the named error. The threads
 # race to the first error, so a fault that breaks two checks names both.
+# pipeline_flush_collision needs lines in both sets, and set 0's key never
+# fills here, so it is left to release 2.0's model, where it is caught.
 MODEL_FAULTS := messages_generation messages_silent messages_ahead messages_stuck \
   messages_flush_generation messages_flush_wrap messages_flush_hold messages_flush_drain \
   messages_flush_miss messages_flush_clear messages_restart_order messages_parked_fill \
+  messages_uncached_fill \
   pipeline_generation pipeline_round_end pipeline_forced_miss pipeline_idle_read \
-  pipeline_flush_collision pipeline_flush_generation pipeline_flush_drain pipeline_flush_miss \
-  pipeline_parked_fill
+  pipeline_flush_generation pipeline_flush_drain pipeline_flush_miss \
+  pipeline_parked_fill pipeline_uncached_fill
 
 messages_generation.model := rlu_messages
 messages_generation.edit := s/^  GENERATIONS: 4;/  GENERATIONS: 2;/
@@ -92,6 +95,11 @@ messages_parked_fill.model := rlu_messages
 messages_parked_fill.edit := s/postings = 0 & !leaf_parked\[rob\[r\]\.leaf\] then$$/postings = 0 then/
 messages_parked_fill.error := parked result from the cache after the final leaf write
 
+# a walk of a key to an uncached destination fills
+messages_uncached_fill.model := rlu_messages
+messages_uncached_fill.edit := s/if !rob\[r\]\.uncached & /if /
+messages_uncached_fill.error := uncached destination answered from the cache
+
 pipeline_generation.model := rlu_pipeline
 pipeline_generation.edit := s/^  GENERATIONS: 4;/  GENERATIONS: 2;/
 pipeline_generation.error := stale fill survived the round\|stale line survived the flush
@@ -129,6 +137,11 @@ pipeline_flush_miss.error := stale result after the ring reset
 pipeline_parked_fill.model := rlu_pipeline
 pipeline_parked_fill.edit := s/ & !parked then$$/ then/
 pipeline_parked_fill.error := parked result from the cache
+
+# a walk of a key to an uncached destination fills
+pipeline_uncached_fill.model := rlu_pipeline
+pipeline_uncached_fill.edit := s/ & !walks\[finished\]\.uncached & !parked then$$/ \& !parked then/
+pipeline_uncached_fill.error := uncached destination answered from the cache
 
 model-faults: $(MODEL_FAULTS:%=$(MODEL_BUILD)/faults/%.caught)
 

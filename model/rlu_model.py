@@ -57,6 +57,13 @@ def cache_index(vrf, addr):
     return index ^ ((key >> 42) & 0x3)
 
 
+def uncached(addr):
+    """Whether the slice answers keys to this destination without filling them: 0.0.0.0/8,
+    127.0.0.0/8 and 224.0.0.0/4, in every VRF."""
+    top = (addr >> 24) & 0xFF
+    return top in (0x00, 0x7F) or top >> 4 == 0xE
+
+
 def address_bits(addr, pos, stride):
     """The stride bits of addr that follow its first pos bits, most significant first."""
     return (addr >> (32 - pos - stride)) & ((1 << stride) - 1)
@@ -134,9 +141,10 @@ class Slice:
 
     def fills(self, vrf, addr):
         """Whether the walk of one key ends in a leaf, whose result the slice fills into the cache.
-        A leaf that holds a reserved code is answered but not filled."""
+        A leaf that holds a reserved code, or a key to an uncached destination, is answered but
+        not filled."""
         result, reads = self.lookup(vrf, addr)
-        if result in (RESULT_NO_ROUTE, RESULT_BAD_WALK):
+        if result in (RESULT_NO_ROUTE, RESULT_BAD_WALK) or uncached(addr):
             return False
         return bool(reads) and bool(self.nodes[reads[-1]] >> 63)
 

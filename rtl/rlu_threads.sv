@@ -249,8 +249,21 @@ module rlu_threads
   logic done_reserved;
 
   assign done_reserved = (done_result == RESULT_NO_ROUTE) || (done_result == RESULT_BAD_WALK);
+
+  // Keys to the this-network, loopback and multicast ranges are answered but not filled, so
+  // that an address scan or a multicast burst does not evict unicast routes.
+  logic dest_this_network;
+  logic dest_loopback;
+  logic dest_multicast;
+  logic done_uncached;
+
+  assign dest_this_network = fill_key[ADDR_W-1 -: 8] == 8'h00;
+  assign dest_loopback = fill_key[ADDR_W-1 -: 8] == 8'h7F;
+  assign dest_multicast = fill_key[ADDR_W-1 -: 4] == 4'hE;
+  assign done_uncached = dest_this_network || dest_loopback || dest_multicast;
+
   assign done_write = done_valid;
-  assign fill_valid = done_valid && done_leaf && !done_reserved && (done_gen == generation);
+  assign fill_valid = done_valid && done_leaf && !done_reserved && !done_uncached && (done_gen == generation);
   assign fill_result = done_result;
 
 endmodule

@@ -27,6 +27,24 @@ committed = "handoff/*.lib"
 built = "build/handoff/*.lib"
 
 
+# PLANTED FAULTS
+# The sign-off's mutants are drawn from the text, so the RTL with one uncached range left out
+# stands as a fault each: the bench must fail on each copy (the latency run's range edges).
+[[fault]]
+name = "uncached_this_network_dropped"
+build = "sed -i 's/^  assign dest_this_network = .*/  assign dest_this_network = 1'\\''b0;/' rtl/rlu_threads.sv"
+fails = "bench"
+
+[[fault]]
+name = "uncached_loopback_dropped"
+build = "sed -i 's/^  assign dest_loopback = .*/  assign dest_loopback = 1'\\''b0;/' rtl/rlu_threads.sv"
+fails = "bench"
+
+[[fault]]
+name = "uncached_multicast_dropped"
+build = "sed -i 's/^  assign dest_multicast = .*/  assign dest_multicast = 1'\\''b0;/' rtl/rlu_threads.sv"
+fails = "bench"
+
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -63,6 +63,7 @@ type
     valid: boolean;
     age: Age;
     parked_leaf: LeafIndex;   -- leaf of a reserved code, for checking only
+    uncached: boolean;        -- key to an uncached destination, for checking only
   end;
 
   LookupState: enum { ReadLeaf, Done };
@@ -71,6 +72,7 @@ type
     state: LookupState;
     leaf: LeafIndex;
     route: boolean;           -- false for the no-route result
+    uncached: boolean;        -- walk: key to an uncached destination
     age: Age;
     limit: Age;               -- oldest result allowed, for checking only
     postings: Generation;     -- generation steps since K1
@@ -311,13 +313,15 @@ begin
     cache[w].valid := false;
     undefine cache[w].age;
     undefine cache[w].parked_leaf;
+    undefine cache[w].uncached;
   end;
 end;
 
-procedure fill(w: WayIndex; leaf: LeafIndex; age: Age);
+procedure fill(w: WayIndex; leaf: LeafIndex; age: Age; uncached: boolean);
 begin
   cache[w].valid := true;
   cache[w].age := age;
+  cache[w].uncached := uncached;
   if leaf_parked[leaf] then
     cache[w].parked_leaf := leaf;
   else
@@ -511,47 +515,54 @@ begin
 end;
 
 -- LOOKUP
-rule "lookup"
-  phase = Running & rob_count < ROB_SIZE
-==>
-var
-  slot: RobIndex;
-  hit: boolean;
-  way: WayIndex;
-begin
-  slot := rob_count;
-  rob_count := rob_count + 1;
-  hit := false;
-  if pending_count = 0 & !flushing then
-    for w: WayIndex do
-      if !hit & cache[w].valid then
-        hit := true;
-        way := w;
+-- A key to an uncached destination shares the set with the cached key and
+-- matches only a line of its own, which no walk may fill.
+ruleset uncached: boolean do
+  rule "lookup"
+    phase = Running & rob_count < ROB_SIZE
+  ==>
+  var
+    slot: RobIndex;
+    hit: boolean;
+    way: WayIndex;
+  begin
+    slot := rob_count;
+    rob_count := rob_count + 1;
+    hit := false;
+    if pending_count = 0 & !flushing then
+      for w: WayIndex do
+        if !hit & cache[w].valid & cache[w].uncached = uncached then
+          hit := true;
+          way := w;
+        end;
       end;
     end;
-  end;
-  if hit then
-    if !isundefined(cache[way].parked_leaf) then
-      assert leaf_parked[cache[way].parked_leaf] "parked result from the cache after the final leaf write";
+    if hit then
+      assert !uncached "uncached destination answered from the cache";
+      if !isundefined(cache[way].parked_leaf) then
+        assert leaf_parked[cache[way].parked_leaf] "parked result from the cache after the final leaf write";
+      end;
+      rob[slot].state := Done;
+      rob[slot].route := true;
+      rob[slot].age := cache[way].age;
+      rob[slot].limit := posted_age;
+    elsif !root_valid then
+      rob[slot].state := Done;
+      rob[slot].route := false;
+    else
+      rob[slot].state := ReadLeaf;
+      rob[slot].leaf := pointer;
+      rob[slot].route := true;
+      rob[slot].uncached := uncached;
+      rob[slot].limit := posted_age;
+      rob[slot].postings := 0;
     end;
-    rob[slot].state := Done;
-    rob[slot].route := true;
-    rob[slot].age := cache[way].age;
-    rob[slot].limit := posted_age;
-  elsif !root_valid then
-    rob[slot].state := Done;
-    rob[slot].route := false;
-  else
-    rob[slot].state := ReadLeaf;
-    rob[slot].leaf := pointer;
-    rob[slot].route := true;
-    rob[slot].limit := posted_age;
-    rob[slot].postings := 0;
   end;
 end;
 
 -- The leaf read completes the walk. The fill way is left open, which covers
--- every victim choice. A parked leaf is answered and not filled.
+-- every victim choice. A parked leaf or a key to an uncached destination is
+-- answered and not filled.
 ruleset r: RobIndex do
   ruleset w: WayIndex do
     rule "walk reads leaf and fills"
@@ -560,10 +571,11 @@ ruleset r: RobIndex do
     begin
       rob[r].state := Done;
       rob[r].age := leaf_age[rob[r].leaf];
-      if rob[r].postings = 0 & !leaf_parked[rob[r].leaf] then
-        fill(w, rob[r].leaf, rob[r].age);
+      if !rob[r].uncached & rob[r].postings = 0 & !leaf_parked[rob[r].leaf] then
+        fill(w, rob[r].leaf, rob[r].age, rob[r].uncached);
       end;
       undefine rob[r].leaf;
+      undefine rob[r].uncached;
       undefine rob[r].postings;
     end;
   end;

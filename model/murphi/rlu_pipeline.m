@@ -35,6 +35,7 @@ type
     valid: boolean;
     age: Age;
     parked: boolean;          -- filled from a leaf holding a reserved code
+    uncached: boolean;        -- filled by a key to an uncached destination
   end;
 
   Lines: array[WayIndex] of Line;
@@ -76,6 +77,7 @@ type
     limit: Age;               -- hit
     after_reset: boolean;     -- hit
     rooted: boolean;          -- miss
+    uncached: boolean;        -- miss with a root entry: key to an uncached destination
     postings: Generation;     -- miss with a root entry
     all_valid: boolean;       -- miss with a root entry
     free_way: WayIndex;       -- miss with a root entry and an invalid way
@@ -85,8 +87,9 @@ type
     busy: boolean;
     set: SetIndex;
     slot: RobIndex;
+    uncached: boolean;
     postings: Generation;
-    oldest: Age;              -- route current at the push
+    oldest: Age;              -- cached key: route current at the push
     victim: WayIndex;
   end;
 
@@ -221,7 +224,7 @@ begin
     k3.limit := older_age(k3.limit);
   end;
   for w: WalkIndex do
-    if walks[w].busy & walks[w].set = key then
+    if walks[w].busy & walks[w].set = key & !walks[w].uncached then
       walks[w].oldest := older_age(walks[w].oldest);
     end;
   end;
@@ -262,7 +265,7 @@ end;
 
 -- CYCLE
 -- One clock: every register is computed from the values before the edge.
-procedure cycle(key: boolean; key_set: SetIndex; command: boolean; command_key: SetIndex;
+procedure cycle(key: boolean; key_set: SetIndex; compared_uncached: boolean; command: boolean; command_key: SetIndex;
                 complete: boolean; var finished: WalkIndex; result: Age; parked: boolean; release: boolean;
                 ring_reset: boolean; lose: boolean);
 var
@@ -343,6 +346,7 @@ begin
         cache[old_k3.set][w].valid := false;
         undefine cache[old_k3.set][w].age;
         undefine cache[old_k3.set][w].parked;
+        undefine cache[old_k3.set][w].uncached;
         if read & read_set = old_k3.set then
           read_line[w] := cache[old_k3.set][w];
         end;
@@ -353,6 +357,7 @@ begin
       cache[flush_set][w].valid := false;
       undefine cache[flush_set][w].age;
       undefine cache[flush_set][w].parked;
+      undefine cache[flush_set][w].uncached;
       if read & read_set = flush_set then
         read_line[w] := cache[flush_set][w];
       end;
@@ -363,11 +368,12 @@ begin
   fill_hits_read := false;
   if complete then
     done[walks[finished].slot] := true;
-    if walks[finished].postings = 0 & !any_clear & !parked then
+    if walks[finished].postings = 0 & !any_clear & !walks[finished].uncached & !parked then
       fill_set := walks[finished].set;
       cache[fill_set][walks[finished].victim].valid := true;
       cache[fill_set][walks[finished].victim].age := result;
       cache[fill_set][walks[finished].victim].parked := parked;
+      cache[fill_set][walks[finished].victim].uncached := walks[finished].uncached;
       if read & read_set = fill_set then
         fill_hits_read := true;
         read_line[walks[finished].victim] := cache[fill_set][walks[finished].victim];
@@ -396,8 +402,11 @@ begin
       walks[free].busy := true;
       walks[free].set := old_k3.set;
       walks[free].slot := old_k3.slot;
+      walks[free].uncached := old_k3.uncached;
       walks[free].postings := old_k3.postings;
-      walks[free].oldest := 0;
+      if !old_k3.uncached then
+        walks[free].oldest := 0;
+      end;
       if old_k3.all_valid then
         walks[free].victim := victim;
       else
@@ -421,11 +430,13 @@ begin
     end;
 
     -- tag compare and victim
+    -- A key to an uncached destination matches only a line that such a key
+    -- filled, which no walk may do.
     if old_k2.kind = Lookup then
       k3.slot := old_k2.slot;
       k3.hit := false;
       for w: WayIndex do
-        if !k3.hit & old_k2.line[w].valid then
+        if !k3.hit & old_k2.line[w].valid & old_k2.line[w].uncached = compared_uncached then
           k3.hit := true;
           hit_way := w;
         end;
@@ -434,6 +445,7 @@ begin
         k3.hit := false;
       end;
       if k3.hit then
+        assert !compared_uncached "uncached destination answered from the cache";
         k3.age := old_k2.line[hit_way].age;
         k3.parked := old_k2.line[hit_way].parked;
         k3.limit := old_k2.limit;
@@ -441,6 +453,7 @@ begin
       else
         k3.rooted := old_k2.rooted;
         if old_k2.rooted then
+          k3.uncached := compared_uncached;
           k3.postings := old_k2.postings;
           k3.all_valid := forall w: WayIndex do old_k2.line[w].valid end;
           for w: WayIndex do
@@ -675,6 +688,7 @@ begin
       cache[s][w].valid := false;
       undefine cache[s][w].age;
       undefine cache[s][w].parked;
+      undefine cache[s][w].uncached;
     end;
     visited[s] := false;
   end;
@@ -712,11 +726,17 @@ end;
 -- after a ring reset, the root entry written again. A new command is loaded
 -- only outside a ring reset and a flush, while an invalidation in execution
 -- still posts. A ring reset that finds an invalidation not yet posted may
--- lose it. Choices that change nothing, such as a key while key_ready is
--- low, are left to the rule without them.
-function distinct(key: KeyInput; command: CommandInput; release: boolean; reset: ResetInput): boolean;
+-- lose it. The key of set 0 goes to an uncached destination and the key of
+-- set 1 to a cached one, fixed at the compare in K2, since no earlier stage
+-- depends on it. A free choice on either key ran past the time limit, and
+-- release 2.0's model checks both sets with cached keys. Choices that change
+-- nothing, such as a key while key_ready is low, are left to the rule
+-- without them.
+function distinct(key: KeyInput; uncached: boolean; command: CommandInput; release: boolean;
+                  reset: ResetInput): boolean;
 begin
-  return (reset != ResetLosing | unposted & command = SETS + 1) &
+  return (uncached = (k2.kind = Lookup & k2.set = 0)) &
+         (reset != ResetLosing | unposted & command = SETS + 1) &
          (command > SETS |
           command = SETS & unposted & pending_count < ENTRIES |
           !unposted & !flushing & reset = NoReset & (command = SETS) = !root_valid) &
@@ -724,15 +744,15 @@ begin
          (key = SETS | key_ready());
 end;
 
-ruleset key: KeyInput; command: CommandInput; release: boolean; reset: ResetInput do
+ruleset key: KeyInput; uncached: boolean; command: CommandInput; release: boolean; reset: ResetInput do
   rule "cycle"
-    distinct(key, command, release, reset)
+    distinct(key, uncached, command, release, reset)
   ==>
   var
     none: WalkIndex;
   begin
     undefine none;
-    cycle(key < SETS, key < SETS ? key : 0, command <= SETS, command < SETS ? command : 0,
+    cycle(key < SETS, key < SETS ? key : 0, uncached, command <= SETS, command < SETS ? command : 0,
           false, none, 0, false, release, reset != NoReset, reset = ResetLosing);
   end;
 
@@ -741,18 +761,20 @@ ruleset key: KeyInput; command: CommandInput; release: boolean; reset: ResetInpu
   -- The walk's leaf may hold a reserved code (parked): its
   -- result is answered but not filled. Only a fill uses the route, so a
   -- parked leaf takes one route, and a walk that could not fill anyway, with
-  -- a posting since its K1, is left to the rule without a parked leaf.
+  -- a posting since its K1, is left to the rule without a parked leaf. A walk
+  -- of a key to an uncached destination never fills, so it too takes one
+  -- route and no parked leaf.
   ruleset finished: WalkIndex; newest: boolean; parked: boolean do
     rule "cycle with a walk completing"
-      walks[finished].busy & (newest | walks[finished].oldest > 0) &
-      (!parked | newest & walks[finished].postings = 0) &
-      distinct(key, command, release, reset)
+      walks[finished].busy & (newest | !walks[finished].uncached & walks[finished].oldest > 0) &
+      (!parked | newest & walks[finished].postings = 0 & !walks[finished].uncached) &
+      distinct(key, uncached, command, release, reset)
     ==>
     var
       walk: WalkIndex;
     begin
       walk := finished;
-      cycle(key < SETS, key < SETS ? key : 0, command <= SETS, command < SETS ? command : 0,
+      cycle(key < SETS, key < SETS ? key : 0, uncached, command <= SETS, command < SETS ? command : 0,
             true, walk, newest ? 0 : walks[finished].oldest, parked, release,
             reset != NoReset, reset = ResetLosing);
     end;

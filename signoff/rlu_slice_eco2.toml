@@ -1,242 +1,0 @@
-include = "signoff/rlu_slice.limits.toml"
-name = "rlu_slice_eco2"
-design = "build/eco2/design.json"
-patience = 3
-
-# Release 2.1: release 2.0's routed layout with ECO 2 (flow/eco.tcl with flow/eco2.tcl). The
-# synthesized netlist is that of the patched RTL, the equivalence reference of the ECO, and is
-# not laid out.
-[files]
-synth = "build/eco2/synth/rlu_slice.v"
-def = "build/eco2/flow/final.def"
-gds = "build/eco2/flow/final.gds"
-
-# FROZEN LAYOUT
-# The ECO starts from release 2.0's routed database and is made in metal alone: every cell,
-# fill and tie cell included, keeps its master and place, and the clock tree, ports, pins,
-# pin order and outline are kept. The ECO routes signals on M2 to M7 as the flow does, so the
-# power layers above, V7 to M9, stay as they were.
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["V7", "M8", "V8", "M9"]
-
-# No cell is added, removed, moved or resized. The nets rerouted are the ECO's own 31 (the
-# eight destination bits' QN nets, the leaf flag, the tie nets of the six spare groups used
-# and the sixteen new nets of the sixteen spares) and the neighbours that the detailed router
-# moves to clear its own violations around them: 18 in the trial layout of this change, all
-# short nets within the north band (make eco2-layers). The bound is their sum.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 49
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rlu_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rlu_slice.shift.sdc"]
-
-# COMMITTED HAND-OFF VIEWS
-# The ECO keeps every pin, so its abstract must equal release 2.0's byte for byte. Its timing
-# models are committed under handoff/release_2_1 (make eco2-handoff-views).
-[[rebuilt]]
-committed = "handoff/rlu_slice.lef"
-built = "build/eco2/handoff/rlu_slice.lef"
-
-[[rebuilt]]
-committed = "handoff/release_2_1/*.lib"
-built = "build/eco2/handoff/*.lib"
-
-# PLANTED FAULTS
-# The sign-off's mutants are drawn from the text, so the patched RTL with one range left out
-# stands as a fault each: the bench must fail on each copy.
-[[fault]]
-name = "uncached_this_network_dropped"
-build = "make eco2-source && sed -i 's/^  assign dest_this_network = .*/  assign dest_this_network = 1'\\''b0;/' build/eco2/src/rtl/rlu_threads.sv"
-fails = "bench"
-
-[[fault]]
-name = "uncached_loopback_dropped"
-build = "make eco2-source && sed -i 's/^  assign dest_loopback = .*/  assign dest_loopback = 1'\\''b0;/' build/eco2/src/rtl/rlu_threads.sv"
-fails = "bench"
-
-[[fault]]
-name = "uncached_multicast_dropped"
-build = "make eco2-source && sed -i 's/^  assign dest_multicast = .*/  assign dest_multicast = 1'\\''b0;/' build/eco2/src/rtl/rlu_threads.sv"
-fails = "bench"
-
-
-# CLOCK-DOMAIN CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_cmd.u_ack_fifo.rd_gray", "u_ring_cmd.u_ack_fifo.wr_gray", "u_ring_cmd.u_cmd_fifo.rd_gray", "u_ring_cmd.u_cmd_fifo.wr_gray"]
-reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer in the other clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_rst.stage", "u_core_rst.released", "u_port_rst.stage", "u_port_rst.released"]
-reason = "the core reset input, asserted asynchronously into its synchronizers in clk, which pass it on through two plain flops"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_ring_n"]
-to = ["u_ring_rst.stage", "u_ring_rst.released"]
-reason = "the ring reset input, asserted asynchronously into its synchronizer in ring_clk, which passes it on through two plain flops"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_ring_rst.rst_sync_n"]
-reason = "the ring side's reset, copied into clk by its own synchronizer so the clk halves stay clear until the ring side is released"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_cmd.u_ack_fifo.mem"]
-to = ["u_ring_stop.ring_out_data"]
-reason = "acknowledge FIFO words, read in ring_clk only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_cmd.u_cmd_fifo.mem"]
-to = ["u_ring_cmd.cmd"]
-reason = "command FIFO words, loaded in clk only behind the synchronized write pointer"
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first global placement"
-
-# Scan ports carry a budget of their own in both modes. In shift every other port keeps its
-# functional delay, so the shift entry holds them to the smallest functional budget.
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.38]
-output_ns = [0.0, 0.38]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 3
-
-# POWER FEEDS AND MACRO POWER
-# Each bump is a 16 um pad on a 50 um grid centred on the die, VDD at the centre and the
-# rails alternating, fed at points on the M9 straps of its net under the pad. The points are
-# written by scripts/ir_sources.py --toml from the final DEF (make power-sources).
-# Each macro draws 4 mW at one access a cycle, scaled by the access rate of its ports over
-# the virus window of +test=virus (scripts/macro_access.sv, make macro-access): a cache way
-# is read 0.893 and written 0.223 times a cycle, a node bank read 0.446 and written 0.029
-# times. These are estimates.
-[power]
-from_ns = "virus_from_ns"                  # the virus window alone, without reset and lead-in
-to_ns = "virus_to_ns"
-macro_mw.fakeregfile_128x64 = 4.46
-macro_mw.fakeram_256x64 = 1.90
-sources.VDD = [
-  ["M9", 7.160, 58.252],
-  ["M9", 7.160, 63.585],
-  ["M9", 7.160, 68.918],
-  ["M9", 47.160, 8.252],
-  ["M9", 47.160, 13.585],
-  ["M9", 47.160, 18.918],
-  ["M9", 47.160, 108.252],
-  ["M9", 47.160, 113.585],
-  ["M9", 47.160, 118.918],
-  ["M9", 55.160, 8.252],
-  ["M9", 55.160, 13.585],
-  ["M9", 55.160, 18.918],
-  ["M9", 55.160, 108.252],
-  ["M9", 55.160, 113.585],
-  ["M9", 55.160, 118.918],
-  ["M9", 95.160, 58.252],
-  ["M9", 95.160, 63.585],
-  ["M9", 95.160, 68.918],
-  ["M9", 103.160, 58.252],
-  ["M9", 103.160, 63.585],
-  ["M9", 103.160, 68.918],
-  ["M9", 151.160, 8.252],
-  ["M9", 151.160, 13.585],
-  ["M9", 151.160, 18.918],
-  ["M9", 151.160, 108.252],
-  ["M9", 151.160, 113.585],
-  ["M9", 151.160, 118.918],
-  ["M9", 159.160, 8.252],
-  ["M9", 159.160, 13.585],
-  ["M9", 159.160, 18.918],
-  ["M9", 159.160, 108.252],
-  ["M9", 159.160, 113.585],
-  ["M9", 159.160, 118.918],
-  ["M9", 199.160, 58.252],
-  ["M9", 199.160, 63.585],
-  ["M9", 199.160, 68.918],
-]
-sources.VSS = [
-  ["M9", 3.160, 8.252],
-  ["M9", 3.160, 13.585],
-  ["M9", 3.160, 18.918],
-  ["M9", 3.160, 108.252],
-  ["M9", 3.160, 113.585],
-  ["M9", 3.160, 118.918],
-  ["M9", 51.160, 58.252],
-  ["M9", 51.160, 63.585],
-  ["M9", 51.160, 68.918],
-  ["M9", 59.160, 58.252],
-  ["M9", 59.160, 63.585],
-  ["M9", 59.160, 68.918],
-  ["M9", 99.160, 8.252],
-  ["M9", 99.160, 13.585],
-  ["M9", 99.160, 18.918],
-  ["M9", 99.160, 108.252],
-  ["M9", 99.160, 113.585],
-  ["M9", 99.160, 118.918],
-  ["M9", 107.160, 8.252],
-  ["M9", 107.160, 13.585],
-  ["M9", 107.160, 18.918],
-  ["M9", 107.160, 108.252],
-  ["M9", 107.160, 113.585],
-  ["M9", 107.160, 118.918],
-  ["M9", 147.160, 58.252],
-  ["M9", 147.160, 63.585],
-  ["M9", 147.160, 68.918],
-  ["M9", 155.160, 58.252],
-  ["M9", 155.160, 63.585],
-  ["M9", 155.160, 68.918],
-  ["M9", 195.160, 8.252],
-  ["M9", 195.160, 13.585],
-  ["M9", 195.160, 18.918],
-  ["M9", 195.160, 108.252],
-  ["M9", 195.160, 113.585],
-  ["M9", 195.160, 118.918],
-]
