@@ -4,6 +4,8 @@ module rlu_async_fifo #(
   parameter int DEPTH_W = 3,
   parameter bit WRITE_SLOWER = 1'b0        // write clock slower than read clock
 ) (
+  input  logic             scan_en,
+
   // WRITE SIDE
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -28,6 +30,7 @@ module rlu_async_fifo #(
   logic [PTR_W-1:0] wr_gray;
   logic [PTR_W-1:0] wr_bin_next;
   logic [PTR_W-1:0] wr_gray_next;
+  logic             wr_pointer_clk;
   logic [PTR_W-1:0] rd_gray_at_wr;         // read pointer in the write clock
   logic [PTR_W-1:0] full_match;
   logic             wr_accept;
@@ -36,6 +39,7 @@ module rlu_async_fifo #(
   logic [PTR_W-1:0] rd_gray;
   logic [PTR_W-1:0] rd_bin_next;
   logic [PTR_W-1:0] rd_gray_next;
+  logic             rd_pointer_clk;
   logic [PTR_W-1:0] wr_gray_at_rd;         // write pointer in the read clock
   logic             rd_accept;
 
@@ -45,22 +49,45 @@ module rlu_async_fifo #(
   assign wr_gray_next = (wr_bin_next >> 1) ^ wr_bin_next;
   assign full_match = {~rd_gray_at_wr[PTR_W-1 -: 2], rd_gray_at_wr[PTR_W-3:0]};
 
-  always_ff @(posedge wr_clk) begin
+  rlu_clock_gate u_wr_pointer_gate (
+    .clk_in      (wr_clk),
+    .enable      (!wr_rst_n || wr_accept),
+    .test_enable (scan_en),
+    .clk_out     (wr_pointer_clk)
+  );
+
+  always_ff @(posedge wr_pointer_clk) begin
     if (!wr_rst_n) begin
       wr_bin <= '0;
       wr_gray <= '0;
+    end else begin
+      wr_bin <= wr_bin + 1'b1;
+      wr_gray <= wr_gray_next;
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
       wr_full <= 1'b0;
     end else begin
-      wr_bin <= wr_bin_next;
-      wr_gray <= wr_gray_next;
       wr_full <= wr_gray_next == full_match;
     end
   end
 
   // STORAGE
-  always_ff @(posedge wr_clk) begin
-    if (wr_accept) begin
-      mem[wr_bin[DEPTH_W-1:0]] <= wr_data;
+  // The words keep the array name, which the timing exceptions of the read side match.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic word_clk;
+
+    rlu_clock_gate u_gate (
+      .clk_in      (wr_clk),
+      .enable      (wr_accept && (wr_bin[DEPTH_W-1:0] == DEPTH_W'(i))),
+      .test_enable (scan_en),
+      .clk_out     (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      mem[i] <= wr_data;
     end
   end
 
@@ -73,14 +100,27 @@ module rlu_async_fifo #(
   assign rd_bin_next = rd_bin + PTR_W'(rd_accept);
   assign rd_gray_next = (rd_bin_next >> 1) ^ rd_bin_next;
 
-  always_ff @(posedge rd_clk) begin
+  rlu_clock_gate u_rd_pointer_gate (
+    .clk_in      (rd_clk),
+    .enable      (!rd_rst_n || rd_accept),
+    .test_enable (scan_en),
+    .clk_out     (rd_pointer_clk)
+  );
+
+  always_ff @(posedge rd_pointer_clk) begin
     if (!rd_rst_n) begin
       rd_bin <= '0;
       rd_gray <= '0;
+    end else begin
+      rd_bin <= rd_bin + 1'b1;
+      rd_gray <= rd_gray_next;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n) begin
       rd_empty <= 1'b1;
     end else begin
-      rd_bin <= rd_bin_next;
-      rd_gray <= rd_gray_next;
       rd_empty <= rd_gray_next == wr_gray_at_rd;
     end
   end

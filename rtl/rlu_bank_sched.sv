@@ -7,6 +7,7 @@ module rlu_bank_sched
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // THREAD REQUESTS
   input  logic [THREADS-1:0]                thread_ready,
@@ -34,6 +35,7 @@ module rlu_bank_sched
   logic [BANKS-1:0][THREADS-1:0] grant;
   logic [BANKS-1:0]              ring_write;
   logic [BANKS-1:0][THREADS-1:0] grant_by_thread;
+  logic                          word_clk;
 
   // Ring writes take their bank in S ahead of every thread, so a held request is always taken.
   assign node_wr_ready = 1'b1;
@@ -42,6 +44,11 @@ module rlu_bank_sched
     logic [ROW_W-1:0]    row_select;
     logic [WINDOW_W-1:0] window_select;
     logic [ID_W-1:0]     thread_select;
+    logic                row_clk;
+    logic                thread_clk;
+    logic [ROW_W-1:0]    row;
+    logic [ID_W-1:0]     thread;
+    logic [WINDOW_W-1:0] window;
 
     // REQUESTS FOR THIS BANK
     for (genvar t = 0; t < THREADS; t++) begin : g_request
@@ -55,6 +62,7 @@ module rlu_bank_sched
     ) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
+      .scan_en (scan_en),
       .request (request[b]),
       .advance (!ring_write[b]),
       .grant   (grant[b])
@@ -85,15 +93,32 @@ module rlu_bank_sched
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (ring_write[b]) begin
-        bank_row[b] <= node_wr_addr[NODE_W-1:BANK_W];
-      end else if (|request[b]) begin
-        bank_row[b] <= row_select;
-        bank_thread[b] <= thread_select;
-        bank_window[b] <= window_select;
-      end
+    rlu_clock_gate u_row_gate (
+      .clk_in      (clk),
+      .enable      (ring_write[b] || (|request[b])),
+      .test_enable (scan_en),
+      .clk_out     (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= ring_write[b] ? node_wr_addr[NODE_W-1:BANK_W] : row_select;
     end
+
+    rlu_clock_gate u_thread_gate (
+      .clk_in      (clk),
+      .enable      (!ring_write[b] && (|request[b])),
+      .test_enable (scan_en),
+      .clk_out     (thread_clk)
+    );
+
+    always_ff @(posedge thread_clk) begin
+      thread <= thread_select;
+      window <= window_select;
+    end
+
+    assign bank_row[b] = row;
+    assign bank_thread[b] = thread;
+    assign bank_window[b] = window;
 
     for (genvar t = 0; t < THREADS; t++) begin : g_turn
       assign grant_by_thread[b][t] = grant[b][t] && !ring_write[b];
@@ -109,10 +134,15 @@ module rlu_bank_sched
   end
 
   // RING WRITE DATA
-  always_ff @(posedge clk) begin
-    if (node_wr_valid) begin
-      bank_word <= node_wr_data;
-    end
+  rlu_clock_gate u_word_gate (
+    .clk_in      (clk),
+    .enable      (node_wr_valid),
+    .test_enable (scan_en),
+    .clk_out     (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    bank_word <= node_wr_data;
   end
 
 endmodule

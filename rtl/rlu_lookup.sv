@@ -5,6 +5,7 @@ module rlu_lookup
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          port_rst_n,        // copy of rst_n for the port gate
+  input  logic                          scan_en,
 
   // KEY PORT
   input  logic                          key_valid,
@@ -68,6 +69,7 @@ module rlu_lookup
   logic [KEY_W-1:0]              port_key;
 
   // K1 STAGE
+  logic                          k1_clk;
   logic                          k1_valid;
   logic [KEY_W-1:0]              k1_key;
   logic [SET_W-1:0]              k1_set;
@@ -83,6 +85,8 @@ module rlu_lookup
   logic                          fill_hits_read;
 
   // K2 STAGE
+  logic                          k2_clk;
+  logic                          bypass_clk;
   logic                          k2_valid;
   logic [KEY_W-1:0]              k2_key;
   logic [ROB_TAG_W-1:0]          k2_tag;
@@ -112,6 +116,7 @@ module rlu_lookup
   logic [RESULT_W-1:0]           k2_result;
 
   // K3 STAGE
+  logic                          k3_clk;
   logic                          k3_valid;
   logic                          k3_direct;
   logic [RESULT_W-1:0]           k3_result;
@@ -125,6 +130,8 @@ module rlu_lookup
   logic [STRIDE_W-1:0]           k3_stride;
   logic [1:0]                    victim_count;
   logic                          push;
+  logic [1:0]                    push_way;
+  logic [NODE_W-1:0]             push_address;
 
   // MISS QUEUE
   localparam int MISS_PTR_W = $clog2(MISS_DEPTH);
@@ -155,12 +162,17 @@ module rlu_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      k1_key <= port_key;
-      k1_set <= set_index(port_key);
-      k1_tag <= rob_alloc_tag;
-    end
+  rlu_clock_gate u_k1_gate (
+    .clk_in      (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .clk_out     (k1_clk)
+  );
+
+  always_ff @(posedge k1_clk) begin
+    k1_key <= port_key;
+    k1_set <= set_index(port_key);
+    k1_tag <= rob_alloc_tag;
   end
 
   // The miss queue must hold every key that may still reach K3: those in K1 to K3, one taken on
@@ -231,23 +243,33 @@ module rlu_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (k1_valid) begin
-      k2_key <= k1_key;
-      k2_tag <= k1_tag;
-      k2_gen <= generation;
-      k2_pending <= key_pending;
-      k2_root_found <= root_found;
-      k2_root_stride <= root_stride;
-      k2_root_base <= root_base;
-    end
+  rlu_clock_gate u_k2_gate (
+    .clk_in      (clk),
+    .enable      (k1_valid),
+    .test_enable (scan_en),
+    .clk_out     (k2_clk)
+  );
+
+  always_ff @(posedge k2_clk) begin
+    k2_key <= k1_key;
+    k2_tag <= k1_tag;
+    k2_gen <= generation;
+    k2_pending <= key_pending;
+    k2_root_found <= root_found;
+    k2_root_stride <= root_stride;
+    k2_root_base <= root_base;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_fill_collide) begin
-      k2_fill_key <= fill_key;
-      k2_fill_result <= fill_result;
-    end
+  rlu_clock_gate u_bypass_gate (
+    .clk_in      (clk),
+    .enable      (read_fill_collide),
+    .test_enable (scan_en),
+    .clk_out     (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    k2_fill_key <= fill_key;
+    k2_fill_result <= fill_result;
   end
 
   // K2: TAG COMPARE AND WAY SELECT
@@ -316,19 +338,24 @@ module rlu_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (k2_valid) begin
-      k3_direct <= k2_direct;
-      k3_result <= k2_result;
-      k3_key <= k2_key;
-      k3_tag <= k2_tag;
-      k3_gen <= k2_gen;
-      k3_all_valid <= &way_valid;
-      k3_free_way <= free_way;
-      k3_base <= k2_root_base;
-      k3_index <= first_index;
-      k3_stride <= k2_root_stride;
-    end
+  rlu_clock_gate u_k3_gate (
+    .clk_in      (clk),
+    .enable      (k2_valid),
+    .test_enable (scan_en),
+    .clk_out     (k3_clk)
+  );
+
+  always_ff @(posedge k3_clk) begin
+    k3_direct <= k2_direct;
+    k3_result <= k2_result;
+    k3_key <= k2_key;
+    k3_tag <= k2_tag;
+    k3_gen <= k2_gen;
+    k3_all_valid <= &way_valid;
+    k3_free_way <= free_way;
+    k3_base <= k2_root_base;
+    k3_index <= first_index;
+    k3_stride <= k2_root_stride;
   end
 
   // K3: HIT TO THE ROB
@@ -347,15 +374,40 @@ module rlu_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_key[queue_write] <= k3_key;
-      queue_tag[queue_write] <= k3_tag;
-      queue_gen[queue_write] <= k3_gen;
-      queue_way[queue_write] <= k3_all_valid ? victim_count : k3_free_way;
-      queue_address[queue_write] <= k3_base + k3_index;
-      queue_stride[queue_write] <= k3_stride;
+  assign push_way = k3_all_valid ? victim_count : k3_free_way;
+  assign push_address = k3_base + k3_index;
+
+  for (genvar e = 0; e < MISS_DEPTH; e++) begin : g_queue
+    logic                 entry_clk;
+    logic [KEY_W-1:0]     key;
+    logic [ROB_TAG_W-1:0] tag;
+    logic [GEN_W-1:0]     gen;
+    logic [1:0]           way;
+    logic [NODE_W-1:0]    address;
+    logic [STRIDE_W-1:0]  stride;
+
+    rlu_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (push && (queue_write == MISS_PTR_W'(e))),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      key <= k3_key;
+      tag <= k3_tag;
+      gen <= k3_gen;
+      way <= push_way;
+      address <= push_address;
+      stride <= k3_stride;
     end
+
+    assign queue_key[e] = key;
+    assign queue_tag[e] = tag;
+    assign queue_gen[e] = gen;
+    assign queue_way[e] = way;
+    assign queue_address[e] = address;
+    assign queue_stride[e] = stride;
   end
 
   always_ff @(posedge clk) begin

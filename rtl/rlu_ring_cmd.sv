@@ -79,6 +79,7 @@ module rlu_ring_cmd
     .DEPTH_W      (3),
     .WRITE_SLOWER (1'b1)
   ) u_cmd_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (ring_clk),
     .wr_rst_n (ring_rst_n),
     .wr_en    (cmd_push),
@@ -183,6 +184,7 @@ module rlu_ring_cmd
     .DEPTH_W      (3),
     .WRITE_SLOWER (1'b0)
   ) u_ack_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (clk),
     .wr_rst_n (ring_rst_core_n),
     .wr_en    (ack_push),

@@ -4,6 +4,7 @@ module rlu_ring_stop
 (
   input  logic              ring_clk,
   input  logic              ring_rst_n,
+  input  logic              scan_en,
   input  logic              ring_in_valid,
   input  logic [RING_W-1:0] ring_in_data,
   output logic              ring_out_valid,
@@ -37,6 +38,7 @@ module rlu_ring_stop
   logic                  out_valid_next;
   logic [RING_W-1:0]     out_word_next;
   logic                  out_valid_q;
+  logic                  out_data_clk;
 
   // HOP DECODE
   assign in_resp = ring_in_data[RING_RESP];
@@ -89,10 +91,15 @@ module rlu_ring_stop
   end
 
   // The data register holds its last word in an empty slot.
-  always_ff @(posedge ring_clk) begin
-    if (out_valid_next) begin
-      ring_out_data <= out_word_next;
-    end
+  rlu_clock_gate u_out_data_gate (
+    .clk_in      (ring_clk),
+    .enable      (out_valid_next),
+    .test_enable (scan_en),
+    .clk_out     (out_data_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
+    ring_out_data <= out_word_next;
   end
 
   // Gate the valid with the synchronized reset, so that no word leaves from the cycle in which

@@ -27,12 +27,8 @@ module rlu_rob
   output logic [RESULT_W-1:0]    res_data
 );
 
-  localparam int QUARTERS = 4;
-  localparam int QUARTER_DEPTH = ROB_DEPTH / QUARTERS;
-
   logic [ROB_DEPTH-1:0]                entry_valid;
   logic [ROB_DEPTH-1:0][RESULT_W-1:0]  entry_result;
-  logic [QUARTERS-1:0]                 quarter_clk;
   logic [ROB_TAG_W-1:0]                head;
   logic                                take;
   logic [ROB_TAG_W:0]                  occupancy;
@@ -71,33 +67,31 @@ module rlu_rob
   end
 
   // RESULT STORAGE
-  for (genvar q = 0; q < QUARTERS; q++) begin : g_quarter
-    logic hit_here;
-    logic done_here;
+  for (genvar i = 0; i < ROB_DEPTH; i++) begin : g_entry
+    logic                hit_here;
+    logic                done_here;
+    logic                entry_clk;
+    logic [RESULT_W-1:0] result;
 
-    assign hit_here = hit_write && (hit_tag[ROB_TAG_W-1 -: 2] == 2'(q));
-    assign done_here = done_write && (done_tag[ROB_TAG_W-1 -: 2] == 2'(q));
+    assign hit_here = hit_write && (hit_tag == ROB_TAG_W'(i));
+    assign done_here = done_write && (done_tag == ROB_TAG_W'(i));
 
     rlu_clock_gate u_gate (
       .clk_in      (clk),
       .enable      (hit_here || done_here),
       .test_enable (scan_en),
-      .clk_out     (quarter_clk[q])
+      .clk_out     (entry_clk)
     );
 
-    for (genvar i = q * QUARTER_DEPTH; i < (q + 1) * QUARTER_DEPTH; i++) begin : g_entry
-      logic [RESULT_W-1:0] result;
-
-      always_ff @(posedge quarter_clk[q]) begin
-        if (hit_write && (hit_tag == ROB_TAG_W'(i))) begin
-          result <= hit_result;
-        end else if (done_write && (done_tag == ROB_TAG_W'(i))) begin
-          result <= done_result;
-        end
+    always_ff @(posedge entry_clk) begin
+      if (hit_here) begin
+        result <= hit_result;
+      end else begin
+        result <= done_result;
       end
-
-      assign entry_result[i] = result;
     end
+
+    assign entry_result[i] = result;
   end
 
   // IN-ORDER RELEASE

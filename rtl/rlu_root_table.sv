@@ -14,7 +14,6 @@ module rlu_root_table
   output logic [NODE_W-1:0]       match_base
 );
 
-  logic                          table_clk;
   logic [ROOTS-1:0]              entry_valid;
   logic [ROOTS-1:0][VRF_W-1:0]   entry_vrf;
   logic [ROOTS-1:0][STRIDE_W-1:0] entry_stride;
@@ -24,27 +23,37 @@ module rlu_root_table
   logic [ROOTS-1:0]              first;
 
   // ENTRY STORAGE
-  rlu_clock_gate u_gate (
-    .clk_in      (clk),
-    .enable      (write_valid),
-    .test_enable (scan_en),
-    .clk_out     (table_clk)
-  );
+  // The reset clears the valid flag and loads the rest of the entry as well, which no
+  // lookup sees, so that every register of an entry loads under its gate alone.
+  for (genvar i = 0; i < ROOTS; i++) begin : g_entry
+    logic                entry_clk;
+    logic                valid;
+    logic [VRF_W-1:0]    vrf;
+    logic [STRIDE_W-1:0] stride;
+    logic [NODE_W-1:0]   base;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else if (write_valid) begin
-      entry_valid[write_index] <= write_entry[ROOT_VALID];
-    end
-  end
+    rlu_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (!rst_n || (write_valid && (write_index == ROOT_INDEX_W'(i)))),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
 
-  always_ff @(posedge table_clk) begin
-    if (write_valid) begin
-      entry_vrf[write_index] <= write_entry[ROOT_VRF_LSB +: VRF_W];
-      entry_stride[write_index] <= write_entry[ROOT_STRIDE_LSB +: STRIDE_W];
-      entry_base[write_index] <= write_entry[ROOT_BASE_LSB +: NODE_W];
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= write_entry[ROOT_VALID];
+      end
+      vrf <= write_entry[ROOT_VRF_LSB +: VRF_W];
+      stride <= write_entry[ROOT_STRIDE_LSB +: STRIDE_W];
+      base <= write_entry[ROOT_BASE_LSB +: NODE_W];
     end
+
+    assign entry_valid[i] = valid;
+    assign entry_vrf[i] = vrf;
+    assign entry_stride[i] = stride;
+    assign entry_base[i] = base;
   end
 
   // LOWEST MATCHING ENTRY

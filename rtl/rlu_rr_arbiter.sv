@@ -4,6 +4,7 @@ module rlu_rr_arbiter #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [N-1:0] request,
   input  logic         advance,              // the grant was used this cycle
   output logic [N-1:0] grant
@@ -16,6 +17,7 @@ module rlu_rr_arbiter #(
   logic [N-1:0] masked_grant;
   logic [N-1:0] all_grant;
   logic [N-1:0] grant_before;
+  logic         pointer_clk;
 
   assign masked = request & priority_mask;
 
@@ -40,10 +42,17 @@ module rlu_rr_arbiter #(
     .out (grant_before)
   );
 
-  always_ff @(posedge clk) begin
+  rlu_clock_gate u_pointer_gate (
+    .clk_in      (clk),
+    .enable      (!rst_n || (advance && (|request))),
+    .test_enable (scan_en),
+    .clk_out     (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (!rst_n) begin
       priority_mask <= '0;
-    end else if (advance && (|request)) begin
+    end else begin
       priority_mask <= grant_before;
     end
   end

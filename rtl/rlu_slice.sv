@@ -180,6 +180,7 @@ module rlu_slice
   rlu_ring_stop u_ring_stop (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -230,6 +231,7 @@ module rlu_slice
     .clk               (clk),
     .rst_n             (core_rst_n),
     .port_rst_n        (port_rst_n),
+    .scan_en           (scan_en),
     .key_valid         (key_valid),
     .key_ready         (key_ready),
     .key_vrf           (key_vrf),
@@ -293,6 +295,7 @@ module rlu_slice
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .ring_rst_n        (ring_rst_core_n),
+    .scan_en           (scan_en),
     .inv_valid         (inv_valid),
     .inv_vrf           (inv_vrf),
     .inv_len           (inv_len),
@@ -365,6 +368,7 @@ module rlu_slice
   ) u_bank_sched (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .thread_ready   (thread_ready),
     .thread_address (thread_address),
     .thread_window  (thread_window),
@@ -460,6 +464,7 @@ module rlu_slice
   ) u_walker (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bank_read     (bank_read),
     .bank_thread   (bank_thread),
     .bank_window   (bank_window),

@@ -5,6 +5,7 @@ module rlu_sweeper
   input  logic                          clk,
   input  logic                          core_rst_n,
   input  logic                          ring_rst_n,        // ring reset in the core clock domain
+  input  logic                          scan_en,
 
   // POSTS FROM THE COMMAND SIDE
   input  logic                          inv_valid,
@@ -83,8 +84,8 @@ module rlu_sweeper
   logic                                 round_active;
   logic                                 round_start;
   logic                                 round_end;
+  logic                                 visited_clk;
   logic [SETS-1:0]                      visited;
-  logic [SETS-1:0]                      claimed;
   logic                                 counted;
   logic                                 k2_read;
   logic                                 k2_progress;
@@ -94,11 +95,13 @@ module rlu_sweeper
   logic                                 progress;
 
   // RESET SEQUENCE
+  logic                                 clearing_clk;
   logic                                 clearing;
   logic [SET_W-1:0]                     clearing_set;
   logic                                 clearing_end;
 
   // RING RESET FLUSH
+  logic                                 flush_clk;
   logic [SET_W:0]                       flush_set;         // next set to clear, SETS when done
   logic                                 flush_clear;
   logic                                 flush_drained;
@@ -116,16 +119,34 @@ module rlu_sweeper
   assign post = inv_valid && inv_ready;
   assign post_mask = (inv_len >= 6'd32) ? '1 : ~({ADDR_W{1'b1}} >> inv_len);
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < PENDING; e++) begin
-      if (post && post_slot[e]) begin
-        entry_tag[e] <= inv_tag;
-        entry_vrf[e] <= inv_vrf;
-        entry_prefix[e] <= inv_prefix & post_mask;
-        entry_mask[e] <= post_mask;
-        entry_pointer[e] <= alloc_pointer;
-      end
+  for (genvar e = 0; e < PENDING; e++) begin : g_entry
+    logic                  entry_clk;
+    logic [RING_TAG_W-1:0] tag;
+    logic [VRF_W-1:0]      vrf;
+    logic [ADDR_W-1:0]     prefix;
+    logic [ADDR_W-1:0]     mask;
+    logic [ROB_TAG_W:0]    pointer;
+
+    rlu_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (post && post_slot[e]),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tag <= inv_tag;
+      vrf <= inv_vrf;
+      prefix <= inv_prefix & post_mask;
+      mask <= post_mask;
+      pointer <= alloc_pointer;
     end
+
+    assign entry_tag[e] = tag;
+    assign entry_vrf[e] = vrf;
+    assign entry_prefix[e] = prefix;
+    assign entry_mask[e] = mask;
+    assign entry_pointer[e] = pointer;
   end
 
   always_ff @(posedge clk) begin
@@ -253,25 +274,23 @@ module rlu_sweeper
     end
   end
 
-  // A set is marked when its read is issued. Its compare and clear follow two cycles later, and
-  // the round ends only after the last newly marked set has been cleared.
-  always_comb begin
-    claimed = visited;
-    if (counted) begin
-      claimed[read_set] = 1'b1;
-    end
-  end
-
   // Both candidate sets are looked up from registers, and the K1 multiplexer only picks the answer.
   assign progress = counted && (lookup_read ? !visited[lookup_set] : !visited[sweep_set]);
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      visited <= '0;
-    end else if (round_end) begin
+  // A set is marked when its read is issued. Its compare and clear follow two cycles later, and
+  // the round ends only after the last newly marked set has been cleared.
+  rlu_clock_gate u_visited_gate (
+    .clk_in      (clk),
+    .enable      (!core_rst_n || round_end || counted),
+    .test_enable (scan_en),
+    .clk_out     (visited_clk)
+  );
+
+  always_ff @(posedge visited_clk) begin
+    if (!core_rst_n || round_end) begin
       visited <= '0;
     end else begin
-      visited <= claimed;
+      visited[read_set] <= 1'b1;
     end
   end
 
@@ -389,15 +408,20 @@ module rlu_sweeper
   end
 
   // RESET SEQUENCE
-  always_ff @(posedge clk) begin
+  rlu_clock_gate u_clearing_gate (
+    .clk_in      (clk),
+    .enable      (!core_rst_n || clearing),
+    .test_enable (scan_en),
+    .clk_out     (clearing_clk)
+  );
+
+  always_ff @(posedge clearing_clk) begin
     if (!core_rst_n) begin
       clearing <= 1'b1;
       clearing_set <= '0;
-    end else if (clearing) begin
+    end else begin
+      clearing <= !clearing_end;
       clearing_set <= clearing_set + 1'b1;
-      if (clearing_end) begin
-        clearing <= 1'b0;
-      end
     end
   end
 
@@ -415,18 +439,29 @@ module rlu_sweeper
   assign flush_bump = !ring_rst_n && !flushing;
   assign flush_clear = flushing && ring_rst_n && !flush_set[SET_W] && !clearing && !sweep_clear;
 
+  rlu_clock_gate u_flush_gate (
+    .clk_in      (clk),
+    .enable      (!ring_rst_n || (core_rst_n && flush_clear)),
+    .test_enable (scan_en),
+    .clk_out     (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk) begin
+    if (!ring_rst_n) begin
+      flush_set <= '0;
+    end else begin
+      flush_set <= flush_set + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!ring_rst_n) begin
       flushing <= 1'b1;
-      flush_set <= '0;
       flush_drained <= 1'b0;
       flush_pointer <= alloc_pointer;
     end else if (!core_rst_n) begin
       flushing <= 1'b0;
     end else begin
-      if (flush_clear) begin
-        flush_set <= flush_set + 1'b1;
-      end
       if (release_pointer == flush_pointer) begin
         flush_drained <= 1'b1;
       end

@@ -83,7 +83,11 @@ module rlu_threads
 
   // THREAD CONTEXTS
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
-    logic                context_clk;
+    logic                identity_clk;
+    logic                walk_clk;
+    logic                result_clk;
+    logic                step;
+    logic                finish;
     logic [KEY_W-1:0]    key;
     logic [ADDR_W-1:0]   rest;             // key address bits not yet used, MSB first
     logic [NODE_W-1:0]   address;
@@ -137,36 +141,61 @@ module rlu_threads
       end
     end
 
-    rlu_clock_gate u_gate (
+    assign step = back && !leaf && !stop;
+    assign finish = back && (leaf || stop);
+
+    // KEY AND COMPLETION FIELDS
+    rlu_clock_gate u_identity_gate (
       .clk_in      (clk),
-      .enable      (load[t] || back),
+      .enable      (load[t]),
       .test_enable (scan_en),
-      .clk_out     (context_clk)
+      .clk_out     (identity_clk)
     );
 
-    always_ff @(posedge context_clk) begin
+    always_ff @(posedge identity_clk) begin
+      key <= miss_key;
+      tag <= miss_tag;
+      gen <= miss_gen;
+      way <= miss_way;
+    end
+
+    // WALK POSITION
+    rlu_clock_gate u_walk_gate (
+      .clk_in      (clk),
+      .enable      (load[t] || step),
+      .test_enable (scan_en),
+      .clk_out     (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
       if (load[t]) begin
-        key <= miss_key;
         rest <= head_rest;
         address <= miss_address;
         room <= POS_W'(ADDR_W) - POS_W'(miss_stride);
         level <= LEVEL_W'(1);
-        tag <= miss_tag;
-        gen <= miss_gen;
-        way <= miss_way;
-      end else if (back) begin
-        if (leaf) begin
-          result <= return_data[bank];
-          result_leaf <= 1'b1;
-        end else if (stop) begin
-          result <= RESULT_BAD_WALK;
-          result_leaf <= 1'b0;
-        end else begin
-          rest <= rest << stride;
-          address <= next_address;
-          room <= room - POS_W'(stride);
-          level <= level + 1'b1;
-        end
+      end else begin
+        rest <= rest << stride;
+        address <= next_address;
+        room <= room - POS_W'(stride);
+        level <= level + 1'b1;
+      end
+    end
+
+    // RESULT
+    rlu_clock_gate u_result_gate (
+      .clk_in      (clk),
+      .enable      (finish),
+      .test_enable (scan_en),
+      .clk_out     (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      if (leaf) begin
+        result <= return_data[bank];
+        result_leaf <= 1'b1;
+      end else begin
+        result <= RESULT_BAD_WALK;
+        result_leaf <= 1'b0;
       end
     end
 
@@ -192,12 +221,14 @@ module rlu_threads
   logic                  select_leaf;
   logic [GEN_W-1:0]      done_gen;
   logic                  done_leaf;
+  logic                  completion_clk;
 
   rlu_rr_arbiter #(
     .N (THREADS)
   ) u_done_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .request (done),
     .advance (1'b1),
     .grant   (done_grant)
@@ -231,16 +262,21 @@ module rlu_threads
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|done) begin
-      done_tag <= select_tag;
-      done_result <= select_result;
-      done_gen <= select_gen;
-      done_leaf <= select_leaf;
-      fill_key <= select_key;
-      fill_way <= select_way;
-      fill_set <= set_index(select_key);
-    end
+  rlu_clock_gate u_completion_gate (
+    .clk_in      (clk),
+    .enable      (|done),
+    .test_enable (scan_en),
+    .clk_out     (completion_clk)
+  );
+
+  always_ff @(posedge completion_clk) begin
+    done_tag <= select_tag;
+    done_result <= select_result;
+    done_gen <= select_gen;
+    done_leaf <= select_leaf;
+    fill_key <= select_key;
+    fill_way <= select_way;
+    fill_set <= set_index(select_key);
   end
 
   // A walk that began before an invalidation was posted may have read the old trie. A leaf

@@ -6,6 +6,7 @@ module rlu_walker
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic [BANKS-1:0]                  bank_read,
   input  logic [BANKS-1:0][ID_W-1:0]        bank_thread,
   input  logic [BANKS-1:0][WINDOW_W-1:0]    bank_window,
@@ -23,6 +24,7 @@ module rlu_walker
     ) u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .bank_read     (bank_read[b]),
       .bank_thread   (bank_thread[b]),
       .bank_window   (bank_window[b]),

@@ -6,6 +6,7 @@ module rlu_walker_lane
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                bank_read,          // the bank reads for a thread this cycle (B)
   input  logic [ID_W-1:0]     bank_thread,
   input  logic [WINDOW_W-1:0] bank_window,
@@ -17,6 +18,8 @@ module rlu_walker_lane
   output logic [RESULT_W-1:0] return_data         // leaf result, or {stride, next address}
 );
 
+  logic                read_clk;
+  logic                return_clk;
   logic                read_valid;
   logic [ID_W-1:0]     read_thread;
   logic [WINDOW_W-1:0] read_window;
@@ -37,11 +40,16 @@ module rlu_walker_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bank_read) begin
-      read_thread <= bank_thread;
-      read_window <= bank_window;
-    end
+  rlu_clock_gate u_read_gate (
+    .clk_in      (clk),
+    .enable      (bank_read),
+    .test_enable (scan_en),
+    .clk_out     (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_thread <= bank_thread;
+    read_window <= bank_window;
   end
 
   // NODE DECODE
@@ -62,16 +70,21 @@ module rlu_walker_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      return_thread <= read_thread;
-      return_leaf <= leaf;
-      return_error <= !leaf && bad_stride;
-      if (leaf) begin
-        return_data <= node_word[NODE_RESULT_LSB +: RESULT_W];
-      end else begin
-        return_data <= {3'b000, stride, next_address};
-      end
+  rlu_clock_gate u_return_gate (
+    .clk_in      (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .clk_out     (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    return_thread <= read_thread;
+    return_leaf <= leaf;
+    return_error <= !leaf && bad_stride;
+    if (leaf) begin
+      return_data <= node_word[NODE_RESULT_LSB +: RESULT_W];
+    end else begin
+      return_data <= {3'b000, stride, next_address};
     end
   end
 
