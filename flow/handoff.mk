@@ -26,6 +26,28 @@ endef
 handoff: gds
 	$(call write_views,$(FLOW_DIR),$(HANDOFF_DIR))
 
+# RING OUTPUT SPREAD
+# The ring stop's registers stand by the ring_out pins, so the bits' clock-to-output in the SS
+# model may spread by 100 ps at most (a target of release 3.0). Release 2.1's model, whose
+# registers were placed away from the pins, must fail.
+RING_SPREAD_PS := 100
+RING_SPREAD = python3 scripts/output_spread.py --bus ring_out_data --clock ring_clk --bits 85 --limit-ps $(RING_SPREAD_PS)
+RING_SPREAD_DIR := $(BUILD)/checks/ring_spread
+SIGNOFF_PREREQUISITES += check-ring-spread
+TEST_CHECKS += check-ring-spread-bad
+
+check-ring-spread: handoff
+	@mkdir -p $(RING_SPREAD_DIR)
+	$(RING_SPREAD) $(HANDOFF_DIR)/rlu_slice_SS.lib --report $(RING_SPREAD_DIR)/spread.rpt
+
+check-ring-spread-bad:
+	@mkdir -p $(RING_SPREAD_DIR)
+	@if $(RING_SPREAD) handoff/release_2_1/rlu_slice_SS.lib --report $(RING_SPREAD_DIR)/bad.rpt \
+	  > $(RING_SPREAD_DIR)/bad.log 2>&1; then echo "check-ring-spread-bad: release 2.1's model passed" >&2; exit 1; fi
+	$(call expect_failure,check-ring-spread-bad,$(RING_SPREAD_DIR)/bad.log,ring_out_data spreads .* over)
+
+.PHONY: check-ring-spread check-ring-spread-bad
+
 # COMMITTED VIEWS
 # The LEF and the timing models are committed under handoff/, and sign-off holds them equal
 # to the built ones. Run this after the release layout's handoff.

@@ -130,9 +130,13 @@ CLASSES_RULE = --rule-report $(POWER_REPORT)
 CLASSES_VIRUS = --workload virus $(POWER_SIGNOFF)/power/instances.tsv $(ACCESS_DIR)/virus.log
 SIGNOFF_REPORTS += power-classes power-classes-bad
 
+# Release 3.0's targets for the cells: 8% under release 2.0's 18.72 mW under the virus, 10%
+# under its 17.28 mW under the mixed stream.
+CLASSES_BOUNDS := --max-cells-mw virus 17.20 --max-cells-mw mixed 15.55
+
 power-classes: power-rule hold-buffers
 	$(POWER_CLASSES) $(CLASSES_LAYOUT) $(CLASSES_LIBERTY) $(CLASSES_RECORDS) $(CLASSES_RULE) \
-	  --report $(POWER_CLASSES_REPORT) $(CLASSES_VIRUS) \
+	  --report $(POWER_CLASSES_REPORT) $(CLASSES_VIRUS) $(CLASSES_BOUNDS) \
 	  --workload virus-netlist $(POWER_DIR)/virus.instances.tsv $(ACCESS_DIR)/virus.log \
 	  --workload mixed $(POWER_DIR)/mixed.instances.tsv $(ACCESS_DIR)/mixed.log
 
@@ -168,6 +172,33 @@ power-classes-bad: power-classes
 	  { print }' $(POWER_REPORT) > $(CLASSES_BAD_DIR)/power_rule.rpt
 	$(call power_classes_bad,totals,virus: cells .* do not add up,$(CLASSES_LAYOUT) $(CLASSES_LIBERTY) \
 	  $(CLASSES_RECORDS) --rule-report $(CLASSES_BAD_DIR)/power_rule.rpt)
+	$(call power_classes_bad,bound,virus: cells draw .* over 1.00 mW,$(CLASSES_LAYOUT) $(CLASSES_LIBERTY) \
+	  $(CLASSES_RECORDS) $(CLASSES_RULE) --max-cells-mw virus 1.0)
 
 .PHONY: power-inputs power-rtl-list macro-access-mixed virus-activity mixed-activity power-rule power-rule-bad power-classes \
   power-classes-bad
+
+# POWER AT GLOBAL ROUTE
+# The cells' power of the global-routed layout under both workloads, with wires estimated
+# from the global routes, to judge a change before detailed routing. Kinds of cell go by
+# names alone, and no sign-off run is read, so the figures are estimates for comparison.
+GRT_POWER_DIR := $(FLOW_DIR)/power_grt
+GRT_POWER = POWER_DIR=$(GRT_POWER_DIR) POWER_LAYOUT=$(FLOW_DIR)/10_grt POWER_NETLIST=$(GRT_POWER_DIR)/10_grt.v \
+  POWER_SPEF=$(GRT_POWER_DIR)/10_grt.spef POWER_SDC=$(FLOW_SDC)
+CLEAN_PATHS += $(GRT_POWER_DIR)
+
+power-grt: flow-global-route macro-access macro-access-mixed
+	@mkdir -p $(GRT_POWER_DIR)
+	$(FLOW_ENV) ESTIMATE_STAGE=10_grt ESTIMATE_DIR=$(GRT_POWER_DIR) $(FLOW_RUN) scripts/stage_parasitics.tcl \
+	  > $(GRT_POWER_DIR)/parasitics.log 2>&1 || { tail -20 $(GRT_POWER_DIR)/parasitics.log; exit 1; }
+	$(MAKE) --no-print-directory power-grt-runs $(GRT_POWER)
+
+power-grt-runs:
+	$(call netlist_activity,virus,virus,$(ACCESS_DIR)/virus.log,$(POWER_DIR)/virus.saif)
+	$(call instance_power,virus,$(POWER_DIR)/virus.saif)
+	$(call netlist_activity,mixed,keys,$(ACCESS_DIR)/mixed.log,$(POWER_DIR)/mixed.saif)
+	$(call instance_power,mixed,$(POWER_DIR)/mixed.saif)
+	python3 scripts/power_summary.py --workload virus $(POWER_DIR)/virus.instances.tsv \
+	  --workload mixed $(POWER_DIR)/mixed.instances.tsv --report $(POWER_DIR)/summary.rpt
+
+.PHONY: power-grt power-grt-runs

@@ -6,6 +6,8 @@ HOLD_DIR := $(FLOW_DIR)/hold
 HOLD_SPEF ?= $(BUILD)/signoff/rlu_slice/parasitics/FF.spef
 HOLD_MARGIN_PS := $(shell awk '$$1 == "set" && $$2 == "hold_margin" { print $$3 }' flow/settings.tcl)
 HOLD_UNKNOWN_PCT := 1.0                      # share of buffers that may stay unclassified
+# Release 3.0's targets: at most 1,000 delay cells, and one a bit on bus_in.
+HOLD_BOUNDS := --max-buffers 1000 --max-group 'bus_in (in)' 320
 CLEAN_PATHS += $(HOLD_DIR) $(FLOW_DIR)/hold_buffers.rpt
 SIGNOFF_REPORTS += hold-buffers hold-buffers-bad
 
@@ -17,7 +19,7 @@ hold-buffers: route
 	  HOLD_THREADS=$(CPUS) $(FLOW_RUN) scripts/hold_buffers.tcl > $(HOLD_DIR)/records.log 2>&1 \
 	  || { tail -20 $(HOLD_DIR)/records.log; exit 1; }
 	python3 scripts/hold_buffers.py $(HOLD_DIR)/records.tsv --margin-ps $(HOLD_MARGIN_PS) \
-	  --max-unknown-pct $(HOLD_UNKNOWN_PCT) --report $(FLOW_DIR)/hold_buffers.rpt
+	  --max-unknown-pct $(HOLD_UNKNOWN_PCT) $(HOLD_BOUNDS) --report $(FLOW_DIR)/hold_buffers.rpt
 
 # The summary must fail on records cut short, and on records where one buffer in twenty has
 # lost its path. Both are made from the real records.
@@ -36,7 +38,13 @@ hold-buffers-bad: hold-buffers
 	  echo "hold-buffers-bad: 5% unclassified buffers passed" >&2; exit 1; fi
 	@grep -q "unclassified, over" $(HOLD_DIR)/bad_unknown.log \
 	  || { echo "hold-buffers-bad: the unclassified buffers were not reported" >&2; exit 1; }
-	@echo "hold-buffers-bad: both bad inputs fail as expected"
+	@count=$$(awk -F '\t' '$$1 == "buffer"' $(HOLD_DIR)/records.tsv | wc -l); \
+	if python3 scripts/hold_buffers.py $(HOLD_DIR)/records.tsv --margin-ps $(HOLD_MARGIN_PS) \
+	  --max-buffers $$((count - 1)) --report $(HOLD_DIR)/bad_bound.rpt > /dev/null 2> $(HOLD_DIR)/bad_bound.log; then \
+	  echo "hold-buffers-bad: a bound one under the count passed" >&2; exit 1; fi
+	@grep -q "hold buffers, over" $(HOLD_DIR)/bad_bound.log \
+	  || { echo "hold-buffers-bad: the missed bound was not reported" >&2; exit 1; }
+	@echo "hold-buffers-bad: the three bad inputs fail as expected"
 
 # WORST PATHS
 # The five worst setup paths at SS and hold paths at FF of the last sign-off run, in func.

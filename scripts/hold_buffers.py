@@ -236,6 +236,9 @@ def main():
     parser.add_argument("--margin-ps", type=float, required=True, help="hold margin of the repair at this corner")
     parser.add_argument("--max-unknown-pct", type=float, default=1.0,
                         help="largest share of hold buffers that may stay unclassified")
+    parser.add_argument("--max-buffers", type=int, help="most hold buffers in all")
+    parser.add_argument("--max-group", nargs=2, action="append", default=[], metavar=("GROUP", "COUNT"),
+                        help="most hold buffers of one port group, as the port table names it")
     options = parser.parse_args()
 
     try:
@@ -274,14 +277,31 @@ def main():
             lines.append(f"unclassified {row['name']} {row['master']} {row['start']} -> {row['end']}")
     verdict = unknown_pct <= options.max_unknown_pct
     lines.append(f"unclassified {counts['unknown']} ({unknown_pct:.2f}%, bound {options.max_unknown_pct:.2f}%)")
+    misses = []
+    if options.max_buffers is not None:
+        lines.append(f"hold buffers {len(buffers)} (bound {options.max_buffers})")
+        if len(buffers) > options.max_buffers:
+            misses.append(f"{len(buffers)} hold buffers, over {options.max_buffers}")
+    groups = Counter(port_group(row) for row in timed if row["class"] == "port")
+    for group, bound in options.max_group:
+        if not re.fullmatch(r"\S+ \((in|out)\)", group):
+            print(f"hold buffers: '{group}' names no port group, such as 'bus_in (in)'", file=sys.stderr)
+            return 1
+        lines.append(f"port group {group} {groups[group]} (bound {bound})")
+        if groups[group] > int(bound):
+            misses.append(f"{groups[group]} hold buffers on {group}, over {bound}")
+    verdict = verdict and not misses
     lines.append("result " + ("PASS" if verdict else "FAIL"))
 
     with open(options.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    if not verdict:
+    if unknown_pct > options.max_unknown_pct:
         print(f"hold buffers: {unknown_pct:.2f}% of the hold buffers are unclassified, over "
               f"{options.max_unknown_pct:.2f}%", file=sys.stderr)
+    for miss in misses:
+        print(f"hold buffers: {miss}", file=sys.stderr)
+    if not verdict:
         return 1
     return 0
 

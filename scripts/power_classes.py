@@ -275,6 +275,8 @@ def main():
     parser.add_argument("--rule-report", type=Path, required=True, help="report of scripts/power_rule.py")
     parser.add_argument("--access-mw", type=float, default=4.0, help="macro power at one access a cycle")
     parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--max-cells-mw", nargs=2, action="append", default=[], metavar=("WORKLOAD", "MW"),
+                        help="most power of the cells under a workload")
     args = parser.parse_args()
 
     inputs = [args.layout, *args.lef, *args.liberty, args.settings, args.records, args.rule_report]
@@ -320,6 +322,8 @@ def main():
                      f"{origins['port']} port buffers (input*, output*) and {origins['other']} others.")
         lines.append("")
 
+        cell_totals = {}
+        misses = []
         for workload, table_path, access_path in args.workload:
             if workload not in rule_totals:
                 raise ClassError(f"{args.rule_report}: no total of workload {workload}")
@@ -392,6 +396,15 @@ def main():
             lines.append(f"  hold buffers not of hold repair: {mw(not_repair)} mW; "
                          f"macros' own Liberty power, left out: {mw(liberty_macro)} mW")
             lines.append("")
+            cell_totals[workload] = 1e3 * cells[3]
+        for workload, bound in args.max_cells_mw:
+            if workload not in cell_totals:
+                raise ClassError(f"no workload {workload} to bound, the workloads are {', '.join(cell_totals)}")
+            held = cell_totals[workload] <= float(bound)
+            lines.append(f"BOUND {workload}: cells {cell_totals[workload]:.2f} mW, at most {float(bound):.2f} mW, "
+                         + ("PASS" if held else "FAIL"))
+            if not held:
+                misses.append(f"{workload}: cells draw {cell_totals[workload]:.2f} mW, over {float(bound):.2f} mW")
     except (OSError, ValueError, ClassError, RuleError, RecordError) as error:
         print(f"power classes: {error}", file=sys.stderr)
         return 1
@@ -399,7 +412,9 @@ def main():
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 0
+    for miss in misses:
+        print(f"power classes: {miss}", file=sys.stderr)
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":

@@ -27,6 +27,31 @@ committed = "handoff/*.lib"
 built = "build/handoff/*.lib"
 
 
+# RELEASE 3.0 TARGETS
+# Bounds of the power and area recovery against release 2.0 (runs respin and respin-record),
+# measured as there: cells at TT under the virus. The sign-off's power less the macros' own
+# is the cells' power, 18.72 mW in 2.0, which must fall by 8%. The macros' figure (80.56 mW,
+# Liberty power plus the configured rule) follows the access rates, which the function sets,
+# so the sign-off power bound is 80.56 mW plus the cells' bound, 97.76 mW, the 99.29 mW of
+# 2.0 less the 1.52 mW saved. Cell area with the spares falls 3% from 6,608.4 um2, and 20 ps
+# of setup slack at SS is kept as design margin.
+[[goal]]
+figure = "cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.20
+
+[[goal]]
+figure = "power_mw"
+max = 97.76
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6410.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
 # PLANTED FAULTS
 # The sign-off's mutants are drawn from the text, so the RTL with one uncached range left out
 # stands as a fault each: the bench must fail on each copy (the latency run's range edges).
