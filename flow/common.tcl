@@ -61,6 +61,20 @@ proc open_stage {name {corners {}}} {
   read_db $results/$name.odb
   flow_hook open $name
   read_libraries [expr {[llength $corners] ? $corners : $timing_corner}]
+  set_dont_use [delay_cells]
+}
+
+# DELAY CELLS
+# The delay cells are the kit's smallest buffers, so repair and sizing would take them for
+# port buffers and repeaters. They are kept for hold repair alone.
+proc delay_cells {} {
+  return [get_lib_cells $::delay_cell_pattern]
+}
+
+proc repair_hold {margin} {
+  unset_dont_use [delay_cells]
+  repair_timing -hold -hold_margin $margin -skip_cell_moves
+  set_dont_use [delay_cells]
 }
 
 proc save_stage {name} {
@@ -118,6 +132,51 @@ proc clock_root {iterm} {
 proc is_register {inst} {
   set master [$inst getMaster]
   return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm QN] ne "NULL"}]
+}
+
+# Buffers, inverters and delay cells, which pass a signal through.
+proc pass_through {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+# Removes pass-through cells that drive nothing any more, walking upstream.
+proc sweep_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads > 0 || ![pass_through [$driver getInst]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+# An exclusive region in um that holds the instances whose names match the pattern.
+proc fence {name pattern left right bottom top} {
+  set region [odb::dbRegion_create [block] $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  require {$count > 0} "no instance matches $pattern"
+  return $count
 }
 
 proc require {condition message} {

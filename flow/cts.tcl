@@ -124,8 +124,10 @@ clock_tree_synthesis -max_skew $cts_max_skew
 # on the side of the channel nearest the pin inside the core. The buffer is fed by a small
 # tap buffer beside the driver of a tree net, so the tree net only sees one more pin. The
 # tap joins the net, from the parent of the nearest ungated leaf up towards the root, and
-# takes the size that put the pin nearest the registers' mean arrival at SS. The long wire
-# up a cache pair's channel is paid for by joining the tree higher.
+# takes the size that put the pin nearest its target at SS: macro_clock_lead ahead of the
+# registers' mean arrival. The macros' inputs then need less hold delay, and their read
+# data, the slowest paths into registers, gains the lead. The long wire up a cache pair's
+# channel is paid for by joining the tree higher.
 proc ungated_root {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -175,7 +177,6 @@ proc nets_above {net} {
 }
 
 set leaves {}
-set register_pins {}
 foreach net [[block] getNets] {
   set driver ""
   set registers {}
@@ -191,7 +192,18 @@ foreach net [[block] getNets] {
     if {$root ne ""} {
       set box [[$driver getInst] getBBox]
       lappend leaves [list [$driver getInst] $root [$box xCenter] [$box yCenter]]
-      dict lappend register_pins $root {*}$registers
+    }
+  }
+}
+
+# The targets count from the mean arrival at every register of the clock, those behind clock
+# gates too, as the port budgets do.
+set all_register_pins [dict create]
+foreach inst [[block] getInsts] {
+  if {[is_register $inst]} {
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] ne "NULL" && [clock_root $iterm] ne ""} {
+      dict lappend all_register_pins [clock_root $iterm] $iterm
     }
   }
 }
@@ -199,7 +211,7 @@ foreach net [[block] getNets] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target [dict create]
-dict for {clock pins} $register_pins {
+dict for {clock pins} $all_register_pins {
   dict set target $clock [expr {[tcl::mathop::+ {*}[lmap pin $pins { late_arrival $pin }]] / [llength $pins]}]
 }
 
@@ -262,7 +274,7 @@ foreach pair $macro_clock_pins {
     foreach size $macro_tap_buffers {
       $tap swapMaster [[ord::get_db] findMaster $size]
       estimate_parasitics -placement
-      set miss [expr {abs([late_arrival $iterm] - [dict get $target $clock])}]
+      set miss [expr {abs([late_arrival $iterm] - ([dict get $target $clock] - $macro_clock_lead))}]
       if {$choice eq "" || $miss < [lindex $choice 1]} {
         set choice [list $net $miss $size [$source xCenter] [$source yCenter]]
       }
@@ -277,6 +289,111 @@ foreach pair $macro_clock_pins {
   puts $report [format "%-52s %-24s %-20s %8.1f ps (registers %6.1f ps)" [$iterm getName] \
                   [$net getName] $size [late_arrival $iterm] [dict get $target $clock]]
 }
+
+# BUS INPUT STAGE
+# The first bus stage samples bus_in, whose minimum input delay is 0, so each bit needs as
+# much hold delay as the stage is clocked after the reference register. Its leaf buffers
+# get a tap of their own, which joins the tree where the stage's mean arrival lands
+# nearest bus_in_clock_lead ahead of the registers' mean at SS. The lead stays inside the
+# sign-off's window for registers on port paths.
+proc mean_arrival {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins { late_arrival $pin }]] / [llength $pins]}]
+}
+
+# A stage register on a leaf that also clocks other sinks moves to the nearest leaf of the
+# stage's own.
+set bus_leaves {}
+set bus_clock_pins {}
+set strays {}
+foreach net [[block] getNets] {
+  set driver ""
+  set sinks {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match $bus_in_stage [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    } else {
+      incr others
+    }
+  }
+  if {$driver eq "" || ![llength $sinks]} {
+    continue
+  }
+  if {$others == 0 && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    lappend bus_leaves [$driver getInst]
+    lappend bus_clock_pins {*}$sinks
+  } else {
+    lappend strays {*}$sinks
+  }
+}
+require {[llength $bus_leaves]} "no leaf of the bus input stage's own"
+foreach iterm $strays {
+  set box [[$iterm getInst] getBBox]
+  set best ""
+  foreach leaf $bus_leaves {
+    set leaf_box [$leaf getBBox]
+    set distance [expr {abs([$leaf_box xCenter] - [$box xCenter]) + abs([$leaf_box yCenter] - [$box yCenter])}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $leaf $distance]
+    }
+  }
+  $iterm disconnect
+  $iterm connect [[[lindex $best 0] findITerm Y] getNet]
+  lappend bus_clock_pins $iterm
+}
+puts "bus input stage: [llength $bus_clock_pins] registers on [llength $bus_leaves] leaves, [llength $strays] moved"
+
+set parent_net [[[lindex $bus_leaves 0] findITerm A] getNet]
+set candidates [nets_above $parent_net]
+set old_parents [lsort -unique [lmap inst $bus_leaves { [$inst findITerm A] getNet }]]
+set leaf_inputs {}
+set sum_x 0
+set sum_y 0
+foreach inst $bus_leaves {
+  set input [$inst findITerm A]
+  $input disconnect
+  $input connect $parent_net
+  lappend leaf_inputs [$input getName]
+  set box [$inst getBBox]
+  incr sum_x [$box xCenter]
+  incr sum_y [$box yCenter]
+}
+set tap_x [expr {$sum_x / [llength $bus_leaves]}]
+set tap_y [expr {$sum_y / [llength $bus_leaves]}]
+set tap [insert_buffer -buffer_cell [lindex $bus_in_tap_buffers 0] -load_pins $leaf_inputs \
+           -location [list [microns $tap_x] [microns $tap_y]] -buffer_name clkbuf_bus_in -net_name clknet_bus_in]
+set tap [[block] findInst [get_full_name $tap]]
+set tap_input [$tap findITerm A]
+set bus_target [expr {[dict get $target clk] - $bus_in_clock_lead}]
+
+set choice ""
+foreach net [lrange $candidates 0 $bus_in_clock_levels] {
+  $tap_input disconnect
+  $tap_input connect $net
+  foreach size $bus_in_tap_buffers {
+    $tap swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set miss [expr {abs([mean_arrival $bus_clock_pins] - $bus_target)}]
+    if {$choice eq "" || $miss < [lindex $choice 1]} {
+      set choice [list $net $miss $size]
+    }
+  }
+}
+lassign $choice net miss size
+$tap_input disconnect
+$tap_input connect $net
+$tap swapMaster [[ord::get_db] findMaster $size]
+
+# Tree buffers that fed the stage's leaves alone now drive nothing.
+foreach old_parent $old_parents {
+  sweep_unloaded $old_parent
+}
+estimate_parasitics -placement
+puts $report [format "%-52s %-24s %-20s %8.1f ps (target %6.1f ps, %d registers on %d leaves)" $bus_in_stage \
+                [$net getName] $size [mean_arrival $bus_clock_pins] $bus_target [llength $bus_clock_pins] \
+                [llength $bus_leaves]]
 close $report
 
 foreach pair $spare_clock_pins {
@@ -344,11 +461,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
+# Setup first, then power recovery on the slack beyond the design margin, then hold, so that
+# hold delay is sized against the recovered cells.
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_cell_moves
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+repair_timing -recover_power 100 -setup_margin $recover_power_margin
+repair_hold $hold_margin
 
-# Hold repair can leave a small delay cell driving macro input pins past the slew limit.
+# Hold repair can leave a small delay cell driving macro input pins past the slew limit. The
+# buffers that mend it can take hold slack from a short path again, so hold is repaired last.
 repair_design
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

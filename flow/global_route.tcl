@@ -26,7 +26,7 @@ report_tns -max
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -few_cells
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt

@@ -138,21 +138,6 @@ foreach {west east} $node_banks {
 # Stage A stays at the west end of the south band and stage B at the east end, next to
 # their ports, so that the repeaters between them carry the full cycle and the port
 # budgets are spent on the edges alone.
-proc fence {name pattern left right bottom top} {
-  set region [odb::dbRegion_create [block] $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [[block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  require {$count > 0} "no instance matches $pattern"
-  return $count
-}
 set fence_top [expr {$bank_bottom - $macro_halo}]
 fence bus_stage_a u_bus_stage_a.* $core_left [expr {$core_left + $bus_stage_width}] $core_bottom $fence_top
 fence bus_stage_b u_bus_stage_b.* [expr {$core_right - $bus_stage_width}] $core_right $core_bottom $fence_top

@@ -38,4 +38,32 @@ foreach bterm [[block] getBTerms] {
 }
 puts "pins: [dict size $wanted] placed from $pin_table"
 
+# RING OUTPUT FENCE
+# The ring stop's registers drive ring_out and nothing else. They stay beside those pins on
+# the south edge, so that every bit has the same short wire to its port.
+set ring_left ""
+set ring_right ""
+foreach bterm [[block] getBTerms] {
+  if {[string match ring_out_* [$bterm getName]]} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    require {[$box yMin] == 0} "ring output [$bterm getName] is not on the south edge"
+    set low [microns [$box xMin]]
+    set high [microns [$box xMax]]
+    if {$ring_left eq "" || $low < $ring_left} {
+      set ring_left $low
+    }
+    if {$ring_right eq "" || $high > $ring_right} {
+      set ring_right $high
+    }
+  }
+}
+require {$ring_left ne ""} "no ring_out pins"
+set core [[block] getCoreArea]
+set core_bottom [microns [$core yMin]]
+set rows [expr {round($ring_out_depth / $row_height)}]
+set count [fence ring_out $ring_out_stage [expr {$ring_left - $ring_out_reach}] [expr {$ring_right + $ring_out_reach}] \
+             $core_bottom [expr {$core_bottom + $rows * $row_height}]]
+puts "ring output fence: $count registers, x [format %.3f [expr {$ring_left - $ring_out_reach}]] to\
+  [format %.3f [expr {$ring_right + $ring_out_reach}]], $rows rows"
+
 save_stage 4_pins

@@ -3,10 +3,6 @@
 # needs hold buffers at FF, while a link inside one leaf needs almost none. Each chain keeps
 # its flops and its ports, and is put in leaf order: the leaves in the order in which the
 # snake reaches them on average, and the flops of each leaf in their snake order.
-proc pass_through {inst} {
-  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
-}
-
 proc scan_input_loads {net} {
   set found {}
   set pending [list $net]
@@ -31,30 +27,13 @@ proc scan_input_loads {net} {
   return $found
 }
 
-# The pin on the last flop's output net that leads to the scan output port.
+# The pin where the scan output's own branch leaves the last flop's output path: the first
+# pin, from the port upward, whose net also feeds other loads or is driven by the flop. Above
+# it the path may carry the flop's value to the function too, so it is never moved.
 proc scan_out_tap {port} {
   set net [$port getNet]
   set tap $port
   while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    require {$driver ne ""} "[$port getName] has no driver"
-    set inst [$driver getInst]
-    if {![pass_through $inst]} {
-      return [list $tap $net]
-    }
-    set tap [$inst findITerm A]
-    set net [$tap getNet]
-  }
-}
-
-# Removes pass-through cells that drive nothing any more, walking upstream.
-proc sweep_unloaded {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set driver ""
     set loads 0
     foreach iterm [$net getITerms] {
@@ -64,15 +43,40 @@ proc sweep_unloaded {net} {
         incr loads
       }
     }
-    if {$driver eq "" || $loads > 0 || ![pass_through [$driver getInst]]} {
-      return
+    require {$driver ne ""} "[$port getName] has no driver"
+    if {$tap ne $port && $loads > 1} {
+      return [list $tap $net]
     }
     set inst [$driver getInst]
-    set upstream [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $upstream
+    if {![pass_through $inst]} {
+      return [list $tap $net]
+    }
+    set tap [$inst findITerm A]
+    set net [$tap getNet]
   }
+}
+
+# Whether a net reaches another through buffers, inverters and delay cells.
+proc passes_to {net target} {
+  set pending [list $net]
+  set seen [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$current eq $target} {
+      return 1
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] && [pass_through [$iterm getInst]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $seen} {
+          lappend seen $output
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # Links between flops of different leaves.
@@ -115,7 +119,7 @@ while {[set in_port [[block] findBTerm scan_in\[$chain_index\]]] ne "NULL"} {
     set net [[$inst findITerm QN] getNet]
   }
   lassign [scan_out_tap $out_port] tap tail_net
-  require {[llength $flops] > 0 && $tail_net eq [[[lindex $flops end] findITerm QN] getNet]} \
+  require {[llength $flops] > 0 && [passes_to [[[lindex $flops end] findITerm QN] getNet] $tail_net]} \
     "chain $chain_index does not end on its last flop"
 
   # Leaf order.
@@ -158,7 +162,7 @@ while {[set in_port [[block] findBTerm scan_in\[$chain_index\]]] ne "NULL"} {
     }
     set previous [[$inst findITerm QN] getNet]
   }
-  if {$previous ne $tail_net} {
+  if {[lindex $ordered end] ne [lindex $flops end]} {
     $tap disconnect
     $tap connect $previous
   }

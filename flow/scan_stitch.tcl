@@ -162,6 +162,53 @@ report_tns
 # and the port's wire is timed to one cell. Slew, load and fanout come next, then setup on
 # ideal clocks. Hold waits for the tree.
 buffer_ports -buffer_cell $port_buffer
+
+# PORT BUFFERS
+proc port_buffer {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set delayed 0
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [matches_any [$bterm getName] $delayed_inputs]} {
+    set buffer [port_buffer $bterm]
+    require {$buffer ne ""} "input [$bterm getName] has no port buffer"
+    $buffer swapMaster [[ord::get_db] findMaster $input_delay_cell]
+    $buffer setDoNotTouch 1
+    incr delayed
+  }
+}
+
+# The ring stop's fence takes the ring_out buffers too, so that each bit's register, buffer
+# and pin stand together.
+set ring_fence [[block] findGroup ring_out]
+require {$ring_fence ne "NULL"} "no ring_out fence"
+set fenced 0
+foreach bterm [[block] getBTerms] {
+  if {[string match ring_out_* [$bterm getName]]} {
+    set buffer [port_buffer $bterm]
+    require {$buffer ne ""} "output [$bterm getName] has no port buffer"
+    $ring_fence addInst $buffer
+    incr fenced
+  }
+}
+puts "port buffers: $delayed inputs with a delay cell, $fenced ring outputs in the ring fence"
+
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement

@@ -13,9 +13,13 @@ set macro_masters {fakeregfile_128x64 fakeram_256x64}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
+set delay_cell_pattern */HB*xp67_ASAP7_75t_*   ;# for hold repair alone
 
 # FLOORPLAN
-set floorplan_utilization 0.52                ;# standard cells of the scan netlist plus macros, over the core
+# Standard cells of the placed scan netlist plus macros, over the core. The outline was fixed
+# at RTL freeze from 52%; release 3.0's clock gating took out 4,450 enable multiplexers and
+# 3,400 inverters in the same outline, which leaves 50%.
+set floorplan_utilization 0.50
 set floorplan_aspect 1.6                      ;# outline width over height
 set floorplan_margin 2.16                     ;# die edge to core edge, a whole number of rows and sites
 # The outline is frozen at RTL freeze: the 18-thread scan netlist (5,954 um2 of cells) and
@@ -52,6 +56,9 @@ set macro_halo 1.08                           ;# rows kept this far from every m
 set row_min_width 4.0                         ;# row pieces narrower than this beside macros are dropped
 set channel_max_density 0.5                   ;# placement density in the macro channels
 set bus_stage_width 12.0                      ;# fence of each bus stage at its end of the south band
+set ring_out_stage u_ring_stop.*              ;# the ring stop's registers, all of them ring_out's
+set ring_out_depth 6.0                        ;# fence beside the ring_out pins on the south edge
+set ring_out_reach 4.0                        ;# um beyond the pins' span, either side
 
 # PINS
 set pin_table flow/pins.tsv                   ;# release 1.0's pins, frozen with the outline
@@ -73,6 +80,12 @@ set place_density 0.60
 set place_pad 1                               ;# sites either side of each cell
 set place_setup_margin 0.0                    ;# ps, on ideal clocks
 set port_buffer BUFx2_ASAP7_75t_R
+# Data inputs whose minimum input delay is 0 take a delay cell as their port buffer. At FF it
+# holds the data past the capturing register's clock, in place of the one to three hold
+# cells that hold repair strung behind a plain buffer in release 2.0. Repair may not size it,
+# since setup repair would take it back to a plain buffer.
+set delayed_inputs {bus_in* key_* res_ready ring_in_* scan_in*}
+set input_delay_cell HB1xp67_ASAP7_75t_R
 # The placed and repaired layout may miss setup by 5% of the period on ideal clocks.
 # The clock tree stage repairs the rest against the real tree.
 set place_setup_floor -47.0
@@ -84,6 +97,10 @@ set place_setup_floor -47.0
 set spare_columns 10
 set spare_rows 5
 set spare_dense_ratio 1.05
+set spare_dense_least 8                       ;# dense-tile groups of the plan (58 groups in all)
+# Spare cells over all standard cells. The plan's 820 cells were 1.8% of release 2.0's cells
+# and are 2.2% of release 3.0's smaller netlist.
+set spare_share {0.005 0.025}
 set spare_dense_free 0.5                      ;# of a tile's area, outside macros, halos and fences
 set spare_margin 2.0                          ;# um, from macro halos, fences and the core edge
 set spare_min_spacing 8.0                     ;# um, a moved group this close to another is dropped
@@ -107,9 +124,24 @@ set cts_max_skew 40.0                         ;# ps, half the target, for routin
 set cts_wire_layer M5                         ;# clock wires are estimated as M5
 set macro_clock_pin_count 16                  ;# rclk and wclk of each cache way, clk of each bank
 set macro_clock_buffer BUFx12f_ASAP7_75t_R     ;# one for each 25 fF macro clock pin
-set macro_clock_levels 3                      ;# tree levels above the leaf's parent that a macro may join
+set macro_clock_levels 5                      ;# tree levels above the leaf's parent that a macro may join
+# The macros are clocked this much ahead of the registers' mean at SS. Their read data then
+# gains it, and their inputs, which had over 200 ps of setup slack in release 2.0, need
+# that much less hold delay. The skew over all sinks stays under its limit.
+set macro_clock_lead 30.0
+# The first bus stage is clocked this much ahead of the mean on placement estimates, so that
+# bus_in needs less hold delay. Global routes read the stage's long tap wire 12 to 33 ps
+# later than this estimate (runs t2 and t4), which leaves the stage 12 to 33 ps ahead at SS,
+# inside the sign-off's window of 47 ps (5% of the period) for registers on port paths.
+set bus_in_stage u_bus_stage_a.*
+set bus_in_clock_lead 45.0
+set bus_in_clock_levels 4
+set bus_in_tap_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set setup_margin 10.0                         ;# ps
+# Power recovery spends setup slack beyond this, which keeps the design margin of 20 ps at
+# sign-off with the 15 ps by which placement estimates read below extracted wires in 2.0.
+set recover_power_margin 35.0
 # Hold is repaired with this much in hand at FF, for the difference between estimated
 # and extracted wires.
 set hold_margin 10.0

@@ -105,10 +105,11 @@ set sites {}
 proc add_site {x y kind} {
   foreach site $::sites {
     if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) < [dbu $::spare_min_spacing]} {
-      return
+      return 0
     }
   }
   lappend ::sites [list $x $y $kind]
+  return 1
 }
 
 # BASE GRID
@@ -165,19 +166,32 @@ require {$free_total > 0 && $cells_total > 0} "no placed logic cells for the spa
 set mean_density [expr {double($cells_total) / $free_total}]
 set tile_area [expr {[microns [expr {round($pitch_x)}]] * [microns [expr {round($pitch_y)}]]}]
 set densities {}
+set candidates {}
 for {set row 0} {$row < $spare_rows - 1} {incr row} {
   for {set column 0} {$column < $spare_columns - 1} {incr column} {
     set free [expr {[dict exists $tile_free "$column $row"] ? [dict get $tile_free "$column $row"] : 0}]
     set count [expr {[dict exists $tile_cells "$column $row"] ? [dict get $tile_cells "$column $row"] : 0}]
     set ratio [expr {$free > 0 ? $count / ($free * $mean_density) : 0.0}]
     lappend densities [format "tile %d %d free %.0f um2 cells %d density %.2f" $column $row $free $count $ratio]
-    if {$free < $spare_dense_free * $tile_area || $ratio < $spare_dense_ratio} {
-      continue
+    if {$free >= $spare_dense_free * $tile_area} {
+      lappend candidates [list $ratio $column $row]
     }
-    set x [expr {round([$core xMin] + ($column + 1) * $pitch_x)}]
-    set y [expr {round([$core yMin] + ($row + 1) * $pitch_y)}]
-    lassign [nearest_free $x $y $boxes $margin] x y
-    add_site $x $y dense
+  }
+}
+
+# Every tile over the density ratio gets a group, and the densest tiles below it make up the
+# plan's least count, so that a sparser netlist keeps the plan whole.
+set dense_sites 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  lassign $candidate ratio column row
+  if {$ratio < $spare_dense_ratio && $dense_sites >= $spare_dense_least} {
+    break
+  }
+  set x [expr {round([$core xMin] + ($column + 1) * $pitch_x)}]
+  set y [expr {round([$core yMin] + ($row + 1) * $pitch_y)}]
+  lassign [nearest_free $x $y $boxes $margin] x y
+  if {[add_site $x $y dense]} {
+    incr dense_sites
   }
 }
 

@@ -491,7 +491,8 @@ def check_spares(checker, layout, cells, core, settings):
     standard = [name for name, component in layout["components"].items()
                 if component["master"] in cells and cells[component["master"]].get("class") != "BLOCK"]
     spare_count = sum(len(members) for members in groups.values())
-    checker.check("spares", groups and 0.005 <= spare_count / max(len(standard), 1) <= 0.02,
+    low, high = (float(value) for value in tcl_list(settings["spare_share"]))
+    checker.check("spares", groups and low <= spare_count / max(len(standard), 1) <= high,
                   f"{len(groups)} groups, {spare_count} spare cells, {100.0 * spare_count / max(len(standard), 1):.2f}% of {len(standard)} cells")
 
     centres = []
