@@ -174,21 +174,22 @@ proc port_buffer {bterm} {
   return ""
 }
 
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
+proc delay_cell_of {name} {
+  foreach {pattern master} $::delayed_inputs {
     if {[string match $pattern $name]} {
-      return 1
+      return $master
     }
   }
-  return 0
+  return ""
 }
 
 set delayed 0
 foreach bterm [[block] getBTerms] {
-  if {[$bterm getIoType] eq "INPUT" && [matches_any [$bterm getName] $delayed_inputs]} {
+  set master [delay_cell_of [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT" && $master ne ""} {
     set buffer [port_buffer $bterm]
     require {$buffer ne ""} "input [$bterm getName] has no port buffer"
-    $buffer swapMaster [[ord::get_db] findMaster $input_delay_cell]
+    $buffer swapMaster [[ord::get_db] findMaster $master]
     $buffer setDoNotTouch 1
     incr delayed
   }

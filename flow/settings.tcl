@@ -84,8 +84,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 # holds the data past the capturing register's clock, in place of the one to three hold
 # cells that hold repair strung behind a plain buffer in release 2.0. Repair may not size it,
 # since setup repair would take it back to a plain buffer.
-set delayed_inputs {bus_in* key_* res_ready ring_in_* scan_in*}
-set input_delay_cell HB1xp67_ASAP7_75t_R
+# The cell follows each group's hold need at FF on global routes (run t5): bus_in's stage is
+# clocked ahead of the mean and needs the least, the key and ring inputs about 20 ps more.
+set delayed_inputs {bus_in* HB2xp67_ASAP7_75t_R key_* HB3xp67_ASAP7_75t_R res_ready HB3xp67_ASAP7_75t_R
+  ring_in_* HB4xp67_ASAP7_75t_R scan_in* HB4xp67_ASAP7_75t_R}
 # The placed and repaired layout may miss setup by 5% of the period on ideal clocks.
 # The clock tree stage repairs the rest against the real tree.
 set place_setup_floor -47.0
