@@ -91,9 +91,9 @@ set_false_path -hold -to $gray_first_stages
 # The read side reads the storage words directly. A word is read only after its write pointer
 # has passed the synchronizer, so it has been stable for two read cycles. One core period
 # bounds the read into each FIFO's read clock (commands into clk, acknowledges into ring_clk).
-set command_words [get_cells -hierarchical {*u_cmd_fifo.mem*}]
+set command_words [get_cells -hierarchical {*u_cmd_fifo.g_word*.word*}]
 set_max_delay 943 -ignore_clock_latency -from $command_words -to [get_clocks clk]
 set_false_path -hold -from $command_words -to [get_clocks clk]
-set acknowledge_words [get_cells -hierarchical {*u_ack_fifo.mem*}]
+set acknowledge_words [get_cells -hierarchical {*u_ack_fifo.g_word*.word*}]
 set_max_delay 943 -ignore_clock_latency -from $acknowledge_words -to [get_clocks ring_clk]
 set_false_path -hold -from $acknowledge_words -to [get_clocks ring_clk]

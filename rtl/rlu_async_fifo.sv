@@ -75,9 +75,11 @@ module rlu_async_fifo #(
   end
 
   // STORAGE
-  // The words keep the array name, which the timing exceptions of the read side match.
+  // Each word is a register of its own, behind its own gate. The read side's timing
+  // exceptions name these words.
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
-    logic word_clk;
+    logic             word_clk;
+    logic [WIDTH-1:0] word;
 
     rlu_clock_gate u_gate (
       .clk_in      (wr_clk),
@@ -87,8 +89,10 @@ module rlu_async_fifo #(
     );
 
     always_ff @(posedge word_clk) begin
-      mem[i] <= wr_data;
+      word <= wr_data;
     end
+
+    assign mem[i] = word;
   end
 
   // The read side reads the storage directly. An entry is read only after its
