@@ -12,3 +12,10 @@ set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 # so the launch on the other clock is cut.
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
+# RING OUTPUTS
+# The layout holds each ring output's clock-to-output under 430 ps at SS, so that the 85 bits
+# leave the block within 100 ps of each other. Timing repair would otherwise size their cells
+# down to the least that the 1.6 ns budget needs. The sign-off modes keep that budget.
+set_output_delay {*}$ring_edge -max 3675 $ring_outputs
+

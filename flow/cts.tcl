@@ -369,13 +369,15 @@ set tap_input [$tap findITerm A]
 set bus_target [expr {[dict get $target clk] - $bus_in_clock_lead}]
 
 set choice ""
-foreach net [lrange $candidates 0 $bus_in_clock_levels] {
+foreach net [lrange [lrange $candidates 0 end-$bus_in_clock_top_levels] 0 $bus_in_clock_levels] {
   $tap_input disconnect
   $tap_input connect $net
   foreach size $bus_in_tap_buffers {
     $tap swapMaster [[ord::get_db] findMaster $size]
     estimate_parasitics -placement
-    set miss [expr {abs([mean_arrival $bus_clock_pins] - $bus_target)}]
+    set arrival [mean_arrival $bus_clock_pins]
+    set miss [expr {abs($arrival - $bus_target)}]
+    puts [format "bus input tap: %-24s %-20s %8.1f ps" [$net getName] $size $arrival]
     if {$choice eq "" || $miss < [lindex $choice 1]} {
       set choice [list $net $miss $size]
     }

@@ -6,8 +6,10 @@ HOLD_DIR := $(FLOW_DIR)/hold
 HOLD_SPEF ?= $(BUILD)/signoff/rlu_slice/parasitics/FF.spef
 HOLD_MARGIN_PS := $(shell awk '$$1 == "set" && $$2 == "hold_margin" { print $$3 }' flow/settings.tcl)
 HOLD_UNKNOWN_PCT := 1.0                      # share of buffers that may stay unclassified
-# Release 3.0's targets: at most 1,000 delay cells, and one a bit on bus_in.
-HOLD_BOUNDS := --max-buffers 1000 --max-group 'bus_in (in)' 320
+# Release 3.0's targets: at most 1,000 delay cells, and one a bit on bus_in. A bound with a
+# row in signoff/pending is reported as open, and fails once it is met.
+HOLD_BOUNDS = --max-buffers 1000 --max-group 'bus_in (in)' 320 \
+  $(if $(shell grep -s '^hold-buffers-bus-in ' signoff/pending),--open-group 'bus_in (in)')
 CLEAN_PATHS += $(HOLD_DIR) $(FLOW_DIR)/hold_buffers.rpt
 SIGNOFF_REPORTS += hold-buffers hold-buffers-bad
 

@@ -1,8 +1,10 @@
 # SCAN ORDER BY CLOCK LEAF
 # A shift link between two leaves of the tree gets little of the common clock path back and
 # needs hold buffers at FF, while a link inside one leaf needs almost none. Each chain keeps
-# its flops and its ports, and is put in leaf order: the leaves in the order in which the
-# snake reaches them on average, and the flops of each leaf in their snake order.
+# its flops and its ports, and is put in leaf order: the flops of each leaf in their snake
+# order, and the leaves in the tree's own order, so that a link between leaves mostly joins
+# two leaves of one branch and gets the branch's path back. Branches of one parent follow
+# the order in which the snake reaches them on average.
 proc scan_input_loads {net} {
   set found {}
   set pending [list $net]
@@ -79,6 +81,59 @@ proc passes_to {net target} {
   return 0
 }
 
+# The nets above a leaf net up to its clock port, through buffers and clock gates, root first.
+proc tree_path {net} {
+  set path {}
+  while {$net ne "NULL"} {
+    set path [linsert $path 0 [$net getName]]
+    if {[llength [$net getBTerms]]} {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[pass_through $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $path
+}
+
+# Leaves, each {name path mean_position}, in tree order from the given depth of their paths.
+proc tree_order {leaves depth} {
+  set groups [dict create]
+  foreach leaf $leaves {
+    set path [lindex $leaf 1]
+    dict lappend groups [expr {$depth < [llength $path] ? [lindex $path $depth] : ""}] $leaf
+  }
+  set ranked {}
+  dict for {key members} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+    lappend ranked [list $mean $key $members]
+  }
+  set order {}
+  foreach group [lsort -real -index 0 $ranked] {
+    lassign $group mean key members
+    if {$key eq "" || [llength $members] == 1} {
+      lappend order {*}[lmap member [lsort -real -index 2 $members] { lindex $member 0 }]
+    } else {
+      lappend order {*}[tree_order $members [expr {$depth + 1}]]
+    }
+  }
+  return $order
+}
+
 # Links between flops of different leaves.
 proc crossings {order} {
   set count 0
@@ -131,12 +186,13 @@ while {[set in_port [[block] findBTerm scan_in\[$chain_index\]]] ne "NULL"} {
   }
   set leaves {}
   dict for {leaf places} $positions {
-    lappend leaves [list $leaf [expr {double([tcl::mathop::+ {*}$places]) / [llength $places]}]]
+    lappend leaves [list $leaf [tree_path [[block] findNet $leaf]] \
+                      [expr {double([tcl::mathop::+ {*}$places]) / [llength $places]}]]
   }
   set rank [dict create]
   set index 0
-  foreach item [lsort -real -index 1 $leaves] {
-    dict set rank [lindex $item 0] $index
+  foreach leaf [tree_order $leaves 0] {
+    dict set rank $leaf $index
     incr index
   }
   set keyed {}

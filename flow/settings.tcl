@@ -84,9 +84,11 @@ set port_buffer BUFx2_ASAP7_75t_R
 # holds the data past the capturing register's clock, in place of the one to three hold
 # cells that hold repair strung behind a plain buffer in release 2.0. Repair may not size it,
 # since setup repair would take it back to a plain buffer.
-# The cell follows each group's hold need at FF on global routes (run t5): bus_in's stage is
-# clocked ahead of the mean and needs the least, the key and ring inputs about 20 ps more.
-set delayed_inputs {bus_in* HB2xp67_ASAP7_75t_R key_* HB3xp67_ASAP7_75t_R res_ready HB3xp67_ASAP7_75t_R
+# The cell follows each group's hold need at FF. Run t9's extracted wires left bus_in's
+# stage 11 ps late against the reference register with OCV, so HB2 fell about 8 ps short and
+# hold repair added 530 cells on the 320 bits; the key and ring inputs need
+# about 20 ps more than bus_in.
+set delayed_inputs {bus_in* HB4xp67_ASAP7_75t_R key_* HB4xp67_ASAP7_75t_R res_ready HB3xp67_ASAP7_75t_R
   ring_in_* HB4xp67_ASAP7_75t_R scan_in* HB4xp67_ASAP7_75t_R}
 # The placed and repaired layout may miss setup by 5% of the period on ideal clocks.
 # The clock tree stage repairs the rest against the real tree.
@@ -132,13 +134,18 @@ set macro_clock_levels 5                      ;# tree levels above the leaf's pa
 # that much less hold delay. The skew over all sinks stays under its limit.
 set macro_clock_lead 30.0
 # The first bus stage is clocked this much ahead of the mean on placement estimates, so that
-# bus_in needs less hold delay. Global routes read the stage's long tap wire 12 to 33 ps
-# later than this estimate (runs t2 and t4), which leaves the stage 12 to 33 ps ahead at SS,
-# inside the sign-off's window of 47 ps (5% of the period) for registers on port paths.
+# bus_in needs less hold delay. Aimed 30 ps ahead, runs t9 and t10 came out 20 and 30 ps ahead
+# on extracted wires at SS. Aimed 35 ps ahead, run t12 came out 45.4 ps ahead, 1.7 ps inside
+# the sign-off's window of 47.15 ps (5% of the period) for registers on port paths, with the
+# skew over all sinks 0.8 ps under its limit, and run t6, aimed 45 ps ahead, past both.
 set bus_in_stage u_bus_stage_a.*
-set bus_in_clock_lead 45.0
+set bus_in_clock_lead 30.0
 set bus_in_clock_levels 4
-set bus_in_tap_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The tap never joins the port's net or the first level below it. Their long trunk wires read
+# 30 ps slower on placement estimates than routed, so run t8's tap on the port's net came out
+# 94 ps ahead of the mean where it was aimed 28 ps ahead.
+set bus_in_clock_top_levels 2
+set bus_in_tap_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set setup_margin 10.0                         ;# ps
 # Power recovery spends setup slack beyond this, which keeps the design margin of 20 ps at

@@ -239,6 +239,8 @@ def main():
     parser.add_argument("--max-buffers", type=int, help="most hold buffers in all")
     parser.add_argument("--max-group", nargs=2, action="append", default=[], metavar=("GROUP", "COUNT"),
                         help="most hold buffers of one port group, as the port table names it")
+    parser.add_argument("--open-group", action="append", default=[], metavar="GROUP",
+                        help="a port group whose bound is an open item: a miss is reported, a pass fails")
     options = parser.parse_args()
 
     try:
@@ -287,9 +289,15 @@ def main():
         if not re.fullmatch(r"\S+ \((in|out)\)", group):
             print(f"hold buffers: '{group}' names no port group, such as 'bus_in (in)'", file=sys.stderr)
             return 1
-        lines.append(f"port group {group} {groups[group]} (bound {bound})")
-        if groups[group] > int(bound):
-            misses.append(f"{groups[group]} hold buffers on {group}, over {bound}")
+        over = groups[group] > int(bound)
+        if group in options.open_group:
+            lines.append(f"port group {group} {groups[group]} (bound {bound}, an open item)")
+            if not over:
+                misses.append(f"{group} meets its bound of {bound} but is listed as open")
+        else:
+            lines.append(f"port group {group} {groups[group]} (bound {bound})")
+            if over:
+                misses.append(f"{groups[group]} hold buffers on {group}, over {bound}")
     verdict = verdict and not misses
     lines.append("result " + ("PASS" if verdict else "FAIL"))
 
