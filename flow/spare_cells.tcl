@@ -179,17 +179,50 @@ for {set row 0} {$row < $spare_rows - 1} {incr row} {
   }
 }
 
-# Every tile over the density ratio gets a group, and the densest tiles below it make up the
-# plan's least count, so that a sparser netlist keeps the plan whole.
+# Each band of the floorplan first gets its densest tiles until it holds the plan's least
+# count of groups. Then every tile over the density ratio gets a group, and the densest tiles
+# below it make up the plan's count of dense groups, so that a sparser netlist keeps the plan
+# whole.
+proc band_of {y} {
+  set top [[block] getCoreArea]
+  set top [$top yMax]
+  foreach {name height least} $::spare_bands {
+    set bottom [expr {$top - [dbu $height]}]
+    if {$y >= $bottom && $y < $top} {
+      return $name
+    }
+    set top $bottom
+  }
+  return ""
+}
+
+proc tile_site {column row} {
+  set x [expr {round([$::core xMin] + ($column + 1) * $::pitch_x)}]
+  set y [expr {round([$::core yMin] + ($row + 1) * $::pitch_y)}]
+  return [nearest_free $x $y $::boxes $::margin]
+}
+
+set ranked [lsort -real -decreasing -index 0 $candidates]
 set dense_sites 0
-foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+foreach {band height least} $spare_bands {
+  set count [llength [lsearch -all [lmap site $sites { band_of [lindex $site 1] }] $band]]
+  foreach candidate $ranked {
+    if {$count >= $least} {
+      break
+    }
+    lassign [tile_site [lindex $candidate 1] [lindex $candidate 2]] x y
+    if {[band_of $y] eq $band && [add_site $x $y dense]} {
+      incr count
+      incr dense_sites
+    }
+  }
+}
+foreach candidate $ranked {
   lassign $candidate ratio column row
   if {$ratio < $spare_dense_ratio && $dense_sites >= $spare_dense_least} {
     break
   }
-  set x [expr {round([$core xMin] + ($column + 1) * $pitch_x)}]
-  set y [expr {round([$core yMin] + ($row + 1) * $pitch_y)}]
-  lassign [nearest_free $x $y $boxes $margin] x y
+  lassign [tile_site $column $row] x y
   if {[add_site $x $y dense]} {
     incr dense_sites
   }
