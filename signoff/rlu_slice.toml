@@ -95,13 +95,13 @@ reason = "the ring side's reset, copied into clk by its own synchronizer so the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_cmd.u_ack_fifo.mem"]
+from = ["u_ring_cmd.u_ack_fifo.g_word[*].word"]
 to = ["u_ring_stop.ring_out_data"]
 reason = "acknowledge FIFO words, read in ring_clk only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_cmd.u_cmd_fifo.mem"]
+from = ["u_ring_cmd.u_cmd_fifo.g_word[*].word"]
 to = ["u_ring_cmd.cmd"]
 reason = "command FIFO words, loaded in clk only behind the synchronized write pointer"
 
