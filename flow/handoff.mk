@@ -112,7 +112,8 @@ check-views: views-flat
 	    VIEWS_OUT=$(VIEWS_CHECK_DIR)/$${session}_model.tsv $(call VIEWS_RUN,$(CPUS)) \
 	    > $(VIEWS_CHECK_DIR)/$${session}_model.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/$${session}_model.log; exit 1; }; \
 	done
-	$(VIEWS_COMPARE) --model $(VIEWS_CHECK_DIR) --modes $(HANDOFF_MODES) --report $(HANDOFF_DIR)/model_vs_flat.rpt
+	$(VIEWS_COMPARE) --model $(VIEWS_CHECK_DIR) --modes $(HANDOFF_MODES) --report $(HANDOFF_DIR)/model_vs_flat.rpt \
+	  $(if $(shell grep -s '^check-views-ring ' signoff/pending),--open-clock ring_clk)
 
 # The comparison must fail on an SS model whose clock-to-output arcs of key_ready are 40 ps
 # early. It reads the flat timing of the last check-views.

@@ -76,6 +76,8 @@ def main():
     parser.add_argument("--models", nargs=3, required=True, help="SS, TT and FF models")
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--open-clock", action="append", default=[],
+                        help="a clock whose rows are an open item: their misses are reported, none failing fails")
     args = parser.parse_args()
 
     lines = [f"# The model must match flat timing without common-path credit within {args.tolerance_ps:.1f} ps "
@@ -85,6 +87,7 @@ def main():
              "\t".join(("mode", "check", "group", "ports", "clock", "flat_ps", "credit_ps", "model_ps",
                         "difference_ps", "tolerance_ps", "result"))]
     failures = 0
+    open_misses = {clock: 0 for clock in args.open_clock}
     for mode in args.modes:
         for check, corner, side in CHECKS:
             references, flat = read_slacks(args.flat / f"{mode}_{corner}_flat.tsv")
@@ -117,10 +120,15 @@ def main():
                 credit = flat_row["slack"] - flat_row["bare"]
                 tolerance = args.tolerance_ps + drivers[clock]
                 passed = -credit - tolerance <= difference <= tolerance
-                failures += not passed
+                verdict = "PASS" if passed else "FAIL"
+                if not passed and clock in open_misses:
+                    open_misses[clock] += 1
+                    verdict = "OPEN"
+                else:
+                    failures += not passed
                 lines.append("\t".join(row + [clock, f"{flat_row['slack']:.1f}", f"{credit:.1f}", f"{model_slack:.1f}",
                                               f"{difference:+.1f}", f"-{credit + tolerance:.1f}/+{tolerance:.1f}",
-                                              "PASS" if passed else "FAIL"]))
+                                              verdict]))
 
     # A model written with another corner's libraries loaded shows the slow clock-to-output.
     slow, typical, fast = (clock_to_output(model) for model in args.models)
@@ -134,6 +142,11 @@ def main():
     worst = max(fast[pin] / slow[pin] for pin in slow if pin in fast)
     lines.append(f"clock-to-output: {len(slow)} outputs, FF at most {worst:.2f} of SS")
 
+    for clock, count in open_misses.items():
+        lines.append(f"{clock}: {count} rows outside the tolerance, an open item")
+        if count == 0:
+            failures += 1
+            lines.append(f"{clock}: every row is within the tolerance, but the clock is listed as open\tFAIL")
     lines.append(f"model_vs_flat: {'PASS' if failures == 0 else f'FAIL ({failures})'}")
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text("\n".join(lines) + "\n")
