@@ -428,3 +428,87 @@ cases. The first is the reason for the change.
        frozen check holds V7 to M9 and the count of rerouted nets.
      - Runs ``eco2-m6`` (failed) and ``eco2``; the frozen check and the
        nets_rerouted goal of the ECO level.
+
+Release 3.0
+-----------
+
+The clock gating and clock plan of release 3.0 were reviewed apart from the
+work on them, from the requirements and the plan alone. R37 to R42 are that
+review's findings. R43 was found while the release was laid out, not in the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R37
+     - If the sign-off's window for registers on port paths were 30 ps and
+       not 47 ps, the bus input stage's lead would exceed it.
+     - moderate
+     - None needed. The sign-off's report gives the window as "at most
+       0.04715 ns", 47.15 ps (run ``respin-record``). The stage's offset is
+       reported at SS and FF.
+     - The sign-off's clocks check (its port_skew items), run
+       ``respin3-record``.
+   * - R38
+     - The exclusive ring fence kept the ``ring_out`` port buffers out, so
+       every bit ran out of the fence to its buffer and back to its pin.
+     - moderate
+     - The port buffers join the fence's group.
+     - ``make check-ring-spread``, 21.9 ps of spread at SS (run
+       ``respin3``).
+   * - R39
+     - Moving the bus input stage's leaves under one tap could leave tree
+       buffers driving nothing.
+     - minor
+     - The tree stage removes every buffer left without a load once the
+       tap's place is chosen.
+     - No check of its own. The removal is part of the tree stage.
+   * - R40
+     - With the macros clocked 30 ps early, the skew over all sinks, macro
+       clock pins included, could pass 80 ps (43.9 ps at SS in release 2.0,
+       run ``respin``).
+     - moderate
+     - None needed. The skew is 77.8, 54.4 and 45.1 ps
+       at SS, TT and FF.
+     - ``make check-clock-skew``, run ``respin3``.
+   * - R41
+     - The integration notes' figure for the port registers' offset from
+       the mean clock arrival would go stale once the bus input stage is
+       clocked early.
+     - moderate
+     - The integration notes give the stage's own offset (section Release
+       3.0).
+     - The sign-off's clocks check.
+   * - R42
+     - The leads are chosen at SS alone, while the hold delay they save is
+       needed at FF.
+     - moderate
+     - None in the plan. The stage's offset after routing is on record at
+       both corners, 30.8 ps ahead of the mean at SS and 11.7 ps ahead at
+       FF.
+     - The run record of run ``respin3``.
+   * - R43
+     - When a scan chain's last flop also fed logic, the scan reorder moved
+       that flop's output inverter to the new last flop and so rewired the
+       function.
+     - serious
+     - The reorder moves only the scan output's own branch (Test and clock
+       gating in the specification). The routed netlists of earlier
+       releases were proven equal to their RTL, so no release carried the
+       fault.
+     - The sign-off's equivalence check of the routed netlist, and the
+       netlist power runs. A netlist run and the equivalence check of the
+       tree stage's netlist found it.
+
+The review worked these cases through without a fault: scan shift through
+the gates, every reset and ring write inside its gate's enable, a core reset
+or a ring reset alone and the first cycle after it, unknown enables after
+reset, ``ring_out`` cycle by cycle at the port, ``bus_out`` against the early
+input stage, and the macros' early clock against hold at their outputs and
+setup into them.

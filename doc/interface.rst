@@ -250,8 +250,9 @@ old value, as before.
 Destinations that are not cached
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 2.1 a key whose destination lies in one of these ranges, in any
-VRF, is answered exactly as any other key but is never filled into the cache:
+From release 2.1, and in the RTL from release 3.0, a key whose destination
+lies in one of these ranges, in any VRF, is answered exactly as any other key
+but is never filled into the cache:
 
 .. list-table::
    :header-rows: 1

@@ -517,9 +517,10 @@ invalidation of the prefix. The slice guarantees:
 * From release 2.1 a fill is also dropped for a key whose destination lies in
   0.0.0.0/8, 127.0.0.0/8 or 224.0.0.0/4 (interface, Destinations that are
   not cached), so that an address scan or a multicast burst does not evict
-  the unicast routes. Release 2.0 and earlier fill such keys. The rule is
-  made in metal on release 2.0's layout (ECO 2), and its RTL stands in the
-  ECO's patch, so the RTL of this tree is release 2.0's.
+  the unicast routes. Release 2.0 and earlier fill such keys. Release 2.1
+  made the rule in metal on release 2.0's layout (ECO 2), and from release
+  3.0 it is part of the RTL of this tree. The testbench and its case files
+  are locked as ECO 2's patch made them.
 * An entry retires, and its acknowledge is sent, when its round has visited
   all 128 sets and every key taken before it has left the reorder buffer. The
   controller may reuse the old nodes only after that acknowledge.
@@ -679,6 +680,79 @@ of their clock path and needs no hold buffer. The reset synchronizer flops
 stay out of the chains, and no chain ends on a synchronizer's first stage.
 Shift runs at 100 MHz with ``scan_en`` at 1 on both clocks.
 
+When a chain's last flop also feeds logic, the reorder moves only the scan
+output's own branch to the new last flop. Until release 3.0 it moved the last
+flop's output inverter instead, which rewired the function. A netlist run and
+the equivalence check of the tree stage's netlist found this in release 3.0.
+The routed netlists of earlier releases were proven equal to their RTL, so no
+release carried the fault.
+
+Clock gates
+~~~~~~~~~~~
+
+From release 3.0 every register group that holds its value in most cycles
+has a clock gate of its own, 218 gates in all. Each is an
+``rlu_clock_gate`` with its test enable on ``scan_en``, so shift clocks every
+register. Where a gated register has a reset, the reset is part of its
+gate's enable. The rows are those of the record Release 3.0: power and area
+recovery, section Register clock power by unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - row
+     - unit
+     - gated groups, each on its own load condition
+   * - G1
+     - ``rlu_lookup``
+     - K1, K2 and K3 stage data and the fill bypass word, each on its
+       stage's load, and each of the 8 miss queue words on its push
+   * - G2
+     - ``rlu_threads``
+     - in each context, the identity (key, tag, generation, way) on
+       allocation, the walk state on allocation and on each inner-node
+       return, and the result when the walk ends. The completion registers
+       on a done thread
+   * - G3
+     - ``rlu_sweeper``
+     - each of the 4 invalidation entries on its post, the visited set
+       during a round, the clearing counter and the flush counter
+   * - G4
+     - ``rlu_bank_sched``
+     - each bank's row on an access, its thread and window on a thread
+       read, and the node write word on a ring write
+   * - G5
+     - ``rlu_walker``
+     - each lane's read stage on a bank read and its return stage on a node
+       return
+   * - G6
+     - ``rlu_rob``
+     - each of the 64 entries
+   * - G7
+     - ``rlu_ring_cmd``
+     - each FIFO word on its push and each FIFO pointer on its push or pop
+   * - G8
+     - ``rlu_ring_stop``
+     - the 85 output data registers on a valid slot (``ring_clk``)
+   * - G9
+     - round-robin arbiters (8 banks and the done arbiter)
+     - each priority pointer on a used grant
+   * - G10
+     - ``rlu_root_table``
+     - each of the 16 entries on its write
+
+The bus stages are not gated, because the bus runs free and carries no
+valid. Release 2.0 had 24 gates, one for each thread context, each reorder
+buffer quarter, the root table and the command side.
+
+Where every register of a group loads under its gate's enable, the registers
+are plain flops, so the feedback multiplexers of the enable flops are gone.
+Synthesis of the gated RTL (commit 1dfd0e4) maps 4,235 AO32x1 in place of
+release 2.0's 8,685 and 28,050 cells in place of 37,870, with 7,966
+registers as before. The wrapper holds an ICGx1, and synthesis and repair
+size each gate to its load (ICGx1 to ICGx8DC after repair).
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -727,18 +801,28 @@ the group's TIELO and outputs left open.
      - a register, only where ``ring_clk`` registers lie within 30 um
 
 The groups stand on a grid of 10 columns by 5 rows over the core (19.9 by
-24.6 um), each point moved off macros, halos and the bus stage fences to the
-nearest free place. One more group stands between four grid points wherever
-the placed logic is denser than the core's mean by 5% or more over at least
-half of that tile's free area. That adds groups in the thread band and in the
-lookup and completion logic of the north band, where control logic is dense.
-In the layout of release 2.0 (run ``respin``) 44 groups stand on the grid and
-14 between its points, 8 in the thread band and 6 in the north band, 58
-groups of 820 cells in all, 1.7% of the block's cells. Every row lies within
-30 um of a group, and every register within 30 um of a spare flop of its
-clock. The spare flops belong to no chain and hang on the nearest leaf of
+24.6 um), each point moved off macros, halos and fences to the nearest free
+place. One more group stands between four grid points wherever the placed
+logic is denser than the core's mean by 5% or more over at least half of
+that tile's free area. That adds groups in the thread band and in the lookup
+and completion logic of the north band, where control logic is dense. From
+release 3.0 each band first takes its densest tiles until it holds the plan's
+least count of groups (14 in the north band, 20 in the thread band), and when
+fewer than eight tiles pass the ratio, the densest tiles make up eight such
+groups. In the layout of release 2.0 (run ``respin``) 44 groups stand on the
+grid and 14 between its points, 8 in the thread band and 6 in the north band,
+58 groups of 820 cells in all, 1.7% of the block's cells. Every row lies
+within 30 um of a group, and every register within 30 um of a spare flop of
+its clock. The spare flops belong to no chain and hang on the nearest leaf of
 their clock's tree, outside its balancing. The floorplan check holds the
 group count of each band.
+
+Release 3.0 keeps the whole plan, 58 groups, on its sparser gated netlist:
+832 cells, 12 more than in 2.0, since 20 groups now lie within reach of a
+``ring_clk`` register and take a ring spare flop (run ``respin3``). All of
+them are free again, since ECO 2's 16 spares were used only in release 2.1's
+metal. At placement, where the floorplan check counts them, the spares are
+2.2% of release 3.0's cells (1.8% of release 2.0's).
 
 A compare of ECO 1's class takes three levels on two groups. Four NOR4 take
 the 16 inverted bits (the register's ``QN``), a NAND4 joins them, and an OAI22
@@ -832,11 +916,6 @@ that the router rebuilt shorter than its old detour, which the measured load
 still holds. The plan's cases above, which have no existing net, read the same
 in both forms.
 
-Clock gates are ``ICGx1`` cells behind ``rlu_clock_gate``, with the test
-enable on ``scan_en``. There is one for each thread context, each reorder
-buffer quarter, the root table and the command side, 24 at 18 threads. The
-bus stages are not gated, since they move every cycle.
-
 Floorplan
 ---------
 
@@ -864,6 +943,10 @@ which, rounded to whole sites and rows, gives a core of 198.936 x 122.850 um
 (25,848 um2). This outline is frozen: the floorplan takes the core size from
 the flow settings and no longer from the netlist. After the freeze, a growth
 of the cells shows up as utilization and not as a new outline.
+
+Release 3.0 keeps this outline. Its gated netlist fills 50.1% of
+the core at placement, and the floorplan check holds that figure at 50%
+within 2 points.
 
 .. list-table::
    :header-rows: 1
@@ -972,6 +1055,26 @@ between the two stages in a full period with repeaters. ``res_ready`` is the
 tightest input because it steers the reorder buffer head, so the output
 register and head logic sit under the result pins.
 
+The data inputs whose minimum input delay is 0 (``bus_in``, ``key_*``,
+``res_ready``, ``ring_in_*`` and ``scan_in``) take a delay cell as their port
+buffer, HB3xp67 on ``res_ready`` and HB4xp67 on the others, and sizing may
+not change it. In release 2.0 hold repair put one to three hold cells behind
+a plain port buffer on these inputs.
+Elsewhere the delay cells serve hold repair alone. Sizing and setup repair
+may not use them, because they are the kit's smallest buffers and would
+otherwise be taken for port buffers and repeaters.
+
+From release 3.0 the ring stop's registers and the ``ring_out`` port buffers
+stand in an exclusive fence beside the ``ring_out`` pins on the south edge,
+from x = 99.68 to 112.32 um and 22 rows high, so that every bit has the same
+short wire to its pin. The layout's own constraints also hold each ring
+output's clock-to-output under 430 ps at SS, which keeps repair from sizing
+some bits' cells down to what the 1.6 ns budget allows. A project check holds
+the spread of
+``ring_out_data``'s clock-to-output in the SS timing model within 100 ps, a
+target of release 3.0. In release 2.0's model the bits leave between 299 and
+563 ps after the clock.
+
 Power grid and IR
 -----------------
 
@@ -1038,6 +1141,45 @@ south band.
 Skew is measured by a project script over all sinks, the macro clock pins
 included, at every corner, because sign-off's skew figure counts registers
 only. Measured figures are in the runs table.
+
+From release 3.0 the macro clock pins and the bus input stage are clocked
+ahead of the registers. Both targets count from the mean arrival at SS over
+every register of ``clk``, those behind clock gates included.
+
+Macro clock pins
+~~~~~~~~~~~~~~~~
+
+Each macro clock pin joins the register tree where its arrival at SS lands
+nearest 30 ps ahead of the registers' mean arrival. Release 2.0 aimed at the
+mean itself. Setup into the macros had over 200 ps of slack in release 2.0,
+while their read data gives the slowest paths into registers. Those paths
+gain the lead, and the macro inputs need that much less hold delay.
+
+Bus input stage
+~~~~~~~~~~~~~~~
+
+Stage A (``u_bus_stage_a``) samples ``bus_in``, whose minimum input delay is
+0, so each bit needs as much hold delay as the stage is clocked after the
+mean. The stage's leaf buffers get a tap of their own, which joins the tree
+where the stage's mean arrival on placement estimates lands nearest 30 ps
+ahead of the registers' mean, but never on the clock port's net or the first
+level below it, whose long trunk wires the estimates read about 30 ps slow.
+Tree buffers that fed only those leaves are then removed. On extracted wires
+the stage comes out 30.8 ps ahead of the mean at SS and 11.7 ps at FF, its
+earliest register 36.0 ps ahead (run ``respin3``). That is inside the
+sign-off's window for registers on port paths, 47.15 ps (5% of the period) at
+every corner, which the sign-off's report gives as "at most 0.04715 ns" (run
+``respin-record``).
+
+Repair and margin
+~~~~~~~~~~~~~~~~~
+
+After setup repair the tree stage gives the setup slack beyond 35 ps back to
+power and area, and then repairs hold. The 35 ps are the 20 ps of setup
+margin at SS that sign-off keeps as design margin, plus the 15 ps by which
+placement estimates read below extracted wires in release 2.0. The recovery
+spends this design margin alone. The uncertainties, derates and port budgets
+stay as specified above.
 
 Sign-off
 --------

@@ -199,3 +199,37 @@ answered from the cache, and a key cached before the reset must walk alone to
 its new result and then hit on it alone in exactly the hit latency. In this
 draw no mutant names ``+test=ring_reset`` as the run that caught it in
 ``mutants.csv``.
+
+Release 3.0
+-----------
+
+Release 3.0 gates every register group that holds its value, and the bench is
+locked as ECO 2's patch left it, so it was not changed. The sign-off's draw on
+the gated RTL (run ``respin3-record``, and the same draw in
+``signoff run signoff/rlu_slice.toml --only mutants`` on commit 1dfd0e4)
+caught 28 of 30 mutants and 20 of 20 in control logic, above the bars of 85%
+and 70%. Among the caught ones are a bank arbiter's inverted gate enable
+(``+test=miss``) and the ring stop's inverted reset term (``+test=ring``).
+Two survive:
+
+- Mutant 4 holds ``u_threads.done_leaf`` at 1, so a walk that stops without
+  reaching a leaf (no route, a stride past the key's end or the level limit)
+  is filled into the cache. A repeat of that key then hits and returns the
+  same result value, only sooner. A run that repeats a key whose walk
+  stopped, alone, and requires it to walk again, answered later than the hit
+  latency, would catch it.
+- Mutant 21 inverts bit 1 of thread 10's level count, so that thread's walks
+  judge the level limit two levels off. No run sends a walk to the level
+  limit in every thread context. Walks that reach the limit in each of the 18
+  threads would catch it.
+
+Neither survivor is a gate's enable, and no enable was drawn. A scratch
+probe forced each new enable of the lookup, sweeper, bank scheduler and
+walker units to 1 and compared every port cycle by cycle with the RTL on all
+12 runs: the miss queue, sweeper entry, flush, visited and clearing gates
+change the ports, and the bench fails. The K1, K2, K3 and bypass gates, the
+bank rows, words, threads and windows and the walker stages hold data that is
+read only while its valid flag is set, so forcing them open changes no port,
+as forcing release 2.0's load conditions did not; such a mutant cannot be
+caught at the ports. The better tests for the two survivors wait until the
+bench's lock is lifted after release 3.0.

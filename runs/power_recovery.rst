@@ -23,6 +23,131 @@ maps to an AO32x1 (0.117 um2): 8,685 of them, 1,013 um2 of the 6,608 um2 of
 cells. The clock tree drew 3.58 mW, the repeaters 3.52 mW (mostly the bus
 corridor) and the hold buffers 0.71 mW.
 
+Results
+-------
+
+Release 3.0's layout is that of commit 7a46ef4 (runs ``respin3-first`` and
+``respin3``), signed off whole by run ``respin3-record``: SIGNOFF PASS, 30
+checks. Two items stand open in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 18 18 12
+
+   * - figure
+     - release 2.0
+     - bound of 3.0
+     - release 3.0
+     - run
+   * - cells' power under the virus
+     - 18.72 mW
+     - 17.20 mW
+     - 15.93 mW (-14.9%)
+     - respin3-record
+   * - cells' power under the mixed stream
+     - 17.28 mW
+     - 15.55 mW
+     - 14.49 mW (-16.2%)
+     - respin3
+   * - sign-off power
+     - 99.29 mW
+     - 97.76 mW
+     - 95.78 mW
+     - respin3-record
+   * - delay cells in all / on ``bus_in``
+     - 2,083 / 939
+     - 1,000 / 320
+     - 748 / 409, **open**
+     - respin3
+   * - cell area with the spares
+     - 6,608.4 um2
+     - 6,410 um2
+     - 5,781.4 um2 (-12.5%)
+     - respin3-record
+   * - setup at SS
+     - +54.1 ps
+     - +20 ps
+     - +50.7 ps
+     - respin3-record
+   * - ``ring_out_data`` clock-to-output in the SS model
+     - 299 to 563 ps
+     - spread 100 ps
+     - 251.6 to 273.5 ps (21.9)
+     - respin3
+
+The sign-off power bound is 2.0's macro figure (80.56 mW) plus the cells'
+bound. The cache ways' configured power fell from 4.46 to 4.297 mW each,
+since 2.1's rule drops the fills of uncached destinations (0.181 writes a
+cycle under the virus in place of 0.223), so the macros now read 79.85 mW.
+Every locked limit holds as in 2.0: hold +9.6 ps at FF, the drop 1.95% on VDD
+and 1.41% on VSS at the virus power (the project's 1.25x map 1.07% and
+0.92%), the skew over all sinks 77.8 ps at SS, 6.7% SLVT, the port budgets
+and the die.
+
+By class, cells at TT (``make power-classes``; 2.0 from run ``respin``). The
+clock tree class holds the clock gates in both releases (24 and 218):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11
+
+   * - class
+     - virus 2.0
+     - virus 3.0
+     - mixed 2.0
+     - mixed 3.0
+   * - clock tree and gates
+     - 3.58
+     - 3.60
+     - 3.40
+     - 3.31
+   * - registers
+     - 7.07
+     - 5.15
+     - 6.49
+     - 4.46
+   * - hold buffers
+     - 0.71
+     - 0.21
+     - 0.68
+     - 0.21
+   * - repeaters
+     - 3.52
+     - 3.41
+     - 3.14
+     - 3.09
+   * - logic
+     - 3.76
+     - 3.48
+     - 3.48
+     - 3.33
+   * - spares
+     - 0.09
+     - 0.09
+     - 0.09
+     - 0.09
+   * - cells
+     - 18.72
+     - 15.93
+     - 17.28
+     - 14.49
+   * - SRAM macros (4 mW rule)
+     - 33.08
+     - 32.41
+     - 26.72
+     - 26.19
+   * - total
+     - 51.80
+     - 48.34
+     - 44.01
+     - 40.68
+
+The registers' clock pins give most of the saving (1.92 mW under the virus,
+2.03 mW mixed), then the hold buffers (0.50 mW). The clock tree's buffers drew
+less, but the 218 gates draw about 0.6 mW of their own, so the class stands
+level. The repeaters changed little: the bus corridor's 320 bits cross the
+die every cycle in both workloads.
+
 Register clock power by unit
 ----------------------------
 
@@ -131,3 +256,151 @@ shift clocks every register. Where all registers of a group load under the
 gate's enable, the registers became plain flops and the feedback multiplexers
 went. Synthesis of the gated RTL gave 218 clock gates, 4,235 AO32x1 in place
 of 8,685 and 28,050 cells in place of 37,870, with 7,966 registers as before.
+
+The gated RTL passes the locked bench unchanged (16 of 16 items), with 100%
+of lines and branches covered, and the synthesized netlist is proven equal to
+it (``make equiv``). The mutants are in ``runs/mutants.rst``.
+
+Hold buffers
+------------
+
+Release 2.0's hold report counted 2,083 delay cells, 939 of them on
+``bus_in`` with 33.5 ps of hold slack left on average. Reading the reports
+and the stage logs of release 2.0 gave four causes:
+
+- 987 of the 2,083 were no hold repair at all: 765 port buffers and 222
+  repeaters that sizing had turned into HB1xp67, the kit's smallest buffer,
+  for area. Delay cells are now kept for hold repair alone, and
+  ``make hold-buffers`` still counts every delay cell.
+- Each delay cell adds 25 to 37 ps at FF, so a path short by 2 ps took a
+  whole cell. Repair ran twice, on placement estimates at the tree and on
+  global routes, and a ``bus_in`` path that the second estimate read a few
+  picoseconds under the 10 ps margin got one more cell. The global-routed
+  estimate of such a path (38.0 ps) and sign-off's extraction (33.9 ps) agree
+  to 4 ps, so the slack left is quantization, not a corner, extraction or
+  margin that repair judged differently from sign-off.
+- The bus input stage was clocked 21 ps after the mean, and the minimum
+  input delay of 0 counts from the reference register near the mean, so
+  every bit needed that much delay plus hold, uncertainty and the OCV of the
+  unshared clock path.
+- The scan chains ran leaf by leaf in snake order, and a link between two
+  leaves of different branches gets little of the common path back: 0.45
+  cells a crossing.
+
+The fixes: data inputs with a minimum input delay of 0 take a delay cell as
+their port buffer (HB4 on ``bus_in`` and the key, HB3 on ``res_ready``, HB4 on
+the ring and scan inputs), kept from sizing; the bus input stage gets its own
+tap, 30 ps ahead of the mean on placement estimates; the macros are clocked
+30 ps ahead of the mean, so their inputs need 30 ps less; and the chains take
+their leaves in the tree's own order, so that most links between leaves join
+two leaves of one branch.
+
+Clock plan
+----------
+
+The tree stage aims the macros' clock pins and the bus input stage's tap at
+the registers' mean arrival less a lead, on placement estimates. Those
+targets had counted only the registers on ungated leaves, 19 to 40 ps off the
+mean over all registers that the port budgets use once gated groups held
+most registers; they now count every register. The estimates read the tree
+differently from the routed wires: the mean came out 13% later on extracted
+wires than on placement estimates, and the bus tap's wire, on upper layers,
+faster. Aimed 45 ps ahead, the stage came out 55 ps ahead at sign-off's
+extraction (run ``t6``), past the port-register window of 47.15 ps and the
+skew limit; on the port's own net it came out 94 ps ahead (run ``t8``). The
+tap now never joins the port's net or the first level, and aims 30 ps ahead:
+30.8 ps at SS and 11.7 ps at FF on extracted wires
+(run ``respin3``). The skew over all sinks is 77.8, 54.4 and 45.1 ps at SS, TT and FF,
+under 80, with the macros' read clocks earliest and gated leaves latest.
+
+Ring outputs
+------------
+
+Release 2.0 placed the ring stop's output registers 25 to 35 um from the
+ring_out pins, and their clock-to-output spread from 299 to 563 ps. A fence
+now holds the 85 registers and the ring_out port buffers by the pins on the
+south edge. Alone it left 161 ps of spread (run ``t6``): power recovery had
+sized some bits' inverters down to INVxp33, since the 1.6 ns budget left
+them nearly 2 ns of slack, and one bit's flop also drove a long scan link.
+The layout's own SDC now holds each ring output's clock-to-output under
+430 ps at SS, which repair keeps, and the SS model's bits spread
+21.9 ps (``make check-ring-spread``).
+
+Power recovery
+--------------
+
+After setup repair, the tree stage gives the setup slack beyond 35 ps to
+power and area (``repair_timing -recover_power``), and hold is repaired after
+it. Placement estimates read setup about 15 ps below sign-off, so the design
+keeps its 20 ps of margin at sign-off: +50.7 ps at SS.
+
+A fault found on the way
+------------------------
+
+The first gated layouts failed the netlist power run, and the equivalence
+check of the tree stage's netlist found ``key_ready`` and 5,565 other points
+different from the RTL. A bisection of the tree stage by netlists written
+after each step put it in the scan reorder: when a chain's last flop also fed
+logic through its output inverter, the reorder moved that inverter's input to
+the new last flop, which rewired the function. It now moves only the scan
+output's own branch. Releases 1.0 to 2.1 were each proven equal to their RTL
+after routing, so none carried the fault.
+
+Trials
+------
+
+Each was built through global routing and judged there (``make power-grt``
+and the hold report on global-route estimates), or routed where the clock
+figures needed extraction. Runs ``t1`` to ``t12`` were made on working trees
+between the commits named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - run
+     - change
+     - result
+   * - t1
+     - the flow on release 2.1's RTL: macros 30 ps and bus stage 20 ps
+       ahead, delay cells for hold alone, power recovery, ring fence
+     - bus stage 12 ps late at global route: the targets counted ungated
+       leaves alone; 429 + 410 hold cells at the tree and global route
+   * - t2
+     - gated RTL (commit 1dfd0e4), targets over every register
+     - tree stage stopped: 3.5 ps of hold at SS lost to the last design
+       repair; then 1,442 delay cells at global route (``bus_in`` 589, scan
+       428); the netlist power run failed
+   * - t3
+     - delay cells as input port buffers, ring buffers in the fence
+     - the tree stage's netlist not equal to the RTL (the scan reorder fault)
+   * - t4
+     - scan reorder mended
+     - 1,720 delay cells: setup repair sized the input cells back to plain
+       buffers; cells at global route 16.79 mW virus, 14.81 mW mixed
+   * - t5
+     - input cells kept from sizing, bus stage 45 ps ahead, spare plan whole
+     - 1,533 delay cells (``bus_in`` 604, macro inputs 202)
+   * - t6
+     - input cells sized by group (HB2 on ``bus_in``)
+     - 1,060 at global route, ``bus_in`` 320; routed: skew 89.5 ps (bus
+       stage 55 ps ahead), ring spread 161 ps, both failed
+   * - t7
+     - chains in tree order, ring outputs held even, bus stage 30 ps ahead
+     - 654 delay cells at global route (scan 78); the tap on the port's net
+   * - t8
+     - FIFO words as registers (commit 2e49ede), as t7
+     - routed: skew 126 ps, bus stage 94 ps ahead; ring spread 25 ps
+   * - t9
+     - the tap kept off the trunk
+     - skew 73 ps, bus stage 20 ps ahead; 1,206 delay cells, ``bus_in`` 850
+   * - t10
+     - HB4 cells on ``bus_in`` and the key inputs
+     - skew 77 ps, 755 delay cells, ``bus_in`` 409
+   * - t12
+     - bus stage 35 ps ahead
+     - ``bus_in`` 359, 708 in all, but the stage 45.4 ps ahead against the
+       window of 47.15 ps and the skew 79.2 ps against 80; not kept
+   * - respin3
+     - t10's flow with the spare plan's bands filled first (commit 7a46ef4)
+     - the layout of record

@@ -664,6 +664,171 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 49,713
 
+   * - t1
+     - 266e823
+     - global route of the new flow on release 2.1's RTL (build/t1): macros 30 ps and bus stage 20 ps ahead, delay cells for hold alone, power recovery, ring fence; bus stage 12 ps late (targets counted ungated leaves)
+     - +30.5
+     - 0
+     - +10.9
+     - -
+     - -
+     - 24,439 core
+     - -
+
+   * - t2
+     - 1dfd0e4
+     - global route of the gated RTL; first the tree stage stopped on 3.5 ps of hold at SS; 1,442 delay cells (bus_in 589, scan 428); the netlist power run failed
+     - +26.2
+     - 0
+     - +10.4
+     - 39 tracks
+     - -
+     - 24,439 core
+     - 39,463
+
+   * - t3
+     - 1dfd0e4
+     - input delay cells and ring buffers in the fence; the tree stage's netlist proven different from the RTL (the scan reorder fault), found by a bisection
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
+   * - t4
+     - 1dfd0e4
+     - scan reorder mended; 1,720 delay cells (setup repair sized the input cells back); cells at global route 16.79 mW virus, 14.81 mW mixed
+     - +24.7
+     - 0
+     - +11.4
+     - -
+     - -
+     - 24,439 core
+     - 39,097
+
+   * - t5
+     - 1dfd0e4
+     - input cells kept from sizing, bus stage 45 ps ahead, spare plan whole; 1,533 delay cells
+     - +25.3
+     - 0
+     - +11.8
+     - 20 tracks
+     - -
+     - 24,439 core
+     - 39,329
+
+   * - t6
+     - b6b3dbe
+     - input cells sized by group; 1,060 delay cells at global route; routed: skew 89.5 ps and ring spread 161 ps failed
+     - +38.3
+     - 0
+     - +11.4
+     - 37 tracks
+     - 0
+     - 24,439 core
+     - 38,473
+
+   * - t7
+     - b6b3dbe
+     - scan chains in tree order, ring outputs held even, bus stage 30 ps ahead; 654 delay cells at global route, but the tap on the port's net
+     - +29.7
+     - 0
+     - +10.0
+     - -
+     - -
+     - 24,439 core
+     - 38,826
+
+   * - t8
+     - 2e49ede
+     - FIFO words as registers; routed: skew 126 ps (bus stage 94 ps ahead), failed; ring spread 25 ps
+     - +41.3
+     - 0
+     - +9.7
+     - -
+     - 0
+     - 24,439 core
+     - -
+
+   * - t9
+     - 2e49ede
+     - tap kept off the trunk; routed: skew 73 ps, 1,206 delay cells (bus_in 850)
+     - +40.3
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 24,439 core
+     - -
+
+   * - t10
+     - 2e49ede
+     - HB4 cells on bus_in and the key; routed: skew 77 ps, 755 delay cells (bus_in 409)
+     - +55.1
+     - 0
+     - +9.7
+     - -
+     - 0
+     - 24,439 core
+     - -
+
+   * - t12
+     - 2e49ede
+     - bus stage 35 ps ahead: bus_in 359, but 1.7 ps inside the port-register window and 0.8 ps under the skew limit (sign-off clocks check); not kept
+     - +47.1
+     - 0
+     - +10.0
+     - -
+     - 0 after one round of rerouting
+     - 24,439 core
+     - 38,350
+
+   * - respin3-first
+     - 7a46ef4
+     - make signoff on the layout of record: sign-off failed only its rebuilt views, record and the FIFO words' crossing names; the reports failed on the cache ways' configured power (4.46 mW against 4.297 from the rates) and on five ring_clk rows of the model check, mended in 6e7a6cb and 563bc16
+     - +50.7
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 24,439 core
+     - 38,599
+
+   * - respin3-record
+     - 563bc16
+     - whole sign-off with --record on the layout of commit 7a46ef4, its timing models committed: SIGNOFF PASS, 30 checks
+     - +50.7
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 24,439 core
+     - 38,599
+
+   * - respin3
+     - 94d864a
+     - make signoff on the development build, layout unchanged since 7a46ef4: SIGNOFF PASS with the record compared (31 checks), every project check and report passed, two items open in signoff/pending
+     - +50.7
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 24,439 core
+     - 38,599
+
+   * - hit-share3
+     - 94d864a
+     - make hit-share: 771 of the mixed window's 2,000 keys (38.6%) hit at the lookup stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records
 -------
 
@@ -701,3 +866,6 @@ Records
   the trials and its sign-off
 - ``release_2_1.rst``: the release note of 2.1, with the views and every
   check's verdict in the clean-checkout release run
+- ``power_recovery.rst``: release 3.0, the power and area recovery: the
+  register clock power by unit and the clock gates, the hold buffers' causes,
+  the clock plan, the ring outputs, the trials and the figures by class
