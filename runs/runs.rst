@@ -829,6 +829,28 @@ stage was not reached or the figure was not measured.
      - -
      - -
 
+   * - ci-5b5ba0b
+     - 5b5ba0b
+     - ``.ci/run`` on a clean clone: ``make test`` with the internal checks, the protocol models, the flow through global placement, the placed netlist's equivalence, the early run and the floorplan check, passed in 10 minutes beside the release run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
+   * - release-3.0
+     - 5b5ba0b
+     - ``make signoff`` from a fresh clone with ``build/`` empty (SIGNOFF PASS, the record compared, 18 minutes, exit 0), then the whole sign-off with ``--release`` (SIGNOFF PASS, 31 checks, 10 minutes)
+     - +50.7
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 24,439 core
+     - 38,599
+
 Records
 -------
 
@@ -869,3 +891,5 @@ Records
 - ``power_recovery.rst``: release 3.0, the power and area recovery: the
   register clock power by unit and the clock gates, the hold buffers' causes,
   the clock plan, the ring outputs, the trials and the figures by class
+- ``release_3_0.rst``: the release note of 3.0, with its figures beside 2.0's
+  and the clean-checkout release run
