@@ -19,3 +19,12 @@ set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get
 # down to the least that the 1.6 ns budget needs. The sign-off modes keep that budget.
 set_output_delay {*}$ring_edge -max 3675 $ring_outputs
 
+
+# FILL PATH RESERVE
+# A metal ECO on the spare cells joins the fill enable. Release 1.1's reserved-code compare
+# of the result bits costs about 200 ps, release 2.1's range compare of the key's first byte
+# about 305 ps. The layout keeps 330 ps of setup slack on the paths from the completion
+# registers, which repair and power recovery would otherwise spend (240 ps were left in run
+# respin3). The sign-off modes keep the period.
+set completion_registers [get_cells {u_threads.done_* u_threads.fill_*}]
+set_max_delay 613 -from $completion_registers

@@ -9,7 +9,8 @@ HOLD_UNKNOWN_PCT := 1.0                      # share of buffers that may stay un
 # Release 3.0's targets: at most 1,000 delay cells, and one a bit on bus_in. A bound with a
 # row in signoff/pending is reported as open, and fails once it is met.
 HOLD_BOUNDS = --max-buffers 1000 --max-group 'bus_in (in)' 320 \
-  $(if $(shell grep -s '^hold-buffers-bus-in ' signoff/pending),--open-group 'bus_in (in)')
+  $(if $(shell grep -s '^hold-buffers-bus-in ' signoff/pending),--open-group 'bus_in (in)') \
+  $(if $(shell grep -s '^hold-buffers-total ' signoff/pending),--open-total)
 CLEAN_PATHS += $(HOLD_DIR) $(FLOW_DIR)/hold_buffers.rpt
 SIGNOFF_REPORTS += hold-buffers hold-buffers-bad
 
@@ -100,3 +101,31 @@ hit-share:
 	grep "^lookup hits: " $(HIT_SHARE_DIR)/mixed.log | tee $(HIT_SHARE_DIR)/hits.rpt
 
 .PHONY: hit-share
+
+# SPARE PLAN SLACK
+# The spare plan's metal ECO classes join the fill enable, so the paths from the completion
+# registers must keep their cost in setup slack at SS: ECO 1's reserved-code compare of the
+# result bits (about 200 ps, from the leaf flag as from the result bits) and ECO 2's range
+# compare of the key's first byte (305 ps as made in release 2.1).
+RESERVE_DIR := $(BUILD)/checks/eco_reserve
+RESERVE_CLASSES := eco1 u_threads.done_leaf* 200 eco1 u_threads.done_result* 200 eco2 u_threads.fill_key* 305
+RESERVE_RUN = $(FLOW_ENV) RESERVE_LAYOUT=$(FLOW_DIR)/final.odb RESERVE_SPEF=$(HANDOFF_DIR)/rlu_slice.spef \
+  $(FLOW_RUN) scripts/eco_reserve.tcl
+CLEAN_PATHS += $(RESERVE_DIR)
+SIGNOFF_REPORTS += check-eco-reserve check-eco-reserve-bad
+
+check-eco-reserve: handoff
+	@mkdir -p $(RESERVE_DIR)
+	RESERVE_REPORT=$(RESERVE_DIR)/reserve.rpt RESERVE_CLASSES="$(RESERVE_CLASSES)" $(RESERVE_RUN) \
+	  > $(RESERVE_DIR)/reserve.log 2>&1 || { tail -20 $(RESERVE_DIR)/reserve.log; exit 1; }
+	cat $(RESERVE_DIR)/reserve.rpt
+
+# A class that costs more than the whole period must fail.
+check-eco-reserve-bad: handoff
+	@mkdir -p $(RESERVE_DIR)
+	@if RESERVE_REPORT=$(RESERVE_DIR)/bad.rpt RESERVE_CLASSES="eco9 u_threads.done_leaf* 1000" $(RESERVE_RUN) \
+	  > $(RESERVE_DIR)/bad.log 2>&1; then echo "check-eco-reserve-bad: a class of 1000 ps fit" >&2; exit 1; fi
+	$(call expect_failure,check-eco-reserve-bad,$(RESERVE_DIR)/bad.log,1 ECO classes do not fit)
+
+.PHONY: check-eco-reserve check-eco-reserve-bad
+

@@ -241,6 +241,8 @@ def main():
                         help="most hold buffers of one port group, as the port table names it")
     parser.add_argument("--open-group", action="append", default=[], metavar="GROUP",
                         help="a port group whose bound is an open item: a miss is reported, a pass fails")
+    parser.add_argument("--open-total", action="store_true",
+                        help="the bound on all hold buffers is an open item: a miss is reported, a pass fails")
     options = parser.parse_args()
 
     try:
@@ -281,9 +283,15 @@ def main():
     lines.append(f"unclassified {counts['unknown']} ({unknown_pct:.2f}%, bound {options.max_unknown_pct:.2f}%)")
     misses = []
     if options.max_buffers is not None:
-        lines.append(f"hold buffers {len(buffers)} (bound {options.max_buffers})")
-        if len(buffers) > options.max_buffers:
-            misses.append(f"{len(buffers)} hold buffers, over {options.max_buffers}")
+        over = len(buffers) > options.max_buffers
+        if options.open_total:
+            lines.append(f"hold buffers {len(buffers)} (bound {options.max_buffers}, an open item)")
+            if not over:
+                misses.append(f"the hold buffers meet their bound of {options.max_buffers} but are listed as open")
+        else:
+            lines.append(f"hold buffers {len(buffers)} (bound {options.max_buffers})")
+            if over:
+                misses.append(f"{len(buffers)} hold buffers, over {options.max_buffers}")
     groups = Counter(port_group(row) for row in timed if row["class"] == "port")
     for group, bound in options.max_group:
         if not re.fullmatch(r"\S+ \((in|out)\)", group):
