@@ -434,8 +434,8 @@ Release 3.0
 
 The clock gating and clock plan of release 3.0 were reviewed apart from the
 work on them, from the requirements and the plan alone. R37 to R42 are that
-review's findings. R43 was found while the release was laid out, not in the
-review.
+review's findings. R43 and R44 were found while the release was laid out, not in
+the review.
 
 .. list-table::
    :header-rows: 1
@@ -505,6 +505,17 @@ review.
      - The sign-off's equivalence check of the routed netlist, and the
        netlist power runs. A netlist run and the equivalence check of the
        tree stage's netlist found it.
+   * - R44
+     - Power recovery and repair left 240 ps of setup slack from the
+       completion registers' leaf flag to the fill enable (368 ps in release
+       2.0), where release 2.1's range compare took 305 ps, so a metal ECO
+       of that class would no longer fit on the spares.
+     - serious
+     - The layout keeps 330 ps of setup slack on every path from the
+       completion registers (a constraint of the layout alone).
+     - ``make check-eco-reserve``: 411.7, 393.0 and 375.2 ps from the leaf
+       flag, the result bits and the key bits against 200, 200 and 305 ps
+       (run ``respin4``).
 
 The review worked these cases through without a fault: scan shift through
 the gates, every reset and ring write inside its gate's enable, a core reset
