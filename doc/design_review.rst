@@ -454,14 +454,14 @@ the review.
        0.04715 ns", 47.15 ps (run ``respin-record``). The stage's offset is
        reported at SS and FF.
      - The sign-off's clocks check (its port_skew items), run
-       ``respin3-record``.
+       ``respin4-record``.
    * - R38
      - The exclusive ring fence kept the ``ring_out`` port buffers out, so
        every bit ran out of the fence to its buffer and back to its pin.
      - moderate
      - The port buffers join the fence's group.
-     - ``make check-ring-spread``, 21.9 ps of spread at SS (run
-       ``respin3``).
+     - ``make check-ring-spread``, 18.7 ps of spread at SS (run
+       ``respin4``).
    * - R39
      - Moving the bus input stage's leaves under one tap could leave tree
        buffers driving nothing.
@@ -474,9 +474,9 @@ the review.
        clock pins included, could pass 80 ps (43.9 ps at SS in release 2.0,
        run ``respin``).
      - moderate
-     - None needed. The skew is 77.8, 54.4 and 45.1 ps
+     - None needed. The skew is 64.5, 55.2 and 53.7 ps
        at SS, TT and FF.
-     - ``make check-clock-skew``, run ``respin3``.
+     - ``make check-clock-skew``, run ``respin4``.
    * - R41
      - The integration notes' figure for the port registers' offset from
        the mean clock arrival would go stale once the bus input stage is
@@ -490,9 +490,9 @@ the review.
        needed at FF.
      - moderate
      - None in the plan. The stage's offset after routing is on record at
-       both corners, 30.8 ps ahead of the mean at SS and 11.7 ps ahead at
+       both corners, 27.1 ps ahead of the mean at SS and 12.5 ps ahead at
        FF.
-     - The run record of run ``respin3``.
+     - The run record of run ``respin4``.
    * - R43
      - When a scan chain's last flop also fed logic, the scan reorder moved
        that flop's output inverter to the new last flop and so rewired the

@@ -659,24 +659,24 @@ stand. The scan chains keep their ports and lengths.
 
 Every cell was placed again, so the timing models under ``handoff/`` are new
 and a chip must be timed with them. The mean clock insertion of ``clk`` is
-273.9, 191.0 and 145.2 ps at SS, TT and FF (run ``respin3``,
+264.8, 187.1 and 144.3 ps at SS, TT and FF (run ``respin4``,
 ``make check-clock-skew``). The macros are clocked about 30 ps ahead of that
-mean, and the first bus stage, which samples ``bus_in``, 30.8 ps ahead at SS
-and 11.7 ps at FF (its earliest register 36.0 ps), inside the sign-off's
+mean, and the first bus stage, which samples ``bus_in``, 27.1 ps ahead at SS
+and 12.5 ps at FF (its earliest register 31.8 ps), inside the sign-off's
 window of 47.15 ps for registers on port paths. ``bus_in``'s budgets are
 unchanged, but at the chip the packet buffer's launch meets a stage that is
 clocked earlier than the mean, so hold into ``bus_in`` at FF should be checked
 with the 3.0 models; the block's own hold into it is met by a delay cell at
 each pin. The ring outputs now leave from registers beside their pins, within
-21.9 ps of each other in the SS model (299 to 563 ps in 2.0). The
+18.7 ps of each other in the SS model (299 to 563 ps in 2.0). The
 models match flat timing within 6 ps on every ``clk`` row; on ``ring_clk``
-five rows differ by up to 22.7 ps, all with over 36 ps of slack, which stands
+five rows differ by up to 21.9 ps, all with over 44 ps of slack, which stands
 as an open item (``signoff/pending``).
 
-By the 4 mW rule the slice draws 48.34 mW under the virus and
-40.68 mW under the mixed stream (run ``respin3``, ``make
+By the 4 mW rule the slice draws 48.59 mW under the virus and
+40.90 mW under the mixed stream (run ``respin4``, ``make
 power-rule``), against 51.80 and 44.01 mW in release 2.0. The cells draw
-15.93 and 14.49 mW of it (18.72 and 17.28 mW in 2.0), and
+16.18 and 14.70 mW of it (18.72 and 17.28 mW in 2.0), and
 the cache ways less, since the keys to uncached destinations no longer fill.
-Sign-off's own power is 95.78 mW (99.29 mW in 2.0) and its drop at the virus
-power 1.95% on VDD and 1.41% on VSS (run ``respin3-record``).
+Sign-off's own power is 96.04 mW (99.29 mW in 2.0) and its drop at the virus
+power 1.95% on VDD and 1.41% on VSS (run ``respin4-record``).

@@ -817,12 +817,18 @@ its clock. The spare flops belong to no chain and hang on the nearest leaf of
 their clock's tree, outside its balancing. The floorplan check holds the
 group count of each band.
 
-Release 3.0 keeps the whole plan, 58 groups, on its sparser gated netlist:
-832 cells, 12 more than in 2.0, since 20 groups now lie within reach of a
-``ring_clk`` register and take a ring spare flop (run ``respin3``). All of
-them are free again, since ECO 2's 16 spares were used only in release 2.1's
-metal. At placement, where the floorplan check counts them, the spares are
-2.2% of release 3.0's cells (1.8% of release 2.0's).
+Release 3.0 keeps the plan's rules on its sparser gated netlist: 57 groups
+of 815 cells (run ``respin4``), one group fewer than release 2.0's 58 in the
+thread band, where one tile fewer passes the density ratio, and more ring
+spare flops, since more groups now lie within reach of a ``ring_clk``
+register. Every row and every register stays within reach of a group and a
+spare flop of its clock (``make check-floorplan``). All of them are free
+again, since ECO 2's 16 spares were used only in release 2.1's metal. At
+placement, where the floorplan check counts them, the spares are 2.2% of
+release 3.0's cells (1.8% of release 2.0's). The layout keeps 330 ps of
+setup slack on the paths from the completion registers, which the ECO
+classes below join on the way to the fill enable (``make
+check-eco-reserve``).
 
 A compare of ECO 1's class takes three levels on two groups. Four NOR4 take
 the 16 inverted bits (the register's ``QN``), a NAND4 joins them, and an OAI22
@@ -944,7 +950,7 @@ which, rounded to whole sites and rows, gives a core of 198.936 x 122.850 um
 the flow settings and no longer from the netlist. After the freeze, a growth
 of the cells shows up as utilization and not as a new outline.
 
-Release 3.0 keeps this outline. Its gated netlist fills 50.1% of
+Release 3.0 keeps this outline. Its gated netlist fills 50.0% of
 the core at placement, and the floorplan check holds that figure at 50%
 within 2 points.
 
@@ -1165,8 +1171,8 @@ where the stage's mean arrival on placement estimates lands nearest 30 ps
 ahead of the registers' mean, but never on the clock port's net or the first
 level below it, whose long trunk wires the estimates read about 30 ps slow.
 Tree buffers that fed only those leaves are then removed. On extracted wires
-the stage comes out 30.8 ps ahead of the mean at SS and 11.7 ps at FF, its
-earliest register 36.0 ps ahead (run ``respin3``). That is inside the
+the stage comes out 27.1 ps ahead of the mean at SS and 12.5 ps at FF, its
+earliest register 31.8 ps ahead (run ``respin4``). That is inside the
 sign-off's window for registers on port paths, 47.15 ps (5% of the period) at
 every corner, which the sign-off's report gives as "at most 0.04715 ns" (run
 ``respin-record``).

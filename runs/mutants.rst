@@ -205,7 +205,7 @@ Release 3.0
 
 Release 3.0 gates every register group that holds its value, and the bench is
 locked as ECO 2's patch left it, so it was not changed. The sign-off's draw on
-the gated RTL (run ``respin3-record``, and the same draw in
+the gated RTL (runs ``respin3-record`` and ``respin4-record``, and the same draw in
 ``signoff run signoff/rlu_slice.toml --only mutants`` on commit 1dfd0e4)
 caught 28 of 30 mutants and 20 of 20 in control logic, above the bars of 85%
 and 70%. Among the caught ones are a bank arbiter's inverted gate enable

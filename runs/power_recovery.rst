@@ -26,9 +26,9 @@ corridor) and the hold buffers 0.71 mW.
 Results
 -------
 
-Release 3.0's layout is that of commit 7a46ef4 (runs ``respin3-first`` and
-``respin3``), signed off whole by run ``respin3-record``: SIGNOFF PASS, 30
-checks. Two items stand open in ``signoff/pending``.
+Release 3.0's layout is that of commit c60033d (run ``respin4``), signed off
+whole by run ``respin4-record``: SIGNOFF PASS, 30 checks. Three items stand
+open in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -42,46 +42,46 @@ checks. Two items stand open in ``signoff/pending``.
    * - cells' power under the virus
      - 18.72 mW
      - 17.20 mW
-     - 15.93 mW (-14.9%)
-     - respin3-record
+     - 16.18 mW (-13.6%)
+     - respin4-record
    * - cells' power under the mixed stream
      - 17.28 mW
      - 15.55 mW
-     - 14.49 mW (-16.2%)
-     - respin3
+     - 14.70 mW (-14.9%)
+     - respin4
    * - sign-off power
      - 99.29 mW
      - 97.76 mW
-     - 95.78 mW
-     - respin3-record
+     - 96.04 mW
+     - respin4-record
    * - delay cells in all / on ``bus_in``
      - 2,083 / 939
      - 1,000 / 320
-     - 748 / 409, **open**
-     - respin3
+     - 1,110 / 754, both **open**
+     - respin4
    * - cell area with the spares
      - 6,608.4 um2
      - 6,410 um2
-     - 5,781.4 um2 (-12.5%)
-     - respin3-record
+     - 5,797.3 um2 (-12.3%)
+     - respin4-record
    * - setup at SS
      - +54.1 ps
      - +20 ps
-     - +50.7 ps
-     - respin3-record
+     - +64.6 ps
+     - respin4-record
    * - ``ring_out_data`` clock-to-output in the SS model
      - 299 to 563 ps
      - spread 100 ps
-     - 251.6 to 273.5 ps (21.9)
-     - respin3
+     - 262.4 to 281.1 ps (18.7)
+     - respin4
 
 The sign-off power bound is 2.0's macro figure (80.56 mW) plus the cells'
 bound. The cache ways' configured power fell from 4.46 to 4.297 mW each,
 since 2.1's rule drops the fills of uncached destinations (0.181 writes a
-cycle under the virus in place of 0.223), so the macros now read 79.85 mW.
-Every locked limit holds as in 2.0: hold +9.6 ps at FF, the drop 1.95% on VDD
-and 1.41% on VSS at the virus power (the project's 1.25x map 1.07% and
-0.92%), the skew over all sinks 77.8 ps at SS, 6.7% SLVT, the port budgets
+cycle under the virus in place of 0.223), so the macros now read 79.86 mW.
+Every locked limit holds as in 2.0: hold +9.8 ps at FF, the drop 1.95% on VDD
+and 1.41% on VSS at the virus power (the project's 1.25x map 1.27% and
+1.13%), the skew over all sinks 64.5 ps at SS, 7.3% SLVT, the port budgets
 and the die.
 
 By class, cells at TT (``make power-classes``; 2.0 from run ``respin``). The
@@ -98,29 +98,29 @@ clock tree class holds the clock gates in both releases (24 and 218):
      - mixed 3.0
    * - clock tree and gates
      - 3.58
-     - 3.60
+     - 3.84
      - 3.40
-     - 3.31
+     - 3.54
    * - registers
      - 7.07
-     - 5.15
+     - 5.16
      - 6.49
-     - 4.46
+     - 4.48
    * - hold buffers
      - 0.71
-     - 0.21
+     - 0.28
      - 0.68
-     - 0.21
+     - 0.28
    * - repeaters
      - 3.52
-     - 3.41
+     - 3.33
      - 3.14
-     - 3.09
+     - 3.03
    * - logic
      - 3.76
+     - 3.47
      - 3.48
-     - 3.48
-     - 3.33
+     - 3.28
    * - spares
      - 0.09
      - 0.09
@@ -128,9 +128,9 @@ clock tree class holds the clock gates in both releases (24 and 218):
      - 0.09
    * - cells
      - 18.72
-     - 15.93
+     - 16.18
      - 17.28
-     - 14.49
+     - 14.70
    * - SRAM macros (4 mW rule)
      - 33.08
      - 32.41
@@ -138,14 +138,13 @@ clock tree class holds the clock gates in both releases (24 and 218):
      - 26.19
    * - total
      - 51.80
-     - 48.34
+     - 48.59
      - 44.01
-     - 40.68
+     - 40.90
 
-The registers' clock pins give most of the saving (1.92 mW under the virus,
-2.03 mW mixed), then the hold buffers (0.50 mW). The clock tree's buffers drew
-less, but the 218 gates draw about 0.6 mW of their own, so the class stands
-level. The repeaters changed little: the bus corridor's 320 bits cross the
+The registers' clock pins give most of the saving (1.91 mW under the virus,
+2.01 mW mixed), then the hold buffers (0.43 and 0.40 mW). The 218 gates draw
+about 0.6 mW of their own, so the clock tree class rose a little. The repeaters changed little: the bus corridor's 320 bits cross the
 die every cycle in both workloads.
 
 Register clock power by unit
@@ -309,8 +308,8 @@ faster. Aimed 45 ps ahead, the stage came out 55 ps ahead at sign-off's
 extraction (run ``t6``), past the port-register window of 47.15 ps and the
 skew limit; on the port's own net it came out 94 ps ahead (run ``t8``). The
 tap now never joins the port's net or the first level, and aims 30 ps ahead:
-30.8 ps at SS and 11.7 ps at FF on extracted wires
-(run ``respin3``). The skew over all sinks is 77.8, 54.4 and 45.1 ps at SS, TT and FF,
+27.1 ps at SS and 12.5 ps at FF on extracted wires, its earliest register 31.8 ps
+(run ``respin4``). The skew over all sinks is 64.5, 55.2 and 53.7 ps at SS, TT and FF,
 under 80, with the macros' read clocks earliest and gated leaves latest.
 
 Ring outputs
@@ -324,7 +323,7 @@ sized some bits' inverters down to INVxp33, since the 1.6 ns budget left
 them nearly 2 ns of slack, and one bit's flop also drove a long scan link.
 The layout's own SDC now holds each ring output's clock-to-output under
 430 ps at SS, which repair keeps, and the SS model's bits spread
-21.9 ps (``make check-ring-spread``).
+18.7 ps (``make check-ring-spread``).
 
 Power recovery
 --------------
@@ -332,7 +331,31 @@ Power recovery
 After setup repair, the tree stage gives the setup slack beyond 35 ps to
 power and area (``repair_timing -recover_power``), and hold is repaired after
 it. Placement estimates read setup about 15 ps below sign-off, so the design
-keeps its 20 ps of margin at sign-off: +50.7 ps at SS.
+keeps its 20 ps of margin at sign-off: +64.6 ps at SS.
+
+The spare plan's ECO classes
+----------------------------
+
+The spare plan's metal ECOs join the fill enable. Release 1.1's
+reserved-code compare of the result bits costs about 200 ps on that path,
+release 2.1's range compare of the key's first byte 305 ps as made (runs
+``eco1`` and ``eco2``). The layout of run ``respin3`` left 240 ps of setup
+slack from the completion registers' leaf flag to the fill enable (368 ps in
+release 2.0), spent by repair and power recovery, so an ECO of the second
+class would no longer fit. The layout's own constraints now keep 330 ps on
+every path from the completion registers, and ``make check-eco-reserve``
+holds the slack at SS against each class's cost: 411.7 ps from the leaf
+flag, 393.0 ps from the result bits and 375.2 ps from the key bits (run
+``respin4``). The spare budget's delay model (``make spare-budget``) still
+reads release 1.0's fill-path figures and was not run on the new placement.
+
+Reserving the slack moved the layout, and the new bus input tap's long wire
+read 20 ps slower at FF on global routes than on extracted wires. Hold repair
+at global route then added 434 cells on ``bus_in`` that extraction shows
+52 ps of slack over, and the delay cells rose from 748 (run ``respin3``) to
+1,110, past the bound of 1,000, with 754 on ``bus_in``. Both stay open: the
+spare plan's classes must fit, while the delay cells' bound is a target of
+this release.
 
 A fault found on the way
 ------------------------
@@ -403,4 +426,10 @@ between the commits named.
        window of 47.15 ps and the skew 79.2 ps against 80; not kept
    * - respin3
      - t10's flow with the spare plan's bands filled first (commit 7a46ef4)
-     - the layout of record
+     - SIGNOFF PASS; 748 delay cells (``bus_in`` 409), but 240 ps left for
+       the spare plan's ECO classes, where ECO 2's class needs 305; released
+       as a candidate (run ``release-respin3``) and replaced
+   * - respin4
+     - the fill path's reserve (commit c60033d)
+     - the layout of record: the classes fit; 1,110 delay cells
+       (``bus_in`` 754)

@@ -840,9 +840,9 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - -
 
-   * - release-3.0
+   * - release-respin3
      - 5b5ba0b
-     - ``make signoff`` from a fresh clone with ``build/`` empty (SIGNOFF PASS, the record compared, 18 minutes, exit 0), then the whole sign-off with ``--release`` (SIGNOFF PASS, 31 checks, 10 minutes)
+     - a release candidate of run respin3's layout, replaced by respin4: ``make signoff`` from a fresh clone with ``build/`` empty (SIGNOFF PASS, the record compared, 18 minutes, exit 0), then the whole sign-off with ``--release`` (SIGNOFF PASS, 31 checks, 10 minutes)
      - +50.7
      - 0
      - +9.6
@@ -850,6 +850,39 @@ stage was not reached or the figure was not measured.
      - 0
      - 24,439 core
      - 38,599
+
+   * - respin4-record
+     - 06c03d8
+     - whole sign-off with --record on the layout of commit c60033d (the fill path's reserve), its timing models committed: SIGNOFF PASS, 30 checks
+     - +64.6
+     - 0
+     - +9.8
+     - -
+     - 0
+     - 24,439 core
+     - 38,645
+
+   * - respin4
+     - fde49ca
+     - make signoff on the development build: SIGNOFF PASS with the record compared (31 checks), every project check and report passed, three items open in signoff/pending
+     - +64.6
+     - 0
+     - +9.8
+     - -
+     - 0
+     - 24,439 core
+     - 38,645
+
+   * - release-3.0
+     - 5b078a3
+     - ``make signoff`` from a fresh clone with ``build/`` empty, exit 0 in 19 minutes, SIGNOFF PASS with the record compared; then the whole sign-off with ``--release``, SIGNOFF PASS, 31 checks, 11 minutes
+     - +64.6
+     - 0
+     - +9.8
+     - -
+     - 0
+     - 24,439 core
+     - 38,645
 
 Records
 -------
