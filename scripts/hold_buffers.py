@@ -282,30 +282,23 @@ def main():
     verdict = unknown_pct <= options.max_unknown_pct
     lines.append(f"unclassified {counts['unknown']} ({unknown_pct:.2f}%, bound {options.max_unknown_pct:.2f}%)")
     misses = []
+
+    # A bound listed as open reports its miss, and fails once it is met.
+    def bound(label, count, most, listed_open):
+        lines.append(f"{label} {count} (bound {most}{', an open item' if listed_open else ''})")
+        if listed_open and count <= most:
+            misses.append(f"{label}: {count}, within the bound of {most}, but listed as open")
+        elif not listed_open and count > most:
+            misses.append(f"{count} {label}, over {most}")
+
     if options.max_buffers is not None:
-        over = len(buffers) > options.max_buffers
-        if options.open_total:
-            lines.append(f"hold buffers {len(buffers)} (bound {options.max_buffers}, an open item)")
-            if not over:
-                misses.append(f"the hold buffers meet their bound of {options.max_buffers} but are listed as open")
-        else:
-            lines.append(f"hold buffers {len(buffers)} (bound {options.max_buffers})")
-            if over:
-                misses.append(f"{len(buffers)} hold buffers, over {options.max_buffers}")
+        bound("hold buffers", len(buffers), options.max_buffers, options.open_total)
     groups = Counter(port_group(row) for row in timed if row["class"] == "port")
-    for group, bound in options.max_group:
+    for group, most in options.max_group:
         if not re.fullmatch(r"\S+ \((in|out)\)", group):
             print(f"hold buffers: '{group}' names no port group, such as 'bus_in (in)'", file=sys.stderr)
             return 1
-        over = groups[group] > int(bound)
-        if group in options.open_group:
-            lines.append(f"port group {group} {groups[group]} (bound {bound}, an open item)")
-            if not over:
-                misses.append(f"{group} meets its bound of {bound} but is listed as open")
-        else:
-            lines.append(f"port group {group} {groups[group]} (bound {bound})")
-            if over:
-                misses.append(f"{groups[group]} hold buffers on {group}, over {bound}")
+        bound(f"hold buffers on {group}", groups[group], int(most), group in options.open_group)
     verdict = verdict and not misses
     lines.append("result " + ("PASS" if verdict else "FAIL"))
 
