@@ -884,6 +884,17 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 38,645
 
+   * - ci-4f7dae3
+     - 4f7dae3
+     - ``.ci/run`` on a clean clone of release 3.0's records commit: ``make test`` with the internal checks, the protocol models, the flow through global placement, the placed netlist's equivalence, the early run and the floorplan check, passed in 6 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
 Records
 -------
 
