@@ -369,6 +369,39 @@ the new last flop, which rewired the function. It now moves only the scan
 output's own branch. Releases 1.0 to 2.1 were each proven equal to their RTL
 after routing, so none carried the fault.
 
+Report excerpts
+---------------
+
+Run ``respin4``, the layout of record (``runs/final_routed.png`` is its
+picture). ``make hold-buffers``, on the sign-off's FF parasitics::
+
+    hold buffers 1110, hold repair's own 646
+    scan shift                  66      66     0      0     59     1.12   26.0  -12.2    7.4   19.6    9.7   29.3     2      32     32
+    macro input                 82      81     0      1     74     1.11    9.2   -7.4   50.0   34.4    5.7   40.1    22      24     38
+    register to register        46      46     0      0     33     1.39   29.4   -5.3    4.6   22.1   19.5   41.6     0       7     39
+    port                       916     453   460      3    473     1.94   12.2    0.0    3.2   62.4  -10.2   52.2   342      69    507
+    port                       buffers  repair  port   skew   hold  delay  slack
+    bus_in (in)                    754     434   320    8.5    4.4   70.2   50.9
+    hold buffers 1110 (bound 1000, an open item)
+
+``make check-eco-reserve``::
+
+    eco1     u_threads.done_leaf*         slack   411.7 ps, the class costs 200 ps: PASS
+    eco1     u_threads.done_result*       slack   393.0 ps, the class costs 200 ps: PASS
+    eco2     u_threads.fill_key*          slack   375.2 ps, the class costs 305 ps: PASS
+
+``make check-clock-skew``, ``make power-classes`` and ``make check-ring-spread``::
+
+    SS     clk   spef   7251 registers   16 macros   min 222.0   mean 264.8   max 286.5   skew 64.5
+    BOUND virus: cells 16.18 mW, at most 17.20 mW, PASS
+    BOUND mixed: cells 14.70 mW, at most 15.55 mW, PASS
+    earliest ring_out_data[9] 262.4 ps, latest ring_out_data[67] 281.1 ps, spread 18.7 ps (bound 100.0 ps)
+
+Run ``respin4-record``, the whole sign-off with ``--record``::
+
+    PASS  goals        10 of 10 items passed
+    SIGNOFF PASS rlu_slice: 30 passed; not applicable: frozen, antenna, levels, record
+
 Trials
 ------
 
