@@ -835,13 +835,14 @@ the 16 inverted bits (the register's ``QN``), a NAND4 joins them, and an OAI22
 takes that NAND4, the inverted bit 1 and the leaf flag (true polarity, from an
 INVx2), with its last input on the tie, and drives the inverted fill enable.
 
-``make spare-budget`` (``scripts/spare_budget.py``) times this path at SS from
-the kit's Liberty tables, on the worst arc and edge of each gate. Every wire is
-one group spacing of Manhattan distance on M2 or M3 at the kit's layer RC,
-counted as a lumped load on its driver with an Elmore delay to its end. The
-path starts at the result bits as ECO 1 found them (451 ps) and ends at the
-input of the fill logic. The added delay is counted from the leaf flag's
-arrival (417 ps), since the join takes the flag's place on the fill path.
+The plan was sized for release 2.0 with a delay model of this path at SS (run
+``spare-budget``), on the worst arc and edge of each gate in the kit's Liberty
+tables. Every wire was one group spacing of Manhattan distance on M2 or M3 at
+the kit's layer RC, counted as a lumped load on its driver with an Elmore
+delay to its end. The path started at the result bits as ECO 1 found them in
+release 1.0 (451 ps) and ended at the input of the fill logic. The added delay
+was counted from the leaf flag's arrival (417 ps), since the join takes the
+flag's place on the fill path.
 
 .. list-table::
    :header-rows: 1
@@ -891,36 +892,83 @@ arrival (417 ps), since the join takes the flag's place on the fill path.
      - -320
 
 Only SLVT gates fit the best place's 201 ps, so the spare gates are SLVT. The
-compare also holds about 11 ps for the result bits' own larger load and 4 ps
+compare also held about 11 ps for the result bits' own larger load and 4 ps
 of wire to the fill logic. ECO 1 as made lost 143.1 ps of the fill path's
 slack for a compare of 136.8 ps (run ``release-1.1``), 28 ps less than the
-count above, and counted that way the SLVT plan leaves about 30 ps. The model
-comes within about 5% of ECO 1's metal trial given that trial's net loads (599
-against 631 ps) and is 15 ps high on ECO 1 as made. With one 17 um hop a level
-it gives 483 ps for the trial, since the trial's nets reached 8 fF where one
-hop gives 3.5 fF, so the plan's margin rests on each level's two or three
+count above, and counted that way the SLVT plan left about 30 ps. The model
+came within about 5% of ECO 1's metal trial given that trial's net loads (599
+against 631 ps) and was 15 ps high on ECO 1 as made. With one 17 um hop a
+level it gave 483 ps for the trial, since the trial's nets reached 8 fF where
+one hop gives 3.5 fF, so the plan's margin rests on each level's two or three
 loads standing one group spacing apart. The extra groups of the dense area
 stand 15.8 um from their neighbours in a straight line but 22.25 um by route,
 so they shorten the way from the logic to a group and not the hops of the
 compare.
 
+From release 3.1 this model is retired, and ``make check-eco-reserve`` alone
+holds the classes' reserve. The model's start and end figures were release
+1.0's, typed in. Fed from a layout instead, it would take the slack before the
+ECO from the same timing run as the check, as the required time at the leaf
+flag's load toward the fill less the latest arrival of the class's start bits.
+On release 3.0's layout (run ``respin4``) that gives 414.6, 423.0 and 401.5 ps
+against the check's 411.7, 393.0 and 375.2 ps from the leaf flag, the result
+bits and the key bits, 0.7%, 7.6% and 7.0% high. Neither figure holds the
+compare, so they would agree as well for any compare delay, and the compare's
+delay is all that the model predicts. It is measured only on a routed change.
+
+Two trial changes on release 3.0's layout (runs ``eco1-trial`` and
+``eco2-trial``) built each class's compare on the spares with the ECO stage
+and routed it. Their worst setup slack at SS through the fill logic's pin,
+beside the check's slack less each class's cost:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - class and start
+     - check's slack less the class's cost (ps)
+     - routed trial (ps)
+     - groups used
+   * - ECO 1 from the result bits
+     - 393.0 - 200 = 193.0
+     - 200.1
+     - 6
+   * - ECO 1 from the leaf flag
+     - 411.7 - 200 = 211.7
+     - 200.1 on the fill path, 297.6 from the flag
+     - 6
+   * - ECO 2 from the key bits
+     - 375.2 - 305 = 70.2
+     - 236.7
+     - 5
+
+ECO 1's trial took 211.6 ps from the leaf flag's path, 11.6 ps more than the
+200 ps that the check counts for the class. The result bits are spread over
+71 um (x from 66 to 137 um), so its compare took spares from six groups with
+nets of up to 45.6 um, where the plan counts two groups. The fill path still
+kept 200.1 ps.
+
 ECO 2 of release 2.1 used the spares for an 8-bit compare of the destination's
-first byte. ``make eco2-budget`` runs the same model on the gates that the ECO
-stage chose, before routing, from a description that the stage writes of each
-net: its driver, its pins before the change, the pins that the change put on
-it and its load on the start layout's extraction. The first form of the model
-hung a straight wire from the driver to each new pin on top of the net's
-measured load. It gave 439.7 ps from the clock edge to the fill logic's pin
-where the routed path took 393.8 ps (run ``eco2``), 11.7% high, most of it at
-the start register, whose net it loaded with 21.1 fF against 16.1 fF routed. The
-router rebuilds such a net as one tree over its old and new pins, so the model
-now takes a rectilinear spanning tree over all of a net's pins (x on M2, y on
-M3), adds to the measured load only the tree's growth over the old pins and
-the new pins' capacitance, and gives each pin the Elmore delay of its path in
-the tree. It then predicts 409.1 ps, 3.9% high. What remains is mostly a net
+first byte. The ECO stage writes a description of each net of a change: its
+driver, its pins before the change, the pins that the change put on it and
+its load on the start layout's extraction. ``scripts/spare_budget.py`` times
+the gates that the stage chose from it at SS, before routing (``eco_budget``
+in the ECO make file). The first form of this prediction hung a straight wire
+from the driver to each new pin on top of the net's measured load. It gave
+439.7 ps from the clock edge to the fill logic's pin where the routed path
+took 393.8 ps (run ``eco2``), 11.7% high, most of it at the start register,
+whose net it loaded with 21.1 fF against 16.1 fF routed. The router rebuilds
+such a net as one tree over its old and new pins, so the prediction now takes
+a rectilinear spanning tree over all of a net's pins (x on M2, y on M3), adds
+to the measured load only the tree's growth over the old pins and the new
+pins' capacitance, and gives each pin the Elmore delay of its path in the
+tree. It then predicted 409.1 ps, 3.9% high. What remains is mostly a net
 that the router rebuilt shorter than its old detour, which the measured load
-still holds. The plan's cases above, which have no existing net, read the same
-in both forms.
+still holds. On release 3.0's layout it gave 275.6 ps against 268.3 ps routed
+in run ``eco2-trial`` (2.7% high) and 277.7 ps against 306.6 ps in run
+``eco1-trial`` (9.4% low). Most of the second miss is the first level's
+longest net (42.5 um), which the router built to 12.0 fF against the tree's
+9.0 fF.
 
 Floorplan
 ---------

@@ -42,12 +42,23 @@ define eco_paths
 	cat $(3)/start_SS.rpt $(3)/eco_SS.rpt $(3)/start_FF.rpt $(3)/eco_FF.rpt
 endef
 
-# The spare budget's model must stop on an ECO description that it cannot read.
+# Arrival at SS through the logic that the change chose, from the stage's description of its
+# nets, before routing. eco_paths measures the same pins on the routed layout.
+# $(call eco_budget,RESULTS_FOLDER,REPORT)
+define eco_budget
+	@mkdir -p $(dir $(2))
+	python3 scripts/spare_budget.py $(1)/budget.tsv > $(2)
+	tail -n 12 $(2)
+endef
+
+# The prediction must stop on an ECO description that it cannot read.
+SPARE_BUDGET_DIR := $(BUILD)/checks/spare_budget
+CLEAN_PATHS += $(SPARE_BUDGET_DIR)
 TEST_CHECKS += spare-budget-eco-bad
 
 spare-budget-eco-bad:
 	@mkdir -p $(SPARE_BUDGET_DIR)
-	@python3 scripts/spare_budget.py --eco tests/cases/spare_budget_eco_bad.tsv > $(SPARE_BUDGET_DIR)/eco_bad.log 2>&1; \
+	@python3 scripts/spare_budget.py tests/cases/spare_budget_eco_bad.tsv > $(SPARE_BUDGET_DIR)/eco_bad.log 2>&1; \
 	status=$$?; if [ $$status -ne 1 ]; then echo "spare-budget-eco-bad: exit $$status, expected 1" >&2; exit 1; fi
 	$(call expect_failure,spare-budget-eco-bad,$(SPARE_BUDGET_DIR)/eco_bad.log,cell NAND3x9_ASAP7_75t_SL is not in)
 

@@ -61,29 +61,6 @@ worst-paths:
 
 .PHONY: hold-buffers hold-buffers-bad worst-paths
 
-# SPARE BUDGET
-# Delay at SS of the reserved-code compare on the planned spare cells, from the kit's Liberty
-# and wire RC. The bad run names a cell that the library does not hold.
-SPARE_BUDGET_DIR := $(BUILD)/checks/spare_budget
-CLEAN_PATHS += $(SPARE_BUDGET_DIR)
-TEST_CHECKS += spare-budget-bad
-
-spare-budget:
-	@mkdir -p $(SPARE_BUDGET_DIR)
-	python3 scripts/spare_budget.py > $(SPARE_BUDGET_DIR)/spare_budget.rpt
-	cat $(SPARE_BUDGET_DIR)/spare_budget.rpt
-
-spare-budget-bad:
-	@mkdir -p $(SPARE_BUDGET_DIR)
-	@python3 scripts/spare_budget.py --replace NOR4xp75_ASAP7_75t_SL=NOR4x9_ASAP7_75t_SL \
-	  > $(SPARE_BUDGET_DIR)/bad.rpt 2> $(SPARE_BUDGET_DIR)/bad.log; status=$$?; \
-	if [ $$status -ne 1 ]; then echo "spare-budget-bad: exit $$status, expected 1" >&2; exit 1; fi
-	@grep -q "cell NOR4x9_ASAP7_75t_SL is not in the SLVT SS libraries" $(SPARE_BUDGET_DIR)/bad.log \
-	  || { echo "spare-budget-bad: the missing cell was not reported" >&2; exit 1; }
-	@echo "spare-budget-bad: the missing cell fails as expected"
-
-.PHONY: spare-budget spare-budget-bad
-
 # MIXED STREAM'S HIT SHARE
 # The share of the mixed stream's keys that hit at the cache's lookup stage, from a copy of the
 # bench with a counter (the bench itself counts repeats, not hits). A report, not a goal.

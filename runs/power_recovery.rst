@@ -346,8 +346,57 @@ class would no longer fit. The layout's own constraints now keep 330 ps on
 every path from the completion registers, and ``make check-eco-reserve``
 holds the slack at SS against each class's cost: 411.7 ps from the leaf
 flag, 393.0 ps from the result bits and 375.2 ps from the key bits (run
-``respin4``). The spare budget's delay model (``make spare-budget``) still
-reads release 1.0's fill-path figures and was not run on the new placement.
+``respin4``).
+
+The spare plan's delay model (``make spare-budget``) read release 1.0's
+fill-path figures and was not run on this placement. It is retired rather
+than fed from the layout, since the one figure that it could set beside the
+check, the slack before the ECO, would come from the same timing run (Spare
+cells in the specification). Two trial changes on a copy of this layout
+measured instead what the check stands for. Run ``eco2-trial`` took release
+2.1's ECO 2 change script (commit ab441ce) through the ECO stage, and run
+``eco1-trial`` a change script of the plan's ECO 1 compare: four NOR4 on the
+result bits' ``QN``, a NAND4, and an OAI22 of that, bit 1's ``QN`` and the
+leaf flag, driving the flag's one load toward the fill (``_29001_/A``). Both
+rules are in the RTL, so each trial adds a term that the fill enable already
+holds. Each routed in about 10 seconds with no router violation, and
+``eco_paths`` timed it at SS on the flow's extraction with the sign-off's
+functional constraints. The lines are the start layout's, ``eco1-trial``'s
+and ``eco2-trial``'s::
+
+    SS max through _29001_/A slack_ps 411.7 from u_threads.done_leaf$_DFF_P_/QN to u_sweeper.u_visited_gate.u_icg/ENA
+    SS max through _29001_/A slack_ps 200.1 from u_threads.done_result[15]$_DFF_P_/QN to u_sweeper.u_visited_gate.u_icg/ENA
+    SS max through _29001_/A slack_ps 236.7 from u_threads.fill_key[30]$_DFF_P_/QN to u_sweeper.u_visited_gate.u_icg/ENA
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 16 18
+
+   * - run
+     - clock edge to ``_29001_/A``, predicted before routing (ps)
+     - routed (ps)
+     - error
+     - slack left (ps)
+   * - eco1-trial
+     - 277.7
+     - 306.6
+     - -9.4%
+     - 200.1
+   * - eco2-trial
+     - 275.6
+     - 268.3
+     - +2.7%
+     - 236.7
+
+The check counts on 193.0 ps left from the result bits and 70.2 ps from the
+key bits, so both trials left more. From the leaf flag it counts on 211.7 ps,
+and ECO 1's trial left 200.1 ps on the fill path. Its compare spread over six
+groups, since the result bits lie across 71 um, and its first level's longest
+net (42.5 um) routed to 12.0 fF against the 9.0 fF predicted, which is most
+of the prediction's miss. The ECO stage's own checks passed on both, with
+hold at +10.2 ps at FF. Not run on the trials: ``eco_paths`` at FF,
+equivalence and the sign-off. The change scripts are not kept in the
+repository.
 
 Reserving the slack moved the layout, and the new bus input tap's long wire
 read 20 ps slower at FF on global routes than on extracted wires. Hold repair

@@ -895,6 +895,28 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - -
 
+   * - eco1-trial
+     - uncommitted, on 1f9e63a
+     - a trial of ECO 1's class on respin4's routed layout, not kept: the plan's reserved-code compare built on six spare groups by the ECO stage and routed, 306.6 ps from the clock edge to the fill logic's pin against 277.7 predicted before routing, 200.1 ps of setup slack left through it (411.7 before); with eco2-trial it retired the spare plan's delay model
+     - +54.5 (flow)
+     - 0
+     - +10.2 (flow)
+     - -
+     - 0
+     - 24,439 core
+     - 38,645
+
+   * - eco2-trial
+     - uncommitted, on 1f9e63a
+     - a trial of ECO 2's class on respin4's routed layout, not kept: release 2.1's change script (commit ab441ce) on five spare groups, routed, 268.3 ps from the clock edge to the fill logic's pin against 275.6 predicted before routing, 236.7 ps of setup slack left through it (411.7 before)
+     - +54.5 (flow)
+     - 0
+     - +10.2 (flow)
+     - -
+     - 0
+     - 24,439 core
+     - 38,645
+
 Records
 -------
 

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Delay at SS of the reserved-code compare built from spare cells, against the fill enable's slack,
-or of the logic that a metal ECO chose, before it is routed."""
+"""Delay at SS of the logic that a metal ECO chose from the spare cells, before it is routed."""
 
 import argparse
 import gzip
@@ -12,28 +11,6 @@ from pathlib import Path
 
 LIBRARY_GROUPS = ("SEQ", "INVBUF", "SIMPLE", "AO", "OA")
 THRESHOLDS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
-
-# The plan's compare takes these gates of a group, by their names without the threshold
-PLAN_GATES = ("NOR4xp75", "NAND4xp75", "OAI22x1")
-
-# From the run record "ECO 1: no fill for a reserved-code leaf", section Metal alone: the
-# trial's path from done_result[17] at the completion register's outputs, and the fill
-# enable's slack in release 1.0.
-RESULT_ARRIVAL_PS = 451.25
-RESULT_SLEW_PS = 161.54
-RESULT_FANOUT_FF = 10.31
-LEAF_ARRIVAL_PS = 417.0
-FILL_SLACK_PS = 201.0
-FILL_INPUT_FF = 3.06                             # the last net of the record, pin and short wire
-RECORD_LOADS_FF = (4.11, 8.06, 4.37, 7.32, 3.06)
-RECORD_INCREMENTS_PS = (134.93, 148.30, 155.59, 111.50, 80.62)
-
-# The same record, section Paths through the fill enable: the compare as made, from
-# done_result[6], and the fill path's slack before and after.
-MADE_START_PS = 451.4
-MADE_COMPARE_PS = 136.8
-MADE_SLACK_PS = (221.6, 78.5)
-MADE_INCREMENTS_PS = (60.7, 49.4, 26.7)
 
 # Slews are 10 to 90%, so a single pole adds ln 9 times its Elmore constant.
 SLEW_PER_ELMORE = math.log(9.0)
@@ -51,13 +28,6 @@ def tcl_setting(text, name):
     return match.group(1)
 
 
-def tcl_list_setting(text, name):
-    match = re.search(rf"^set\s+{name}\s+\{{([^}}]*)\}}", text, re.M)
-    if not match:
-        raise BudgetError(f"no list setting {name} in the flow settings")
-    return match.group(1).split()
-
-
 def layer_rc(path):
     try:
         text = path.read_text()
@@ -71,21 +41,6 @@ def layer_rc(path):
         if layer not in layers:
             raise BudgetError(f"no resistance and capacitance of {layer} in {path}")
     return layers
-
-
-def lef_widths(paths, masters):
-    widths = {}
-    for path in paths:
-        try:
-            text = path.read_text()
-        except OSError as error:
-            raise BudgetError(f"LEF: {error}")
-        for name, width in re.findall(r"^MACRO\s+(\S+)\s.*?^\s*SIZE\s+([\d.]+)\s+BY", text, re.M | re.S):
-            widths.setdefault(name, float(width))
-    missing = [master for master in masters if master not in widths]
-    if missing:
-        raise BudgetError(f"no LEF size for {', '.join(missing)}")
-    return [widths[master] for master in masters]
 
 
 # LIBERTY
@@ -270,12 +225,6 @@ class Cell:
             raise BudgetError(f"pin {self.master}/{pin_name} has no capacitance")
         return max(values)
 
-    def inputs(self, output):
-        names = sorted({arc.related for arc in self.arcs(output)})
-        if not names:
-            raise BudgetError(f"cell {self.master} has no timing arc to {output}")
-        return names
-
     def arcs(self, output, kinds=("combinational",)):
         pin = self.pins.get(output)
         if pin is None:
@@ -299,9 +248,8 @@ class Cell:
 
 # WIRES
 class Wire:
-    def __init__(self, segments, rc, label):
+    def __init__(self, segments, rc):
         self.segments = segments                 # (layer, um), from the driver
-        self.label = label
         for layer, _ in segments:
             if layer not in rc:
                 raise BudgetError(f"no resistance and capacitance of {layer}")
@@ -322,6 +270,13 @@ class Wire:
             downstream -= piece
             delay += resistance * length * (piece / 2.0 + downstream)
         return delay
+
+
+# A hop of x on M2 and y on M3
+def hop(rc, spacing):
+    dx, dy = spacing
+    segments = [(layer, length) for layer, length in (("M2", dx), ("M3", dy)) if length > 0]
+    return Wire(segments, rc)
 
 
 # TIMING
@@ -370,115 +325,12 @@ def delayed(edges, delay):
             for out, edge in edges.items()}
 
 
-def through_wire(edges, wire, sink_ff):
-    if wire is None:
-        return edges, 0.0
-    delay = wire.elmore(sink_ff)
-    return delayed(edges, delay), delay
-
-
 def later(first, second):
     """The later arrival and the larger slew of each output edge, first None for none yet."""
     if first is None:
         return second
     return {out: Edge(max(first[out].arrival, second[out].arrival), max(first[out].slew, second[out].slew))
             for out in ("rise", "fall")}
-
-
-def worst(edges):
-    return max(edges.values(), key=lambda edge: edge.arrival)
-
-
-def result_register(library, master, load, slew_ps=None):
-    """Both edges of the result bit's QN for a load, placed so that the rising edge at the
-    record's fanout arrives as recorded. The record gives no clock slew, so every slew of the
-    table is tried and the latest result kept."""
-    cell = library.cell(master)
-    arcs = cell.arcs("QN", kinds=("rising_edge",))
-    if not arcs:
-        raise BudgetError(f"cell {master} has no rising_edge arc to QN")
-    best = None
-    for arc in arcs:
-        for clock_slew in arc.tables["cell_rise"].rows:
-            clock = RESULT_ARRIVAL_PS - arc.tables["cell_rise"](clock_slew, RESULT_FANOUT_FF)
-            edges = {out: Edge(clock + arc.tables[f"cell_{out}"](clock_slew, load),
-                               arc.tables[f"{out}_transition"](clock_slew, load)) for out in ("rise", "fall")}
-            best = later(best, edges)
-    if slew_ps is not None:
-        best["rise"] = Edge(best["rise"].arrival, slew_ps)
-    return best
-
-
-class Level:
-    def __init__(self, master, output, wire, label):
-        self.master = master
-        self.output = output
-        self.wire = wire                         # from the previous level's output to this one
-        self.label = label
-
-
-def run_case(library, levels, end_wire, end_ff, base_fanout, fixed_loads=None, record_slew=None):
-    cells = [library.cell(level.master) for level in levels]
-    pins = [max(cell.capacitance(pin) for pin in cell.inputs(level.output)) for cell, level in zip(cells, levels)]
-    rows = []
-
-    def load_of(index):
-        if fixed_loads is not None:
-            return fixed_loads[index]
-        if index + 1 < len(levels):
-            wire = levels[index + 1].wire
-            return pins[index + 1] + (wire.capacitance() if wire else 0.0)
-        return end_ff + (end_wire.capacitance() if end_wire else 0.0)
-
-    if fixed_loads is not None:
-        start_load = RESULT_FANOUT_FF
-    else:
-        start_load = base_fanout + pins[0] + (levels[0].wire.capacitance() if levels[0].wire else 0.0)
-    edges = result_register(library, "SDFHx1_ASAP7_75t_R", start_load, record_slew)
-    rows.append(("result bit QN", "SDFHx1_ASAP7_75t_R", 0.0, start_load, None, None, worst(edges)))
-    for index, (cell, level) in enumerate(zip(cells, levels)):
-        wire = None if fixed_loads is not None else level.wire
-        arriving, wire_ps = through_wire(edges, wire, pins[index])
-        load = load_of(index)
-        edges = gate(cell, level.output, arriving, load)
-        gate_ps = worst(edges).arrival - worst(arriving).arrival
-        rows.append((level.label, level.master, wire.length() if wire else 0.0, load, wire_ps, gate_ps, worst(edges)))
-    end_edges, end_ps = through_wire(edges, None if fixed_loads is not None else end_wire, end_ff)
-    return rows, worst(edges), worst(end_edges), end_ps
-
-
-# STRUCTURES
-def hop(rc, spacing):
-    dx, dy = spacing
-    segments = [(layer, length) for layer, length in (("M2", dx), ("M3", dy)) if length > 0]
-    return Wire(segments, rc, " + ".join(f"{length:g} um {layer}" for layer, length in segments))
-
-
-def plan_levels(rc, spacing, local, masters):
-    first, second, join = masters
-    return [
-        Level(first, "Y", hop(rc, spacing), "four inverted bits"),
-        Level(second, "Y", hop(rc, spacing), "sixteen bits, inverted"),
-        Level(join, "Y", Wire([("M2", local)], rc, f"{local:.1f} um M2"), "fill enable, inverted"),
-    ]
-
-
-def metal_levels(rc, spacing):
-    return [
-        Level("NOR2xp33_ASAP7_75t_R", "Y", hop(rc, spacing), "two bits"),
-        Level("NAND2xp5_ASAP7_75t_R", "Y", hop(rc, spacing), "four bits, inverted"),
-        Level("NOR2xp33_ASAP7_75t_R", "Y", hop(rc, spacing), "eight bits"),
-        Level("AO22x1_ASAP7_75t_R", "Y", hop(rc, spacing), "nine bits"),
-        Level("AO22x1_ASAP7_75t_R", "Y", hop(rc, spacing), "leaf flag, inverted"),
-    ]
-
-
-def made_levels(rc):
-    return [
-        Level("OR4x2_ASAP7_75t_SL", "Y", Wire([("M2", 4.6)], rc, "4.6 um M2"), "four bits"),
-        Level("OR4x2_ASAP7_75t_SL", "Y", Wire([("M2", 6.8)], rc, "6.8 um M2"), "no reserved code"),
-        Level("NAND2x1_ASAP7_75t_SL", "Y", Wire([("M2", 14.7)], rc, "14.7 um M2"), "fill enable, inverted"),
-    ]
 
 
 # ECO LOGIC
@@ -851,165 +703,20 @@ def eco_report(path, library, rc, corner):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("eco", type=Path, metavar="FILE",
+                        help="the ECO stage's description of the nets of its change (budget.tsv)")
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     parser.add_argument("--platform", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms" / "asap7")
-    parser.add_argument("--replace", action="append", default=[], metavar="OLD=NEW",
-                        help="use cell NEW wherever the plan names OLD")
-    parser.add_argument("--eco", type=Path, metavar="FILE",
-                        help="predict the end pins' arrival through the ECO logic that FILE describes, "
-                             "in place of the plan's cases")
     args = parser.parse_args()
 
     try:
-        settings = args.settings.read_text()
-        corner = tcl_setting(settings, "timing_corner")
-        site_width = float(tcl_setting(settings, "site_width"))
-        place_pad = int(tcl_setting(settings, "place_pad"))
+        corner = tcl_setting(args.settings.read_text(), "timing_corner")
         rc = layer_rc(args.platform / "setRC.tcl")
-        library = Library(args.platform, corner)
-        if args.eco is not None:
-            if args.replace:
-                raise BudgetError("--replace changes the plan's cases, which --eco does not print")
-            return eco_report(args.eco, library, rc, corner)
-
-        replace = {}
-        for item in args.replace:
-            old, sep, new = item.partition("=")
-            if not sep or not old or not new:
-                raise BudgetError(f"--replace takes OLD=NEW, not '{item}'")
-            replace[old] = new
-
-        gates = tcl_list_setting(settings, "spare_gates")
-        group = [replace.get(master, master) for master in gates[1::2]]
-        group += [tcl_setting(settings, "spare_tie"), tcl_setting(settings, "spare_flop")]
-        unused = sorted(set(replace) - set(gates[1::2]))
-        if unused:
-            raise BudgetError(f"--replace names no cell of the plan: {', '.join(unused)}")
-        for master in group:
-            library.cell(master)
-
-        def planned(base):
-            for master in group:
-                if master.split("_ASAP7_75t_")[0] == base:
-                    return master
-            raise BudgetError(f"the spare group holds no {base}")
-
-        lefs = [args.platform / "lef" / f"asap7sc7p5t_28_{suffix}_1x_220121a.lef" for suffix in THRESHOLDS]
-        # Within a group the wire is taken as the group's cells laid end to end in one row.
-        local = sum(lef_widths(lefs, group)) + 2 * place_pad * site_width * len(group)
-
-        # The record's fanout holds ECO 1's spare input and its wire. Both are taken off here,
-        # at one old hop, and each case adds its own first level and hop.
-        old_hop = (17.0, 0.0)
-        old_first = library.cell("NOR2xp33_ASAP7_75t_R")
-        base_fanout = (RESULT_FANOUT_FF - max(old_first.capacitance(pin) for pin in old_first.inputs("Y"))
-                       - hop(rc, old_hop).capacitance())
-
-        plan = tuple(planned(base) for base in PLAN_GATES)
-        other_join = (plan[0], plan[1], planned("AOI22x1"))
-
-        def threshold(names, suffix):
-            return tuple(re.sub(r"_75t_[A-Z]+$", f"_75t_{suffix}", name) for name in names)
-
-        lvt = threshold(plan, "L")
-        rvt = threshold(plan, "R")
-        smallest = threshold(("NOR4xp25_ASAP7_75t_L", "NAND4xp25_ASAP7_75t_L", "OAI22xp33_ASAP7_75t_L"),
-                             plan[0].rsplit("_", 1)[1])
-        pitch = (19.9, 24.6)
-        dense = (pitch[0] / 2, pitch[1] / 2)
-        across = (pitch[0], 0.0)
-        down = (0.0, pitch[1])
-        cases = [
-            ("plan, dense", dense, plan_levels(rc, dense, local, plan)),
-            ("plan, base grid", across, plan_levels(rc, across, local, plan)),
-            ("plan, base grid", down, plan_levels(rc, down, local, plan)),
-            ("plan, AOI22 join", down, plan_levels(rc, down, local, other_join)),
-            ("plan in LVT", down, plan_levels(rc, down, local, lvt)),
-            ("plan in RVT", down, plan_levels(rc, down, local, rvt)),
-            ("plan, smallest sizes", down, plan_levels(rc, down, local, smallest)),
-            ("ECO 1 metal, model", old_hop, metal_levels(rc, old_hop)),
-        ]
-
-        print(f"Spare compare at {corner}, gates from the kit's {corner} Liberty")
-        for layer in ("M2", "M3"):
-            print(f"  {layer}: {rc[layer][0] * 1000:.2f} ohm/um, {rc[layer][1]:.4f} fF/um (kit setRC.tcl)")
-        print(f"  group row {local:.2f} um: {len(group)} cells with {place_pad} pad site each side")
-        print(f"  result bit QN: {RESULT_FANOUT_FF} fF rising at {RESULT_ARRIVAL_PS} ps in ECO 1, "
-              f"{base_fanout:.2f} fF without its spare input")
-        print(f"  leaf flag at {LEAF_ARRIVAL_PS} ps, fill enable slack {FILL_SLACK_PS} ps, "
-              f"fill enable input {FILL_INPUT_FF} fF")
-        print()
-
-        summary = []
-        for name, offset, levels in cases:
-            end_wire = hop(rc, offset)
-            spacing = f"{math.hypot(*offset):.1f} um"
-            rows, last, end, end_ps = run_case(library, levels, end_wire, FILL_INPUT_FF, base_fanout)
-            print(f"{name}, groups {spacing} apart, hop {levels[0].wire.label}")
-            print(f"  {'level':<24} {'cell':<22} {'wire um':>7} {'load fF':>7} {'wire ps':>7} "
-                  f"{'gate ps':>7} {'slew ps':>7} {'at ps':>7}")
-            for label, master, length, load, wire_ps, gate_ps, edge in rows:
-                wire_text = f"{wire_ps:7.1f}" if wire_ps is not None else f"{'':>7}"
-                gate_text = f"{gate_ps:7.1f}" if gate_ps is not None else f"{'':>7}"
-                print(f"  {label:<24} {master:<22} {length:7.1f} {load:7.2f} {wire_text} {gate_text} "
-                      f"{edge.slew:7.1f} {edge.arrival:7.1f}")
-            print(f"  {'fill enable input':<24} {'':<22} {end_wire.length():7.1f} {FILL_INPUT_FF:7.2f} "
-                  f"{end_ps:7.1f} {'':>7} {end.slew:7.1f} {end.arrival:7.1f}")
-            print()
-            summary.append((name, spacing, rows, end, end_ps))
-
-        made, _, _, _ = run_case(library, made_levels(rc), Wire([("M2", 16.1)], rc, "16.1 um M2"), FILL_INPUT_FF,
-                                 base_fanout)
-        checked, _, _, _ = run_case(library, metal_levels(rc, old_hop), None, FILL_INPUT_FF, base_fanout,
-                                    fixed_loads=RECORD_LOADS_FF, record_slew=RESULT_SLEW_PS)
+        return eco_report(args.eco, Library(args.platform, corner), rc, corner)
     except (OSError, BudgetError) as error:
         print(f"spare budget: {error}", file=sys.stderr)
         return 1
-
-    print("ECO 1 metal with the record's net loads (lumped, no wire delay), against the layout")
-    print(f"  {'level':<24} {'cell':<22} {'load fF':>7} {'model ps':>8} {'layout ps':>9} {'error ps':>8}")
-    for (label, master, _, load, _, gate_ps, _), measured in zip(checked[1:], RECORD_INCREMENTS_PS):
-        print(f"  {label:<24} {master:<22} {load:7.2f} {gate_ps:8.1f} {measured:9.1f} {gate_ps - measured:+8.1f}")
-    total_model = checked[-1][6].arrival - RESULT_ARRIVAL_PS
-    total_layout = sum(RECORD_INCREMENTS_PS)
-    print(f"  {'five levels':<24} {'':<22} {'':>7} {total_model:8.1f} {total_layout:9.1f} "
-          f"{total_model - total_layout:+8.1f}")
-    print()
-
-    print("ECO 1 as made (added SLVT cells, the record's distances), against the layout")
-    print(f"  {'level':<24} {'cell':<22} {'load fF':>7} {'model ps':>8} {'layout ps':>9} {'error ps':>8}")
-    for (label, master, _, load, wire_ps, gate_ps, _), measured in zip(made[1:], MADE_INCREMENTS_PS):
-        print(f"  {label:<24} {master:<22} {load:7.2f} {wire_ps + gate_ps:8.1f} {measured:9.1f} "
-              f"{wire_ps + gate_ps - measured:+8.1f}")
-    total_model = made[-1][6].arrival - made[0][6].arrival
-    print(f"  {'three levels':<24} {'':<22} {'':>7} {total_model:8.1f} {MADE_COMPARE_PS:9.1f} "
-          f"{total_model - MADE_COMPARE_PS:+8.1f}")
-    counted = MADE_START_PS + MADE_COMPARE_PS - LEAF_ARRIVAL_PS
-    print(f"  counted from the leaf flag it adds {counted:.1f} ps to the fill path, "
-          f"which lost {MADE_SLACK_PS[0] - MADE_SLACK_PS[1]:.1f} ps of slack")
-    print()
-
-    # ECO 1 as made lost its compare's delay plus this much of the fill path's slack.
-    made_extra = MADE_SLACK_PS[0] - MADE_SLACK_PS[1] - MADE_COMPARE_PS
-    print("Summary: levels from the result bits' recorded QN, the compare to the fill enable's input, and")
-    print(f"what it adds to the fill path against {FILL_SLACK_PS:g} ps: counted from the leaf flag at "
-          f"{LEAF_ARRIVAL_PS:g} ps, and as ECO 1's loss (compare {made_extra:+.1f} ps)")
-    print(f"  {'case':<22} {'spacing':>8} {'QN ps':>6} {'levels ps':<20} {'wire ps':>7} {'compare ps':>10} "
-          f"{'added ps':>8} {'left ps':>7} {'as ECO 1':>8}")
-    for name, spacing, rows, end, end_ps in summary:
-        start = rows[0][6].arrival - RESULT_ARRIVAL_PS
-        per_level = " ".join(f"{row[4] + row[5]:.0f}" for row in rows[1:])
-        compare = end.arrival - RESULT_ARRIVAL_PS
-        added = end.arrival - LEAF_ARRIVAL_PS
-        print(f"  {name:<22} {spacing:>8} {start:+6.1f} {per_level:<20} {end_ps:7.1f} {compare:10.1f} "
-              f"{added:8.1f} {FILL_SLACK_PS - added:+7.1f} {FILL_SLACK_PS - compare - made_extra:+8.1f}")
-        if name.startswith("ECO 1"):
-            four = rows[4][6].arrival - RESULT_ARRIVAL_PS
-            five = rows[5][6].arrival - RESULT_ARRIVAL_PS
-            print(f"  {'':<22} {'':>8} {'':>6} after four and five levels: model {four:.1f} and {five:.1f}, "
-                  f"layout {sum(RECORD_INCREMENTS_PS[:4]):.1f} and {sum(RECORD_INCREMENTS_PS):.1f}")
-    return 0
 
 
 if __name__ == "__main__":
