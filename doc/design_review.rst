@@ -338,8 +338,10 @@ cases. The first is the reason for the change.
        so that a compare of this class fits on two neighbouring groups
        (Spare cells in the specification).
      - ``make eco1-metal`` in release 1.1's commit, with the paths in
-       ``runs/eco1.rst``. ``make spare-budget`` (a delay model, not a layout
-       run) and the floorplan check's group count per band.
+       ``runs/eco1.rst``. The floorplan check's group count per band, and
+       ``make check-eco-reserve`` on each layout. The delay model that sized
+       the plan was retired in release 3.1 for routed trials of both classes
+       (runs ``eco1-trial`` and ``eco2-trial``).
    * - R29
      - An ECO that moves every load of a register's output also moves the
        register's own enable feedback, and so changes its next state.

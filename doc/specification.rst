@@ -946,7 +946,7 @@ ECO 1's trial took 211.6 ps from the leaf flag's path, 11.6 ps more than the
 200 ps that the check counts for the class. The result bits are spread over
 71 um (x from 66 to 137 um), so its compare took spares from six groups with
 nets of up to 45.6 um, where the plan counts two groups. The fill path still
-kept 200.1 ps.
+kept 200.1 ps. From release 3.1 the check counts 212 ps for ECO 1's class.
 
 ECO 2 of release 2.1 used the spares for an 8-bit compare of the destination's
 first byte. The ECO stage writes a description of each net of a change: its

@@ -82,10 +82,10 @@ hit-share:
 # SPARE PLAN SLACK
 # The spare plan's metal ECO classes join the fill enable, so the paths from the completion
 # registers must keep their cost in setup slack at SS: ECO 1's reserved-code compare of the
-# result bits (about 200 ps, from the leaf flag as from the result bits) and ECO 2's range
-# compare of the key's first byte (305 ps as made in release 2.1).
+# result bits (212 ps, from the leaf flag as from the result bits, as routed in trial
+# eco1-trial) and ECO 2's range compare of the key's first byte (305 ps as made in release 2.1).
 RESERVE_DIR := $(BUILD)/checks/eco_reserve
-RESERVE_CLASSES := eco1 u_threads.done_leaf* 200 eco1 u_threads.done_result* 200 eco2 u_threads.fill_key* 305
+RESERVE_CLASSES := eco1 u_threads.done_leaf* 212 eco1 u_threads.done_result* 212 eco2 u_threads.fill_key* 305
 RESERVE_RUN = $(FLOW_ENV) RESERVE_LAYOUT=$(FLOW_DIR)/final.odb RESERVE_SPEF=$(HANDOFF_DIR)/rlu_slice.spef \
   $(FLOW_RUN) scripts/eco_reserve.tcl
 CLEAN_PATHS += $(RESERVE_DIR)
