@@ -29,11 +29,14 @@ power-inputs:
 power-rtl-list:
 	$(STAGE) files design.json $(RTL_LIST)
 
-# Access rates over the window of the keys-per-cycle figure of the mixed stream.
+# Access rates over the window of the keys-per-cycle figure of the mixed stream. MIXED_TEST=mixed_3_0
+# takes release 3.0's stream in its place, under the same workload name.
+MIXED_TEST ?= mixed
+
 macro-access-mixed: power-rtl-list
 	@mkdir -p $(ACCESS_DIR)
 	$(SIM_FOURSTATE) --top rlu_macro_access -f $(RTL_LIST) $(MACRO_MODELS) tb/rlu_tb.sv scripts/macro_access.sv \
-	  -I tb -I rtl +test=mixed +window=keys +period_ns=0.943 > $(ACCESS_DIR)/mixed.log 2>&1 \
+	  -I tb -I rtl +test=$(MIXED_TEST) +window=keys +period_ns=0.943 > $(ACCESS_DIR)/mixed.log 2>&1 \
 	  || { tail -20 $(ACCESS_DIR)/mixed.log; exit 1; }
 	@grep -q "^BENCH PASS" $(ACCESS_DIR)/mixed.log || { echo "macro-access-mixed: the mixed run did not pass" >&2; exit 1; }
 	grep "^access" $(ACCESS_DIR)/mixed.log
@@ -42,7 +45,7 @@ macro-access-mixed: power-rtl-list
 # The final netlist runs the test from the start of the window that the RTL run of the
 # access counter found, and stops where the window closes. The run must see the same
 # window, cycle for cycle, or the two would describe different traffic.
-# $(call netlist_activity,TEST,WINDOW,ACCESS_LOG,SAIF)
+# $(call netlist_activity,NAME,WINDOW,ACCESS_LOG,SAIF[,TEST]), where TEST defaults to NAME
 define netlist_activity
 	@mkdir -p $(POWER_DIR)
 	python3 scripts/sim_netlist.py $(POWER_NETLIST) $(POWER_DIR)/rlu_slice.sim.v --physical-cells $(PHYSICAL_CELLS)
@@ -50,7 +53,7 @@ define netlist_activity
 	test -n "$$window" || { echo "power: no window '$(2)' in $(3)" >&2; exit 1; }; \
 	from_ps=$$(echo "$$window" | awk '{ printf "%d", $$5 * 1000 + 0.5 }'); \
 	$(SIM_ACTIVITY_RUN) --top rlu_macro_access $(call sim_parameter,PORTS=0) $(POWER_DIR)/rlu_slice.sim.v \
-	  tb/rlu_tb.sv scripts/macro_access.sv -I tb +test=$(1) +window=$(2) +stop_at_close +period_ns=0.943 \
+	  tb/rlu_tb.sv scripts/macro_access.sv -I tb +test=$(or $(5),$(1)) +window=$(2) +stop_at_close +period_ns=0.943 \
 	  $(call sim_activity,$(POWER_DIR)/$(1).nets.saif,rlu_macro_access.tb.dut,$$from_ps) \
 	  > $(POWER_DIR)/$(1).sim.log 2>&1 || { tail -20 $(POWER_DIR)/$(1).sim.log; exit 1; }; \
 	if grep -E "BENCH FAIL|^ERROR|^FATAL" $(POWER_DIR)/$(1).sim.log; then \
@@ -76,7 +79,7 @@ virus-activity: power-inputs power-rtl-list macro-access
 	$(call instance_power,virus,$(VIRUS_ACTIVITY))
 
 mixed-activity: power-inputs macro-access-mixed
-	$(call netlist_activity,mixed,keys,$(ACCESS_DIR)/mixed.log,$(POWER_DIR)/mixed.saif)
+	$(call netlist_activity,mixed,keys,$(ACCESS_DIR)/mixed.log,$(POWER_DIR)/mixed.saif,$(MIXED_TEST))
 	$(call instance_power,mixed,$(POWER_DIR)/mixed.saif)
 
 # REPORT
@@ -90,7 +93,7 @@ power-rule: virus-activity mixed-activity
 	  --workload virus-netlist $(POWER_DIR)/virus.instances.tsv $(ACCESS_DIR)/virus.log $(POWER_DIR)/virus.power.log \
 	    "make virus-activity, $(VIRUS_ACTIVITY) (+test=virus on the final netlist over the window below)" \
 	  --workload mixed $(POWER_DIR)/mixed.instances.tsv $(ACCESS_DIR)/mixed.log $(POWER_DIR)/mixed.power.log \
-	    "make mixed-activity, $(POWER_DIR)/mixed.saif (+test=mixed on the final netlist over the window below)"
+	    "make mixed-activity, $(POWER_DIR)/mixed.saif (+test=$(MIXED_TEST) on the final netlist over the window below)"
 
 # The rule must refuse an access log with a line that it cannot read, and a power table
 # with a figure that is not a number.
@@ -196,7 +199,7 @@ power-grt: flow-global-route macro-access macro-access-mixed
 power-grt-runs:
 	$(call netlist_activity,virus,virus,$(ACCESS_DIR)/virus.log,$(POWER_DIR)/virus.saif)
 	$(call instance_power,virus,$(POWER_DIR)/virus.saif)
-	$(call netlist_activity,mixed,keys,$(ACCESS_DIR)/mixed.log,$(POWER_DIR)/mixed.saif)
+	$(call netlist_activity,mixed,keys,$(ACCESS_DIR)/mixed.log,$(POWER_DIR)/mixed.saif,$(MIXED_TEST))
 	$(call instance_power,mixed,$(POWER_DIR)/mixed.saif)
 	python3 scripts/power_summary.py --workload virus $(POWER_DIR)/virus.instances.tsv \
 	  --workload mixed $(POWER_DIR)/mixed.instances.tsv --report $(POWER_DIR)/summary.rpt

@@ -62,22 +62,44 @@ worst-paths:
 .PHONY: hold-buffers hold-buffers-bad worst-paths
 
 # MIXED STREAM'S HIT SHARE
-# The share of the mixed stream's keys that hit at the cache's lookup stage, from a copy of the
-# bench with a counter (the bench itself counts repeats, not hits). A report, not a goal.
+# The share of the window's keys that hit at the cache's lookup stage, from a copy of the bench
+# with a counter, since the bench itself may not look inside the slice. The mixed stream must
+# hit 48% to 52%. Release 3.0's stream, kept as +test=mixed_3_0, hits 38.6% and must fail.
 HIT_SHARE_DIR := $(BUILD)/checks/hit_share
+HIT_SHARE_BOUNDS := --min-pct 48 --max-pct 52
 CLEAN_PATHS += $(HIT_SHARE_DIR)
+TEST_CHECKS += check-hit-share check-hit-share-bad
 
-hit-share:
-	@rm -rf $(HIT_SHARE_DIR) && mkdir -p $(HIT_SHARE_DIR)
-	python3 scripts/hit_count_bench.py tb/rlu_tb.sv $(HIT_SHARE_DIR)/rlu_tb.sv
+$(HIT_SHARE_DIR)/rlu_tb.sv: tb/rlu_tb.sv scripts/hit_count_bench.py
+	@mkdir -p $(@D)
+	python3 scripts/hit_count_bench.py tb/rlu_tb.sv $@
+
+# $(call hit_share_run,TEST)
+define hit_share_run
 	$(SIM_BENCH_RUN) $(call sim_top,rlu_tb) rtl/rlu_pkg.sv $$(ls rtl/*.sv | grep -v /rlu_pkg.sv$$) $(MACRO_MODELS) \
-	  $(HIT_SHARE_DIR)/rlu_tb.sv +test=mixed +period_ns=0.943 > $(HIT_SHARE_DIR)/mixed.log 2>&1 \
-	  || { echo "hit-share: the mixed run failed, see $(HIT_SHARE_DIR)/mixed.log" >&2; exit 1; }
-	@grep -q "^BENCH PASS$$" $(HIT_SHARE_DIR)/mixed.log && grep -q "^lookup hits: " $(HIT_SHARE_DIR)/mixed.log \
-	  || { echo "hit-share: no pass or no hit count in $(HIT_SHARE_DIR)/mixed.log" >&2; exit 1; }
-	grep "^lookup hits: " $(HIT_SHARE_DIR)/mixed.log | tee $(HIT_SHARE_DIR)/hits.rpt
+	  $(HIT_SHARE_DIR)/rlu_tb.sv +test=$(1) +period_ns=0.943 > $(HIT_SHARE_DIR)/$(1).log 2>&1 \
+	  || { echo "hit share: the $(1) run failed, see $(HIT_SHARE_DIR)/$(1).log" >&2; exit 1; }
+endef
 
-.PHONY: hit-share
+check-hit-share: $(HIT_SHARE_DIR)/rlu_tb.sv
+	$(call hit_share_run,mixed)
+	python3 scripts/hit_share.py $(HIT_SHARE_DIR)/mixed.log $(HIT_SHARE_BOUNDS) --report $(HIT_SHARE_DIR)/mixed.rpt
+
+check-hit-share-bad: $(HIT_SHARE_DIR)/rlu_tb.sv
+	$(call hit_share_run,mixed_3_0)
+	@if python3 scripts/hit_share.py $(HIT_SHARE_DIR)/mixed_3_0.log $(HIT_SHARE_BOUNDS) \
+	  --report $(HIT_SHARE_DIR)/mixed_3_0.rpt > /dev/null 2> $(HIT_SHARE_DIR)/bad.err; then \
+	  echo "check-hit-share-bad: release 3.0's stream passed the bounds" >&2; exit 1; fi
+	$(call expect_failure,check-hit-share-bad,$(HIT_SHARE_DIR)/bad.err,^hit share [0-9.]+%: .* outside 48 to 52%)
+
+# Both streams' shares, without bounds.
+hit-share: $(HIT_SHARE_DIR)/rlu_tb.sv
+	$(call hit_share_run,mixed)
+	$(call hit_share_run,mixed_3_0)
+	python3 scripts/hit_share.py $(HIT_SHARE_DIR)/mixed.log --min-pct 0 --max-pct 100
+	python3 scripts/hit_share.py $(HIT_SHARE_DIR)/mixed_3_0.log --min-pct 0 --max-pct 100
+
+.PHONY: hit-share check-hit-share check-hit-share-bad
 
 # SPARE PLAN SLACK
 # The spare plan's metal ECO classes join the fill enable, so the paths from the completion

@@ -37,12 +37,22 @@ KEY_TIMED = 232       # one of a group of THREADS walks whose result spacing fol
 KEY_SPACING_LSB = 233  # cycles from the previous result of its group, 0 for the group's first key
 KEY_UNCACHED_SECTION = 238  # counted in the uncached summary, kept out of the latency figures
 KEY_BACK_TO_BACK = 239  # one of a burst of one key offered every cycle, whose first key is alone
+KEY_GROUP = 240       # one of THREADS walks offered back to back to an empty slice, one to each thread
+KEY_GROUP_THREAD_LSB = 241  # its place in the group, which is the thread that serves it
+KEY_GROUP_LIMIT = 246  # the group's walks reach the level limit
+KEY_STOP_LSB = 247    # alone, a repeat of a walk that stops without a leaf, by how it stops
 LINE_END = 255
 
 CLASS_NONE = 0
 CLASS_EXACT = 1       # hit or answered without a walk: exactly 5 cycles
 CLASS_WALK = 2        # miss alone in the slice: at most 4n + 10 cycles
 CLASS_PROBE = 3       # of all probe keys at least one misses
+
+# How a walk stops without a leaf. Such a walk is never filled, so a repeat walks again.
+STOP_NONE = 0
+STOP_STRIDE = 1       # a pointer with a stride of 0 or over 11
+STOP_PAST_END = 2     # a stride past the key's last address bit
+STOP_LEVEL = 3        # a pointer as the eighth node read
 
 # A leaf case key carries its one expected result in every world slot. The update test already
 # uses all eight worlds, so the writes of its sequence open none.
@@ -120,6 +130,15 @@ ARBITER_RANDOM = 16   # at most, before groups designed for bank arbiters' bits
 ARBITER_TRIALS = 4000
 
 EDGE_LEADS = 41       # clk cycles; covers the posting bound and the acknowledge's way back
+
+MIXED_BLOCK = 8           # keys; half of each block repeat a key that the cache holds
+MIXED_WARM_UP = 64        # first-time keys before the first repeat
+MIXED_WINDOW = (600, 2600)
+MIXED_FILL_KEYS = 60      # a miss has filled this many keys after its lookup, at one key a cycle
+MIXED_POSTS = (700, 1100, 1500, 1900, 2300)
+MIXED_POST_BEFORE = 70    # misses looked up from this many keys before an invalidation's send
+MIXED_POST_AFTER = 40     # to this many after it may still walk at its posting, and fill nothing
+MIXED_RETURNS = (100, 300)
 
 FLUSH_STREAM = 48      # cached sets that a sweeper clears while the flush waits to clear them
 FLUSH_STREAM_AT = 132  # keys taken every cycle from the third ring reset to the first of them
@@ -364,7 +383,7 @@ class Key:
                  forced_slots=False, window_start=False, window_end=False, hot=False, spell=0, burst=False,
                  must_miss=False, leaf_case=LEAF_NONE, leaf_result=None, leaf_hit=False, rewritten=False,
                  flush_probe=False, refill=False, first_hit=False, reads=None, spacing=None, uncached_section=False,
-                 first_world=0, back_to_back=False):
+                 first_world=0, back_to_back=False, group_thread=None, group_limit=False, stop=STOP_NONE):
         self.vrf = vrf
         self.addr = addr
         self.gap = gap
@@ -390,6 +409,9 @@ class Key:
         self.uncached_section = uncached_section
         self.first_world = first_world
         self.back_to_back = back_to_back
+        self.group_thread = group_thread
+        self.group_limit = group_limit
+        self.stop = stop
 
 
 class Command:
@@ -563,6 +585,10 @@ class Case:
                 value |= 1 << KEY_TIMED | key.spacing << KEY_SPACING_LSB
             value |= int(key.uncached_section) << KEY_UNCACHED_SECTION
             value |= int(key.back_to_back) << KEY_BACK_TO_BACK
+            if key.group_thread is not None:
+                value |= 1 << KEY_GROUP | key.group_thread << KEY_GROUP_THREAD_LSB
+            value |= int(key.group_limit) << KEY_GROUP_LIMIT
+            value |= key.stop << KEY_STOP_LSB
             key_lines.append(value)
         key_lines.append(1 << LINE_END)
 
@@ -659,7 +685,103 @@ def case_latency(tries):
 
 
 def case_mixed(tries):
+    """Half of the keys hit. In every block of MIXED_BLOCK keys from MIXED_WARM_UP on, half repeat a
+    key that the cache model below holds for certain, and the rest are first-time keys or returns
+    of an invalidated key, which miss. The window of the keys-per-cycle figure therefore holds as
+    many certain hits as misses."""
     case = Case("mixed", tries, ["deep", "multi"], seed=12)
+    loaded_state(case)
+    rng = random.Random(27)
+    shuffle = list(range(16))
+    cache = MixedCache()
+    posts = {at_key: rng.choice((24, 28, 32)) for at_key in MIXED_POSTS}
+    returns = []
+    total = 3000
+    pattern = []
+    for index in range(total):
+        if index % MIXED_BLOCK == 0:
+            pattern = [True] * (MIXED_BLOCK // 2) + [False] * (MIXED_BLOCK // 2)
+            rng.shuffle(pattern)
+        repeat = index >= MIXED_WARM_UP and pattern[index % MIXED_BLOCK]
+
+        # a narrow prefix over a cached key, which comes back twice while pending or after its sweep
+        if index in posts:
+            vrf, addr = rng.choice(cache.held(index))
+            length = posts[index]
+            case.command(m.invalidate(vrf, addr, length), at_key=index)
+            cache.invalidate(vrf, addr, length, index)
+            returns += [(index + offset, vrf, addr) for offset in MIXED_RETURNS]
+
+        if repeat:
+            vrf, addr = rng.choice(cache.held(index))
+        elif returns and returns[0][0] <= index:
+            _, vrf, addr = returns.pop(0)
+        elif rng.random() < 0.5:
+            if index % 16 == 0:
+                rng.shuffle(shuffle)
+            vrf, addr = VRF_DEEP, case.deep_key(index, shuffle)
+        else:
+            vrf, addr = VRF_MULTI, case.multi_key(rng.randint(1, 4))
+        cache.lookup(vrf, addr, index, hit=repeat, fills=case.state.fills(vrf, addr))
+        case.key(vrf, addr, window_start=index == MIXED_WINDOW[0], window_end=index == MIXED_WINDOW[1])
+    if returns:
+        raise ValueError("mixed: returns of invalidated keys after the last key")
+    hits = sum(cache.hits[index] for index in range(*MIXED_WINDOW))
+    print("mixed: %d of the window's %d keys are hits of the cache model" % (hits, MIXED_WINDOW[1] - MIXED_WINDOW[0]))
+    return case
+
+
+class MixedCache:
+    """The keys that the route cache holds for certain, with one key taken a cycle.
+
+    A first miss has filled by MIXED_FILL_KEYS keys after its lookup, and it stays until another miss
+    of its set may choose its way. A miss of the set looked up up to MIXED_FILL_KEYS keys before it
+    may choose the same way, since that way can still be invalid at both lookups. Keys taken more
+    slowly only lengthen the time that these counts stand for. Misses in flight when an
+    invalidation may be posted fill nothing, and keys under its prefix are never held again."""
+
+    def __init__(self):
+        self.filled = {}          # set: {key: lookup index of the miss that filled it}
+        self.last_miss = {}       # set: lookup index of its last miss
+        self.prefixes = []
+        self.drops = []
+        self.hits = {}
+
+    def covered(self, vrf, addr):
+        return any(vrf == p_vrf and (length == 0 or (addr ^ prefix) >> (32 - length) == 0)
+                   for p_vrf, prefix, length in self.prefixes)
+
+    def held(self, index):
+        keys = sorted(key for entries in self.filled.values() for key, filled in entries.items()
+                      if filled + MIXED_FILL_KEYS <= index and not self.covered(*key))
+        if not keys:
+            raise ValueError("mixed: no key held for certain at key %d" % index)
+        return keys
+
+    def invalidate(self, vrf, addr, length, index):
+        self.prefixes.append((vrf, addr & ~((1 << (32 - length)) - 1) & 0xFFFFFFFF, length))
+        self.drops.append((index - MIXED_POST_BEFORE, index + MIXED_POST_AFTER))
+        for entries in self.filled.values():
+            for key in [key for key, filled in entries.items() if filled >= index - MIXED_POST_BEFORE]:
+                del entries[key]
+
+    def lookup(self, vrf, addr, index, hit, fills):
+        self.hits[index] = hit
+        if hit:
+            return
+        target = m.cache_index(vrf, addr)
+        previous = self.last_miss.get(target)
+        self.last_miss[target] = index
+        self.filled[target] = {}
+        dropped = any(first <= index <= last for first, last in self.drops)
+        alone = previous is None or previous <= index - MIXED_FILL_KEYS
+        if fills and alone and not dropped and not self.covered(vrf, addr):
+            self.filled[target][(vrf, addr)] = index
+
+
+def case_mixed_3_0(tries):
+    """Release 3.0's mixed stream as it was, whose repeats come from any earlier key."""
+    case = Case("mixed_3_0", tries, ["deep", "multi"], seed=12)
     loaded_state(case)
     shuffle = list(range(16))
     history = []
@@ -1554,7 +1676,53 @@ def case_errors(tries):
         case.key(VRF_ZERO, rng.getrandbits(32))
         case.key(VRF_ALL_ONES, rng.getrandbits(32))
     case.command(m.ring_word(m.OP_POLL), at_key=len(case.keys) - 10, drain=True)
+    add_stopped_walks(case)
+    add_thread_groups(case)
     return case
+
+
+def add_stopped_walks(case):
+    """Walks that stop without a leaf, in each of the three ways, each looked up alone and then
+    repeated alone. No such walk is filled, so the repeat must walk again to the same walk error."""
+    rng = random.Random(28)
+    long_trie = case.tries.long
+    keys = []
+    for level1 in (9, 10, 11, 16, 17):
+        keys.append((VRF_EDGE, edge_address(level1) | rng.getrandbits(21), STOP_STRIDE))
+    for _ in range(2):
+        keys.append((VRF_EDGE, edge_address(12, 1002) | rng.getrandbits(10), STOP_PAST_END))
+    keys.append((VRF_EDGE, edge_address(12, 1003, 1004), STOP_PAST_END))
+    for _ in range(3):
+        keys.append((VRF_LONG, long_trie.path | rng.getrandbits(23), STOP_LEVEL))
+    for vrf, addr, stop in keys:
+        result, reads = case.walk(vrf, addr)
+        at_limit = len(reads) == m.MAX_LEVELS
+        if result != m.RESULT_BAD_WALK or not reads or case.state.nodes[reads[-1]] >> 63 or \
+                (stop == STOP_LEVEL) != at_limit:
+            raise ValueError("stopped walks: %03x/%08x does not stop as planned" % (vrf, addr))
+        case.key(vrf, addr, gap=4, isolate=True, klass=CLASS_WALK)
+        case.key(vrf, addr, gap=4, isolate=True, stop=stop)
+
+
+def add_thread_groups(case):
+    """THREADS first-time misses offered back to back to an empty slice take threads 0 to
+    THREADS - 1 in order. In one group every walk reads a pointer as its eighth node, the level
+    limit, and in the other a leaf, so that every thread is held to the limit from both sides."""
+    rng = random.Random(29)
+    long_trie = case.tries.long
+    limit = [long_trie.path | low for low in rng.sample(range(1 << 23), THREADS)]
+    leaf = []
+    while len(leaf) < THREADS:
+        addr = case.multi_key(m.MAX_LEVELS)
+        if addr not in leaf:
+            leaf.append(addr)
+    for vrf, addrs, at_limit in ((VRF_LONG, limit, True), (VRF_MULTI, leaf, False)):
+        for thread, addr in enumerate(addrs):
+            result, reads = case.walk(vrf, addr)
+            if len(reads) != m.MAX_LEVELS or (result == m.RESULT_BAD_WALK) != at_limit:
+                raise ValueError("thread groups: %03x/%08x does not read %d nodes as planned" % (vrf, addr, m.MAX_LEVELS))
+            case.key(vrf, addr, gap=4 if thread == 0 else 0, isolate=thread == 0, group_thread=thread,
+                     group_limit=at_limit)
 
 
 def random_memory(rng):
@@ -1907,8 +2075,8 @@ def add_uncached_bursts(case):
 def main():
     os.makedirs(OUT_DIR, exist_ok=True)
     tries = Tries()
-    builders = (case_latency, case_mixed, case_miss, case_virus, case_update, case_ring, case_hotkey,
-                case_core_reset, case_ring_reset, case_errors, case_walks, case_round_edge)
+    builders = (case_latency, case_mixed, case_mixed_3_0, case_miss, case_virus, case_update, case_ring,
+                case_hotkey, case_core_reset, case_ring_reset, case_errors, case_walks, case_round_edge)
     for builder in builders:
         case = builder(tries)
         keys, commands, worlds = case.write(OUT_DIR)

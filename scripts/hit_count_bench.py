@@ -6,30 +6,29 @@ import sys
 MARK = "  // hard stop\n"
 
 COUNTER = """  // CACHE HITS AT THE LOOKUP STAGE
-  longint lookup_hit_cycles [$];
-  longint lookup_cycles [$];
+  // Keys reach K2 in the order they were taken, so lookup n is key n while no core reset drops keys.
+  bit lookup_hit [$];
 
   always @(posedge clk)
-    if (dut.u_lookup.k2_valid) begin
-      lookup_cycles.push_back(cycle);
-      if (dut.u_lookup.k2_hit)
-        lookup_hit_cycles.push_back(cycle);
-    end
+    if (dut.u_lookup.k2_valid)
+      lookup_hit.push_back(dut.u_lookup.k2_hit);
 
   final begin
+    int run_hits;
     int window_hits;
-    int window_lookups;
+    run_hits = 0;
     window_hits = 0;
-    window_lookups = 0;
-    foreach (lookup_hit_cycles[i])
-      if (lookup_hit_cycles[i] >= window_start_cycle && lookup_hit_cycles[i] < window_end_cycle)
-        window_hits++;
-    foreach (lookup_cycles[i])
-      if (lookup_cycles[i] >= window_start_cycle && lookup_cycles[i] < window_end_cycle)
-        window_lookups++;
-    $display("lookup hits: run %0d of %0d, window %0d of %0d (cycles %0d to %0d)",
-             lookup_hit_cycles.size(), lookup_cycles.size(), window_hits, window_lookups,
-             window_start_cycle, window_end_cycle);
+    foreach (lookup_hit[i]) begin
+      run_hits += lookup_hit[i];
+      if (i >= window_start_index && i < window_end_index)
+        window_hits += lookup_hit[i];
+    end
+    if (lookup_hit.size() != accepted_total || core_resets_done != 1 || window_end_index <= window_start_index)
+      $display("lookup hits: %0d lookups for %0d keys taken, %0d core resets, window keys %0d to %0d, so no count",
+               lookup_hit.size(), accepted_total, core_resets_done - 1, window_start_index, window_end_index - 1);
+    else
+      $display("lookup hits: run %0d of %0d, window %0d of %0d (keys %0d to %0d)", run_hits, lookup_hit.size(),
+               window_hits, window_end_index - window_start_index, window_start_index, window_end_index - 1);
   end
 
 """
