@@ -21,6 +21,7 @@ include tools/tools.mk
 -include flow/integration.mk
 -include flow/eco.mk
 -include model/model.mk
+-include tests/formal/formal.mk
 -include tools/checks.mk
 
 # The view manifest comes last, once the virus activity view has been written.

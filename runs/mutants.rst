@@ -28,6 +28,11 @@ logic, and the testbench must catch 85% and 70% of them.
        and grant order groups in ``miss``, 18 threads
      - 29
      - 20
+   * - release 3.1: twelve runs, with repeats of stopped walks and thread
+       groups at the level limit in ``errors`` and the mixed stream at half
+       hits, 18 threads, gated RTL
+     - 28
+     - 20
 
 The fourth row is the bench of commit 23f5956, at the default seed, first with
 ``signoff run signoff/rlu_slice.toml --only mutants`` and then in the whole
@@ -233,3 +238,95 @@ read only while its valid flag is set, so forcing them open changes no port,
 as forcing release 2.0's load conditions did not; such a mutant cannot be
 caught at the ports. The better tests for the two survivors wait until the
 bench's lock is lifted after release 3.0.
+
+Release 3.1
+-----------
+
+Release 3.1 keeps release 3.0's RTL and lifts the bench's lock. The bench
+already holds the twelve runs that the sign-off allows (a copy of
+``design.json`` with a thirteenth failed the design check with
+``bench/runs: 13 runs (at most 12)``), so both new runs are parts of
+``+test=errors``, added after its earlier keys. Every earlier key and command
+of the case is unchanged.
+
+- Walks that stop without a leaf. Eleven keys, five at a pointer with a
+  stride of 0 or over 11, three at a stride past the key's last address bit
+  and three at the level limit, are each looked up alone and then repeated
+  alone. The repeat must walk again, in 6 to 4n + 10 cycles, to 18'h3FFFE,
+  since a walk error is never filled.
+- Thread groups. Eighteen walks that read a pointer as their eighth node, and
+  then eighteen that read a leaf there, are each offered back to back to an
+  empty slice. The lowest idle thread takes the next miss and no walk of a
+  group ends before its last key is loaded, so walk t is served by thread t.
+  The bench checks that the keys of a group were taken in consecutive cycles
+  and that each walk returned the walk error or its leaf, and names the
+  thread.
+
+Neither run catches mutant 4 or 21, because neither mutant changes a port:
+
+- Mutant 4 holds ``u_threads.done_leaf`` at 1. That register feeds only the
+  fill enable. A thread that stops without a leaf loads 18'h3FFFE into its
+  result with the leaf flag clear, and the reserved-code rule already clears
+  the fill enable for that value. The fill enable is therefore the same in
+  every cycle, and the release 3.0 note above was wrong to say that the walk
+  would be filled.
+- Mutant 21 reads thread 10's level count with bit 1 inverted. The thread
+  loads 1 and stores the value that it reads plus one, so after 1 to 8 node
+  reads it reads 3, 6, 5, 4, 7, 10, 9 and 8. None is 8 before the eighth read,
+  so the thread stops at the level limit exactly as the others do, and the
+  note above was wrong to put its limit two levels off.
+
+``make check-mutant-proofs`` proves both (run ``proofs31``). Each proof runs
+``rlu_threads`` beside a copy with the mutant (``tests/formal/done_leaf.sed``
+and ``level_count.sed``, which change every reader of the mutated register),
+on the same free inputs, with ``scan_en`` held at 0 and every register
+starting at zero in both. It shows by induction over 8 steps (4 ``clk``
+cycles) that every output agrees in every cycle, with assertions that every
+other register pair of the unit agrees, that a walk in flight has read 1 to 8
+nodes, that a done thread without a leaf holds the walk error, and, for mutant
+21, that the copy's count follows the sequence above. The kit's clock gate is
+a latch model of our own (``tests/formal/icg_model.sv``).
+The proofs took 498 s and 399 s side by side. The bad copy of
+``make check-mutant-proofs-bad`` fills a walk that stops without a leaf,
+which the ports see, and fails in 13 steps::
+
+   failed assertion rlu_threads_pair.outputs_agree at rlu_threads_pair.sv:97.5-97.46 step 13
+
+The equivalence checker, given the unit and a synthesized copy with mutant 4
+in its sequential mode from reset, gave no answer in its budget of 300 s (run
+``eq-done-leaf``), so the proofs use the open model checker. Both hold only
+with ``scan_en`` at 0. With ``scan_en`` at 1 during a walk, which the
+interface does not allow in functional operation, every walk register loads
+in every cycle and mutant 21 would change the ports. The sign-off still
+counts both as survivors, since its own proof of each was undecided.
+
+Neither mutant can stand as a ``[[fault]]``. Planted by the same edits in a
+scratch configuration, ``signoff run --only faults`` reported for each "no
+item of bench went from pass to fail" (run ``faults-mut31``). The
+configuration holds two faults beside them instead, each caught by one of
+the new runs (run ``faults31``, 5 of 5 faults caught):
+
+- ``walk_errors_filled`` leaves the leaf flag and the reserved-code rule out
+  of the fill enable. The sign-off names ``+test=update`` (its reserved-code
+  leaves) as the first run to fail, and ``+test=errors`` fails too::
+
+     key 656 (0e5/01239d58) alone, a repeat of a walk that stops without a leaf at a pointer with a stride of 0 or over 11 after one read, returned 3fffe in 5 cycles, expected 3fffe from a walk of 6 to 14 cycles, since a walk error is never filled
+
+- ``thread_10_level_bit_0_inverted`` inverts the next bit of the same count,
+  so that thread 10 reads 0 at every level and walks past the level
+  limit::
+
+     thread group 1: key 687 (7a1/5571d813), walk 11 of 18 offered back to back to an empty slice and so served by thread 10, returned 20608 in 60 cycles, expected 3fffe from a walk error at the level limit, since its eighth node is a pointer
+
+Run in the simulator on scratch copies, release 3.0's bench also fails on that
+fault and on a copy whose thread 10 never stops at the limit, but only in
+``+test=walks``, whose random memory happens to send a level-limit walk to
+thread 10. The thread groups check every thread.
+
+The draw on the new bench (``signoff run signoff/rlu_slice.toml --only
+mutants`` with its own ``--out``, run ``mutants31``) is release 3.0's draw: 28
+of 30 caught and 20 of 20 in control logic, with mutants 4 and 21 left. No
+survivor is a clock gate forced open. The drawn mutants of gate enables and
+test pins (1, 8, 23, 92, 93, 95, 103 and 107) are all caught. The runs cover
+100% of the lines (493 of 493) and branches (194 of 194) (run ``cov31``,
+sign-off groups lock, design and coverage).

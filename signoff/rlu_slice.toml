@@ -71,6 +71,21 @@ name = "uncached_multicast_dropped"
 build = "sed -i 's/^  assign dest_multicast = .*/  assign dest_multicast = 1'\\''b0;/' rtl/rlu_threads.sv"
 fails = "bench"
 
+# Mutants 4 and 21 of the draw (the completion register's leaf flag held at 1, and bit 1 of thread
+# 10's level count inverted) change no port, as make check-mutant-proofs shows, so no bench can
+# fail on them. These two faults stand beside them, one on each of the runs written for them: a
+# walk that stops without a leaf filled (the errors run's repeats alone), and bit 0 of the same
+# level count inverted, so that thread 10 walks past the level limit (its thread groups).
+[[fault]]
+name = "walk_errors_filled"
+build = '''sed -i "s/^  assign fill_valid = done_valid && done_leaf && !done_reserved && /  assign fill_valid = done_valid \\&\\& /" rtl/rlu_threads.sv'''
+fails = "bench"
+
+[[fault]]
+name = "thread_10_level_bit_0_inverted"
+build = '''sed -i -e "s/(level == LEVEL_W'(MAX_LEVELS))/((level ^ LEVEL_W'(t == 10 ? 1 : 0)) == LEVEL_W'(MAX_LEVELS))/" -e "s/level <= level + 1'b1;/level <= (level ^ LEVEL_W'(t == 10 ? 1 : 0)) + 1'b1;/" rtl/rlu_threads.sv'''
+fails = "bench"
+
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
