@@ -18,7 +18,7 @@ proc hook_save {stage} {
     10_grt {
       check_run -allow STA-1556 {placement power_grid clocked timed setup hold limits}
     }
-    11_drt - 12_fill {
+    11_drt - 12_hold - 13_fill {
       check_run -allow {STA-1556 DRT-9890} {placement power_grid clocked timed routed route_violations setup hold limits}
     }
   }
@@ -29,9 +29,20 @@ proc hook_save {stage} {
 # timer passes those groups by (STA-1122). --no-guess would stop at either.
 # A timing model leaves out the exceptions of the clock crossings, which end inside the
 # block, and is the tighter for it (LPN-0006).
+# The views time each input of a gate alone, as flat timing in OpenSTA does. By default the
+# router times inputs that carry one signal as switching together (an OA332x1 with A2 and A3
+# on one net read 100.3 ps against 89.2 at SS). That put up to 27 ps more setup into the SS
+# model's arcs of ring_in, key_valid and res_ready, and up to 15 ps more hold into ring_in's.
+# The estimate's check reads the sign-off's parasitics of the final layout into the global
+# routes' database, whose data nets the post-route hold stage changed afterwards (STA-1647,
+# STA-1654, STA-3192). That stage fails on any change to a clock net, and the check reads
+# clock arrivals alone.
 proc hook_open {stage} {
   if {$stage eq "handoff"} {
     check_run -allow {STA-1140 STA-1122 LPN-0006}
+    set_joint_inputs 0
+  } elseif {$stage eq "correlation"} {
+    check_run -allow {STA-1140 STA-1122 STA-1647 STA-1654 STA-3192}
   } else {
     check_run -allow {STA-1140 STA-1122}
   }
@@ -41,6 +52,20 @@ proc hook_open {stage} {
 # (STA-9738).
 proc hook_tree {stage} {
   check_run -allow STA-9738
+}
+
+# Cells taken out of a routed and extracted layout leave their loads on nets whose extracted
+# wiring no longer fits (STA-3192). The stage routes and extracts those nets again before it
+# judges them.
+proc hook_edit {stage} {
+  check_run -allow STA-3192
+}
+
+# Estimates follow the kit's extraction rules in place of the platform's wire values alone.
+# On run respin4's global routes they read the bus input stage's clock 18.7 ps late at FF
+# against sign-off's extraction, and 1.0 ps early with the rules.
+proc hook_estimate {stage} {
+  set_extraction_rules_file $::platform/rcx_patterns.rules
 }
 
 # The technology LEF gives M5 and Pad density rules that the router does not check (DRT-9890).
