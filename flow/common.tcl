@@ -139,23 +139,32 @@ proc pass_through {inst} {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
-# Removes pass-through cells that drive nothing any more, walking upstream.
-proc sweep_unloaded {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        incr loads
-      }
+# A net's driving pin, or an empty string, and its number of loads.
+proc driver_and_loads {net} {
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
     }
-    if {$driver eq "" || $loads > 0 || ![pass_through [$driver getInst]]} {
+  }
+  return [list $driver $loads]
+}
+
+# Removes cells of the given kinds that drive nothing any more, walking upstream.
+proc sweep_unloaded {net {kinds {^(BUF|INV|CKINV|HB)}}} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    lassign [driver_and_loads $net] driver loads
+    if {$driver eq "" || $loads > 0 || ![regexp $kinds [[[$driver getInst] getMaster] getName]]} {
       return
     }
     set inst [$driver getInst]
-    set upstream [[$inst findITerm A] getNet]
+    set upstream "NULL"
+    if {[$inst findITerm A] ne "NULL"} {
+      set upstream [[$inst findITerm A] getNet]
+    }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     set net $upstream

@@ -36,15 +36,7 @@ proc scan_out_tap {port} {
   set net [$port getNet]
   set tap $port
   while {1} {
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        incr loads
-      }
-    }
+    lassign [driver_and_loads $net] driver loads
     require {$driver ne ""} "[$port getName] has no driver"
     if {$tap ne $port && $loads > 1} {
       return [list $tap $net]

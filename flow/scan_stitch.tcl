@@ -67,35 +67,6 @@ proc net_of {iterm name} {
   return $net
 }
 
-# Removes the tie and buffers that held a scan output at 0 once nothing reads them.
-proc sweep_driver {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        incr loads
-      }
-    }
-    if {$driver eq "" || $loads > 0} {
-      return
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|TIE|HB)} [[$inst getMaster] getName]]} {
-      return
-    }
-    set upstream "NULL"
-    if {[$inst findITerm A] ne "NULL"} {
-      set upstream [[$inst findITerm A] getNet]
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $upstream
-  }
-}
-
 # The scan flops have QN alone, so every stage inverts the shifted bit. A shift test takes
 # the polarity at each flop from its place in the chain.
 set report [open $results/scan_chains.rpt w]
@@ -121,7 +92,8 @@ foreach chain $chains {
   set old_net [$out_port getNet]
   $out_port disconnect
   $out_port connect $previous
-  sweep_driver $old_net
+  # The tie and buffers that held the scan output at 0 go once nothing reads them.
+  sweep_unloaded $old_net {^(BUF|TIE|HB)}
 
   puts $report [format "%-6d %-9s %6d  %s .. %s" $index \
                   [expr {$index == $scan_chain_ring ? $ring_clock : $core_clock}] [llength $chain] \
