@@ -1,12 +1,12 @@
 source flow/common.tcl
-open_stage 11_drt $analysis_corners
+open_stage 12_hold $analysis_corners
 
 # FILL
 # Every gap in the rows gets a filler, so that the wells and rails run unbroken.
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
-save_stage 12_fill
+save_stage 13_fill
 
 # FINAL
 write_db $results/final.odb
@@ -19,4 +19,4 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_stage 12_fill
+report_stage 13_fill

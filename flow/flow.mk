@@ -32,7 +32,8 @@ SECTIONS_8_scan_stitch := COMMON SCAN PLACEMENT
 SECTIONS_9_cts := COMMON CTS
 SECTIONS_10_grt := COMMON FLOORPLAN CTS ROUTING
 SECTIONS_11_drt := COMMON FLOORPLAN ROUTING
-SECTIONS_12_fill := COMMON FILL
+SECTIONS_12_hold := COMMON FLOORPLAN CTS ROUTING HOLD
+SECTIONS_13_fill := COMMON FILL
 
 # $(call flow_stage,NAME,SCRIPT,INPUTS)
 define flow_stage
@@ -82,8 +83,11 @@ flow-global-route: flow-cts
 flow-detail-route: flow-global-route
 	$(call flow_stage,11_drt,flow/detail_route.tcl,$(FLOW_DIR)/10_grt.odb $(FLOW_SDC))
 
-flow-fill: flow-detail-route
-	$(call flow_stage,12_fill,flow/fill.tcl,$(FLOW_DIR)/11_drt.odb $(FLOW_SDC))
+flow-hold: flow-detail-route
+	$(call flow_stage,12_hold,flow/hold_repair.tcl,$(FLOW_DIR)/11_drt.odb $(FLOW_SDC))
+
+flow-fill: flow-hold
+	$(call flow_stage,13_fill,flow/fill.tcl,$(FLOW_DIR)/12_hold.odb $(FLOW_SDC))
 
 floorplan: flow-pdn
 

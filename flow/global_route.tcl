@@ -4,6 +4,7 @@ open_stage 9_cts $analysis_corners
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform/setRC.tcl
+flow_hook estimate 10_grt
 
 # LAYERS
 # Signals on M2 to M7, clocks on M4 to M7. M8 and M9 carry the supply alone.

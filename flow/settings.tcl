@@ -163,6 +163,13 @@ set hold_margin 10.0
 set route_adjustments {M2-M7 0.25 M4 0.10 M6 0.10}
 set route_time_limit 5400                     ;# s, the detailed router stops with what is left
 
+# HOLD
+# After routing, hold is judged again on extracted wires at the three corners that sign-off
+# times. A delay cell goes where its path keeps the margin and this guard without it.
+set hold_corners {SS TT FF}
+set hold_removal_guard 2.0                    ;# ps
+set hold_rounds 2                             ;# repair, route and extract
+
 # FILL
 # A gap takes fill of its neighbours' threshold voltage, so all three are given. The decap
 # cells fill wide gaps with one instance, where the plain fillers would take ten or more.
