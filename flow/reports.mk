@@ -49,6 +49,33 @@ hold-buffers-bad: hold-buffers
 	  || { echo "hold-buffers-bad: the missed bound was not reported" >&2; exit 1; }
 	@echo "hold-buffers-bad: the three bad inputs fail as expected"
 
+# CLOCK ESTIMATE AGAINST EXTRACTION
+# Hold is repaired on the global routes' estimates, so their clock arrivals at FF must stay
+# within 5 ps of the sign-off's extraction for each group of sinks. The same routes estimated
+# from the platform's wire values alone read the bus input stage 18.7 ps late in run respin4,
+# and must fail.
+CORRELATION_DIR := $(FLOW_DIR)/correlation
+CORRELATION_RUN = $(FLOW_ENV) CORRELATION_LAYOUT=$(FLOW_DIR)/10_grt.odb CORRELATION_SPEF=$(HOLD_SPEF) \
+  CORRELATION_LIMIT_PS=5 $(FLOW_RUN) scripts/estimate_vs_extraction.tcl
+CLEAN_PATHS += $(CORRELATION_DIR)
+SIGNOFF_REPORTS += check-estimate-correlation check-estimate-correlation-bad
+
+check-estimate-correlation: route
+	@test -f $(HOLD_SPEF) || { echo "$@: no FF parasitics at $(HOLD_SPEF), run the sign-off first" >&2; exit 1; }
+	@mkdir -p $(CORRELATION_DIR)
+	CORRELATION_ESTIMATE=rules CORRELATION_REPORT=$(CORRELATION_DIR)/rules.rpt $(CORRELATION_RUN) \
+	  > $(CORRELATION_DIR)/rules.log 2>&1 || { tail -20 $(CORRELATION_DIR)/rules.log; exit 1; }
+	cat $(CORRELATION_DIR)/rules.rpt
+
+check-estimate-correlation-bad: route
+	@test -f $(HOLD_SPEF) || { echo "$@: no FF parasitics at $(HOLD_SPEF), run the sign-off first" >&2; exit 1; }
+	@mkdir -p $(CORRELATION_DIR)
+	@if CORRELATION_ESTIMATE=values CORRELATION_REPORT=$(CORRELATION_DIR)/values.rpt $(CORRELATION_RUN) \
+	  > $(CORRELATION_DIR)/values.log 2>&1; then echo "$@: the platform's wire values passed" >&2; exit 1; fi
+	$(call expect_failure,$@,$(CORRELATION_DIR)/values.log,estimated .* off extraction)
+
+.PHONY: check-estimate-correlation check-estimate-correlation-bad
+
 # WORST PATHS
 # The five worst setup paths at SS and hold paths at FF of the last sign-off run, in func.
 WORST_PATHS_TIMING ?= $(BUILD)/signoff/rlu_slice/timing
