@@ -959,3 +959,5 @@ Records
   the clock plan, the ring outputs, the trials and the figures by class
 - ``release_3_0.rst``: the release note of 3.0, with its figures beside 2.0's
   and the clean-checkout release run
+- ``ring_views.rst``: the timing models against flat timing on ``ring_clk``,
+  the three causes of the difference and the models written again

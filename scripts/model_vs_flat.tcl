@@ -19,7 +19,30 @@ foreach vt $liberty_thresholds {
 }
 
 # FLAT LAYOUT
+# Rising arrival of a clock at a pin, early and late
+proc rising_arrival {clock pin} {
+  sta::redirect_string_begin
+  report_arrival -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+# The model's clock arcs start at an undriven port and carry the port's own net to the tree
+# root, where flat timing puts that net into the driving cell's delay. A session of its own
+# times the port nets as the model's writer does, from the SDC without its driving cells.
+# Flat timing reads the whole SDC, since without the driving cells another register can
+# come nearest the mean clock arrival and the port budgets would move.
 if {$view eq "flat"} {
+  set port_nets [file join $::env(VIEWS_WORK) ${mode}_${corner}_ports.tsv]
+  exec env VIEWS_VIEW=ports VIEWS_OUT=$port_nets \
+    [info nameofexecutable] -no_splash -exit -threads 1 [info script] \
+    > [file rootname $port_nets].log 2>@1
+}
+
+if {$view in {flat ports}} {
   foreach macro $macro_masters {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
@@ -27,12 +50,41 @@ if {$view eq "flat"} {
   link_design $design
   read_spef $views/$design.spef
   set ::clock_tree_built 1
-  read_sdc $constraints
+}
 
+# CLOCK PORT NETS
+if {$view eq "ports"} {
+  set undriven [file join $::env(VIEWS_WORK) ${mode}_${corner}_undriven.sdc]
+  set source [open $constraints]
+  set target [open $undriven w]
+  foreach line [split [read $source] "\n"] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
+  read_sdc $undriven
+  set report [open $::env(VIEWS_OUT) w]
+  foreach clock {clk ring_clk} {
+    set loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      error "$clock drives [llength $loads] pins, not one tree root"
+    }
+    puts $report [join [list $clock {*}[rising_arrival $clock $loads] [get_full_name $loads]] "\t"]
+  }
+  close $report
+  exit
+}
+
+if {$view eq "flat"} {
   # In shift the clock gates' test enable is held at 1, and the timer then passes no clock
   # edge through a gate, which leaves every register behind one untimed. The gate is open
-  # either way, so its test enable is set to 0 here and the clock passes as in the model's
-  # functional mode.
+  # either way, so its test enable is set to 0 and the clock passes as in the model's
+  # functional mode. This must come ahead of the SDC, which refers its port budgets to the
+  # register nearest the mean clock arrival. Without the gated registers that would be an
+  # ungated one (u_ring_rst.settle on ring_clk, 9.5 ps later at SS than the reference
+  # recorded below).
   if {$mode eq "shift"} {
     set enables {}
     foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
@@ -43,28 +95,30 @@ if {$view eq "flat"} {
     }
     set_case_analysis 0 $enables
   }
+  read_sdc $constraints
 
-  # Clock arrival behind each clock port's driver and at the clock's reference register, early
-  # and late. The model's arcs count from an undriven clock port, and a top adds the driver's
-  # delay itself, so the comparison adds back only the insertion between the two.
+  # Clock arrival at each clock port and at the clock's reference register, early and late.
+  # The port's arrival is the tree root's less the port net's own delay, which the model's
+  # arcs hold. A top adds the driver's delay itself, so the comparison adds back only the
+  # insertion from the port to the reference register.
+  set source [open $port_nets]
+  set measured [split [string trim [read $source]] "\n"]
+  close $source
   set references {}
+  set notes {}
   foreach clock {clk ring_clk} {
+    set found [lsearch -inline -index 0 [lmap line $measured {split $line "\t"}] $clock]
+    if {[llength $found] != 4} {
+      error "$port_nets holds no port net of $clock"
+    }
+    lassign $found -> net_early net_late root
     set reference [lindex [at_mean_arrival $clock] 3]
-    set loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
-    if {[llength $loads] != 1} {
-      error "$clock drives [llength $loads] pins, not one tree root"
-    }
-    set record [list $clock]
-    foreach pin [list $loads $reference] {
-      sta::redirect_string_begin
-      report_arrival -digits 3 $pin
-      set text [sta::redirect_string_end]
-      if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "no rising arrival of $clock at [get_full_name $pin]"
-      }
-      lappend record $early $late
-    }
-    lappend references [list {*}$record [get_full_name $reference]]
+    lassign [rising_arrival $clock [get_pins $root]] root_early root_late
+    lappend references [list $clock [format %.3f [expr {$root_early - $net_early}]] \
+                          [format %.3f [expr {$root_late - $net_late}]] \
+                          {*}[rising_arrival $clock $reference] [get_full_name $reference]]
+    lappend notes "# $clock root $root: $root_early:$root_late driven,\
+      $net_early:$net_late from an undriven port"
   }
 }
 
@@ -149,6 +203,9 @@ set outputs [lmap port [all_outputs] {get_full_name $port}]
 set report [open $::env(VIEWS_OUT) w]
 set paths [open [file rootname $::env(VIEWS_OUT)].paths w]
 puts $report "# view $view corner $corner mode $mode"
+if {$view eq "flat"} {
+  puts $report [join $notes "\n"]
+}
 foreach reference $references {
   puts $report [join [list reference {*}$reference] "\t"]
 }
