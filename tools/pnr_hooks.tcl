@@ -34,15 +34,15 @@ proc hook_save {stage} {
 # on one net read 100.3 ps against 89.2 at SS). That put up to 27 ps more setup into the SS
 # model's arcs of ring_in, key_valid and res_ready, and up to 15 ps more hold into ring_in's.
 # The estimate's check reads the sign-off's parasitics of the final layout into the global
-# routes' database, whose data nets the post-route hold stage changed afterwards (STA-1647,
-# STA-1654, STA-3192). That stage fails on any change to a clock net, and the check reads
-# clock arrivals alone.
+# routes' database, whose data nets the post-route hold stage changed or added afterwards
+# (STA-1647, STA-1650, STA-1654, STA-3192). That stage fails on any change to a clock net, and
+# the check reads clock arrivals alone.
 proc hook_open {stage} {
   if {$stage eq "handoff"} {
     check_run -allow {STA-1140 STA-1122 LPN-0006}
     set_joint_inputs 0
   } elseif {$stage eq "correlation"} {
-    check_run -allow {STA-1140 STA-1122 STA-1647 STA-1654 STA-3192}
+    check_run -allow {STA-1140 STA-1122 STA-1647 STA-1650 STA-1654 STA-3192}
   } else {
     check_run -allow {STA-1140 STA-1122}
   }
@@ -55,8 +55,8 @@ proc hook_tree {stage} {
 }
 
 # Cells taken out of a routed and extracted layout leave their loads on nets whose extracted
-# wiring no longer fits (STA-3192). The stage routes and extracts those nets again before it
-# judges them.
+# wiring no longer fits (STA-3192). The router estimates those nets until the stage has routed
+# them and read their extraction again.
 proc hook_edit {stage} {
   check_run -allow STA-3192
 }
@@ -66,6 +66,17 @@ proc hook_edit {stage} {
 # against sign-off's extraction, and 1.0 ps early with the rules.
 proc hook_estimate {stage} {
   set_extraction_rules_file $::platform/rcx_patterns.rules
+}
+
+# By default the router's hold repair also pads ends that meet the margin narrowly, for the
+# wires to come. On the routed layout's extraction none are to come, so the post-route stage
+# repairs only the ends under the margin: on run h3's layout the default put 400 delay cells
+# (183 of them on bus_in) on 5 ends that missed it.
+proc hook_hold_options {stage} {
+  if {$stage eq "12_hold"} {
+    return -hold_missed_only
+  }
+  return {}
 }
 
 # The technology LEF gives M5 and Pad density rules that the router does not check (DRT-9890).
