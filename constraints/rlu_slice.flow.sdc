@@ -12,6 +12,10 @@ set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 # so the launch on the other clock is cut.
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# Both sign-off modes hold scan_en constant, so its own paths to the scan flops' and clock
+# gates' SE pins have no hold check there. Left free here, they would take delay cells that
+# no mode needs (one on scan_en in run h1). Their setup keeps the buffer tree timed.
+set_false_path -hold -from [get_ports scan_en]
 
 # RING OUTPUTS
 # The layout holds each ring output's clock-to-output under 430 ps at SS, so that the 85 bits

@@ -71,9 +71,10 @@ proc delay_cells {} {
   return [get_lib_cells $::delay_cell_pattern]
 }
 
-proc repair_hold {margin} {
+# A stage may ask the router for options of its own through the tool's hook.
+proc repair_hold {margin {stage ""}} {
   unset_dont_use [delay_cells]
-  repair_timing -hold -hold_margin $margin -skip_cell_moves
+  repair_timing -hold -hold_margin $margin -skip_cell_moves {*}[flow_hook hold_options $stage]
   set_dont_use [delay_cells]
 }
 

@@ -9,8 +9,14 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 # a buffer tree that is timed.
 FLOW_SDC ?= constraints/rlu_slice.flow.sdc
 FLOW_RUN = $(PNR) $(PNR_FLAGS) -no_splash -exit -threads $(CPUS)
-FLOW_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(PNR_HOOKS)
+# Parasitics that timing is judged on are extracted by OpenROAD, as the sign-off extracts them.
+EXTRACT_RUN = openroad -no_splash -exit -threads $(CPUS) flow/extract.tcl
+FLOW_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(PNR_HOOKS) \
+  FLOW_EXTRACT="$(EXTRACT_RUN)"
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
+EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
+# The layout's SDC reads the functional one and the sign-off's helper.
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/rlu_slice.func.sdc /opt/signoff/sdc.tcl
 
 PLACED_NETLIST := $(FLOW_DIR)/placed.v
 PLACED_DEF := $(FLOW_DIR)/placed.def
@@ -35,7 +41,7 @@ SECTIONS_11_drt := COMMON FLOORPLAN ROUTING
 SECTIONS_12_hold := COMMON FLOORPLAN CTS ROUTING HOLD
 SECTIONS_13_fill := COMMON FILL
 
-# $(call flow_stage,NAME,SCRIPT,INPUTS)
+# $(call flow_stage,NAME,SCRIPT,INPUTS[,VALUE]), where VALUE is one more tool version
 define flow_stage
 	@mkdir -p $(FLOW_DIR)/settings
 	@awk -v wanted="$(SECTIONS_$(1))" \
@@ -45,7 +51,7 @@ define flow_stage
 	$(FLOW_ENV) $(STAGE) run --stamp $(FLOW_DIR)/$(1).inputs \
 	  --inputs $(2) flow/common.tcl $(FLOW_DIR)/settings/$(1).tcl $(3) $(PNR_HOOKS) \
 	  --outputs $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def \
-	  --value "$(PNR_VERSION)" "flags: $(PNR_FLAGS)" "$(FLOW_NETLIST)" "$(FLOW_SDC)" \
+	  --value "$(PNR_VERSION)" "flags: $(PNR_FLAGS)" "$(FLOW_NETLIST)" "$(FLOW_SDC)" $(if $(4),"$(4)") \
 	  --log $(FLOW_DIR)/$(1).log -- \
 	  $(FLOW_RUN) $(2)
 endef
@@ -69,25 +75,25 @@ flow-pdn: flow-tap
 	$(call flow_stage,6_pdn,flow/pdn.tcl,$(FLOW_DIR)/5_tap.odb)
 
 flow-global-place: flow-pdn
-	$(call flow_stage,7_place,flow/place.tcl,$(FLOW_DIR)/6_pdn.odb $(FLOW_SDC))
+	$(call flow_stage,7_place,flow/place.tcl,$(FLOW_DIR)/6_pdn.odb $(FLOW_SDC_FILES))
 
 flow-scan-stitch: flow-global-place
-	$(call flow_stage,8_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/7_place.odb $(FLOW_SDC) flow/spare_cells.tcl)
+	$(call flow_stage,8_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/7_place.odb $(FLOW_SDC_FILES) flow/spare_cells.tcl)
 
 flow-cts: flow-scan-stitch
-	$(call flow_stage,9_cts,flow/cts.tcl,$(FLOW_DIR)/8_scan_stitch.odb $(FLOW_SDC) flow/scan_order.tcl)
+	$(call flow_stage,9_cts,flow/cts.tcl,$(FLOW_DIR)/8_scan_stitch.odb $(FLOW_SDC_FILES) flow/scan_order.tcl)
 
 flow-global-route: flow-cts
-	$(call flow_stage,10_grt,flow/global_route.tcl,$(FLOW_DIR)/9_cts.odb $(FLOW_SDC))
+	$(call flow_stage,10_grt,flow/global_route.tcl,$(FLOW_DIR)/9_cts.odb $(FLOW_SDC_FILES))
 
 flow-detail-route: flow-global-route
-	$(call flow_stage,11_drt,flow/detail_route.tcl,$(FLOW_DIR)/10_grt.odb $(FLOW_SDC))
+	$(call flow_stage,11_drt,flow/detail_route.tcl,$(FLOW_DIR)/10_grt.odb $(FLOW_SDC_FILES))
 
 flow-hold: flow-detail-route
-	$(call flow_stage,12_hold,flow/hold_repair.tcl,$(FLOW_DIR)/11_drt.odb $(FLOW_SDC))
+	$(call flow_stage,12_hold,flow/hold_repair.tcl,$(FLOW_DIR)/11_drt.odb $(FLOW_SDC_FILES) flow/extract.tcl,$(EXTRACT_VERSION))
 
 flow-fill: flow-hold
-	$(call flow_stage,13_fill,flow/fill.tcl,$(FLOW_DIR)/12_hold.odb $(FLOW_SDC))
+	$(call flow_stage,13_fill,flow/fill.tcl,$(FLOW_DIR)/12_hold.odb $(FLOW_SDC_FILES))
 
 floorplan: flow-pdn
 

@@ -13,9 +13,14 @@ foreach {layers adjustment} $route_adjustments {
 # at every corner of sign-off. Delay cells whose paths keep more than the margin without them
 # are taken out, paths under the margin are repaired, and only the changed nets are routed again.
 
-proc extract {} {
-  global platform
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The wires are extracted as the sign-off's tools extract them (flow/extract.tcl), from a DEF
+# of the layout as it stands.
+proc extract {label} {
+  global results
+  write_def $results/12_hold_$label.def
+  exec env EXTRACT_DEF=$results/12_hold_$label.def EXTRACT_SPEF=$results/12_hold_$label.spef \
+    {*}$::env(FLOW_EXTRACT) > $results/12_hold_$label.extract.log 2>@1
+  read_spef $results/12_hold_$label.spef
 }
 
 # Worst slack over every corner loaded, in ps.
@@ -125,16 +130,30 @@ proc is_port_cell {inst} {
 }
 
 # START
-extract
+extract start
 set report [open $results/12_hold.txt w]
 puts $report "start: setup [worst_setup] ps, hold [worst_hold] ps on extracted wires, corners $hold_corners"
 
 # SURPLUS DELAY CELLS
 # A delay cell goes when the hold slack behind it, less its own delay, still exceeds the margin
-# by the guard at every corner, and setup keeps its margin. The cells with the most slack in
-# hand go first, and each later one is judged on the timing without the earlier ones. The
-# merged nets have no extracted wiring until they are routed again, which makes their data
-# early and their hold slack lower, so the judgement errs on the safe side.
+# by the guard on each edge, and setup keeps its margin. The cells with the most slack in hand
+# go first, and each later one is judged on the timing without the earlier ones. The router
+# estimates each merged net again, which can read its hold a few picoseconds better than its
+# wires will give, so the stage extracts and repairs once they are routed.
+proc surplus {name} {
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+  set least ""
+  foreach edge {rise fall} {
+    set delay [expr {[get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge]}]
+    set left [expr {[get_property $output slack_min_$edge] - $delay}]
+    if {$least eq "" || $left < $least} {
+      set least $left
+    }
+  }
+  return $least
+}
+
 flow_hook edit 12_hold
 set candidates {}
 foreach inst [[block] getInsts] {
@@ -145,20 +164,14 @@ foreach inst [[block] getInsts] {
   if {$output eq "NULL" || [llength [$output getBTerms]]} {
     continue
   }
-  set name [$inst getName]
-  set delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
-  set surplus [expr {[get_property [get_pins $name/Y] slack_min] - $delay}]
-  lappend candidates [list $name $surplus]
+  lappend candidates [list [$inst getName] [surplus [$inst getName]]]
 }
 set before [snapshot]
 set removed 0
 set kept 0
 foreach entry [lsort -real -decreasing -index 1 $candidates] {
   set name [lindex $entry 0]
-  set y [get_pins $name/Y]
-  set delay [expr {[get_property $y arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
-  set surplus [expr {[get_property $y slack_min] - $delay}]
-  if {$surplus < $hold_margin + $hold_removal_guard || [get_property $y slack_max] < $setup_margin} {
+  if {[surplus $name] < $hold_margin + $hold_removal_guard || [get_property [get_pins $name/Y] slack_max] < $setup_margin} {
     incr kept
     continue
   }
@@ -183,7 +196,7 @@ set merged [changed_nets [lindex $before 0]]
 puts $report "surplus: [llength $candidates] delay cells judged, $removed taken out, $kept kept; [llength $merged] nets merged"
 if {$removed > 0} {
   route_again $merged removal
-  extract
+  extract removal
 }
 puts $report "after removal: setup [worst_setup] ps, hold [worst_hold] ps on extracted wires"
 
@@ -195,7 +208,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     break
   }
   set before [snapshot]
-  repair_hold $hold_margin
+  repair_hold $hold_margin 12_hold
   place_new_cells [lindex $before 1]
   set touched [changed_nets [lindex $before 0]]
   puts $report "repair round $round: [llength $touched] nets changed"
@@ -203,7 +216,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     break
   }
   route_again $touched repair$round
-  extract
+  extract repair$round
   puts $report "after round $round: setup [worst_setup] ps, hold [worst_hold] ps on extracted wires"
 }
 
