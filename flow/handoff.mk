@@ -1,5 +1,6 @@
 # GDS, LEF abstract, netlist, SPEF, the SDC of each mode and a timing model of each corner,
-# each corner in a session of its own.
+# each corner in a session of its own. The kit has one set of extraction rules, so one SPEF
+# serves every corner.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -12,14 +13,17 @@ define write_views
 	cp $(1)/final.gds $(2)/rlu_slice.gds
 	$(HANDOFF_ENV) FLOW_RESULTS=$(1) HANDOFF_DIR=$(2) $(FLOW_RUN) flow/abstract.tcl > $(2)/work/abstract.log 2>&1 \
 	  || { tail -20 $(2)/work/abstract.log; exit 1; }
+	EXTRACT_DEF=$(1)/final.def EXTRACT_SPEF=$(2)/rlu_slice.spef $(EXTRACT_RUN) > $(2)/work/extract.log 2>&1 \
+	  || { tail -20 $(2)/work/extract.log; exit 1; }
 	for mode in $(HANDOFF_MODES); do \
 	  $(HANDOFF_ENV) FLOW_RESULTS=$(1) HANDOFF_DIR=$(2) HANDOFF_MODE=$$mode $(FLOW_RUN) flow/constraints_view.tcl \
 	    > $(2)/work/sdc_$$mode.log 2>&1 || { tail -20 $(2)/work/sdc_$$mode.log; exit 1; }; \
 	done
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_ENV) FLOW_RESULTS=$(1) HANDOFF_DIR=$(2) HANDOFF_CORNER=$$corner $(FLOW_RUN) flow/timing_model.tcl \
-	    > $(2)/work/model_$$corner.log 2>&1 || { tail -20 $(2)/work/model_$$corner.log; exit 1; }; \
-	done
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) FLOW_RESULTS=$(1) HANDOFF_DIR=$(2) HANDOFF_CORNER=$$corner HANDOFF_MODEL_MODE=$$mode \
+	    $(FLOW_RUN) flow/timing_model.tcl > $(2)/work/model_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(2)/work/model_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	ls -l $(2)
 endef
 
@@ -51,7 +55,7 @@ check-ring-spread-bad:
 # COMMITTED VIEWS
 # The LEF and the timing models are committed under handoff/, and sign-off holds them equal
 # to the built ones. Run this after the release layout's handoff.
-HANDOFF_VIEWS := rlu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rlu_slice_$(corner).lib)
+HANDOFF_VIEWS := rlu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rlu_slice_$(corner).lib rlu_slice_shift_$(corner).lib)
 
 handoff-views:
 	@mkdir -p handoff
@@ -67,7 +71,7 @@ handoff-views:
 # listed when present.
 # $(call view_manifest,VIEWS_FOLDER)
 view_manifest = python3 scripts/manifest.py --folder $(1) --out $(1)/MANIFEST.tsv \
-  --view rlu_slice.gds rlu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rlu_slice_$(corner).lib) \
+  --view rlu_slice.gds rlu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rlu_slice_$(corner).lib rlu_slice_shift_$(corner).lib) \
   rlu_slice.v rlu_slice.spef $(foreach mode,$(HANDOFF_MODES),rlu_slice.$(mode).sdc) --optional 'rlu_slice.virus.*'
 
 handoff-manifest:
@@ -76,8 +80,8 @@ handoff-manifest:
 # MODEL AGAINST FLAT
 # Each port group's worst slack from the timing model in a top of its own, against flat timing
 # of the layout with its SPEF, under the same SDC. Setup at SS and hold at FF, one corner a
-# session. The functional mode times every group, and shift the scan ports alone, since the
-# models are written from the functional SDC.
+# session. The functional mode times every group in the functional models, and shift the scan
+# ports in the shift models.
 VIEWS_CHECK_DIR := $(HANDOFF_DIR)/check
 SIGNOFF_REPORTS += check-views check-views-bad
 VIEWS_FLAT_DIR := $(VIEWS_CHECK_DIR)/flat
@@ -87,10 +91,12 @@ VIEWS_FLAT := $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_FLAT_DIR)/$(session)_f
 # without common-path credit. The script adds the measured difference in each clock port
 # driver's delay, which drives the model's lumped pin load instead of the routed net.
 VIEWS_TOLERANCE_PS := 5
+# That difference was 0.1 ps on clk and 1.8 ps on ring_clk in run h2.
+VIEWS_DRIVER_PS := 3
 VIEWS_RUN = VIEWS_DIR=$(HANDOFF_DIR) sta -no_splash -exit -threads $(1) scripts/model_vs_flat.tcl
 VIEWS_COMPARE = python3 scripts/model_vs_flat.py --flat $(VIEWS_FLAT_DIR) \
   --models $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rlu_slice_$(corner).lib) \
-  --tolerance-ps $(VIEWS_TOLERANCE_PS)
+  --tolerance-ps $(VIEWS_TOLERANCE_PS) --max-driver-ps $(VIEWS_DRIVER_PS)
 
 # Flat timing takes 6 to 12 minutes a session, so it is kept until the layout, its SDC or the
 # script changes, and the four sessions run side by side on a thread each.
@@ -116,11 +122,12 @@ check-views: views-flat
 	  $(if $(shell grep -s '^check-views-ring ' signoff/pending),--open-clock ring_clk)
 
 # The comparison must fail on an SS model whose clock-to-output arcs of key_ready are 40 ps
-# early. It reads the flat timing of the last check-views.
+# early, and on one whose clk pin loads its driver ten times as much. It reads the flat timing
+# of the last check-views.
 VIEWS_BAD_DIR := $(VIEWS_CHECK_DIR)/bad
 
 check-views-bad:
-	@mkdir -p $(VIEWS_BAD_DIR)
+	@mkdir -p $(VIEWS_BAD_DIR)/load
 	@for file in $(filter $(VIEWS_FLAT_DIR)/func_%,$(VIEWS_FLAT)) $(VIEWS_CHECK_DIR)/func_FF_model.tsv; do \
 	  test -s $$file || { echo "check-views-bad: $$file is missing, run make check-views first" >&2; exit 1; }; \
 	done
@@ -133,6 +140,15 @@ check-views-bad:
 	@if $(VIEWS_COMPARE) --model $(VIEWS_BAD_DIR) --modes func --report $(VIEWS_BAD_DIR)/model_vs_flat.rpt > /dev/null; then \
 	  echo "check-views-bad: a model with an early key_ready arc passed" >&2; exit 1; fi
 	$(call expect_failure,check-views-bad,$(VIEWS_BAD_DIR)/model_vs_flat.rpt,^func.setup.key.output.*FAIL)
+	python3 tests/cases/views_clock_load.py --pin clk --scale 10 \
+	  $(HANDOFF_DIR)/rlu_slice_SS.lib $(VIEWS_BAD_DIR)/load/rlu_slice_SS.lib
+	cp $(VIEWS_CHECK_DIR)/func_FF_model.tsv $(VIEWS_BAD_DIR)/load/
+	VIEWS_MODE=func VIEWS_CORNER=SS VIEWS_VIEW=model VIEWS_MODEL=$(VIEWS_BAD_DIR)/load/rlu_slice_SS.lib \
+	  VIEWS_WORK=$(VIEWS_BAD_DIR)/load VIEWS_OUT=$(VIEWS_BAD_DIR)/load/func_SS_model.tsv $(call VIEWS_RUN,$(CPUS)) \
+	  > $(VIEWS_BAD_DIR)/load/func_SS_model.log 2>&1 || { tail -20 $(VIEWS_BAD_DIR)/load/func_SS_model.log; exit 1; }
+	@if $(VIEWS_COMPARE) --model $(VIEWS_BAD_DIR)/load --modes func --report $(VIEWS_BAD_DIR)/load/model_vs_flat.rpt \
+	  > /dev/null; then echo "check-views-bad: a model with ten times the clk pin load passed" >&2; exit 1; fi
+	$(call expect_failure,check-views-bad,$(VIEWS_BAD_DIR)/load/model_vs_flat.rpt,^func SS clk: clock port driver differs)
 
 .PHONY: handoff-views handoff-manifest views-flat check-views check-views-bad
 

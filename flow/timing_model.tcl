@@ -4,15 +4,16 @@ source flow/common.tcl
 # clock to output and hides hold at the top.
 set views $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODEL_MODE)
 read_db $results/final.odb
 flow_hook open handoff
 read_libraries $corner
 
 # The driving cells of the block's own constraints name the slow library, so the model is
 # made from a copy without them.
-set constraints $views/work/$design.func.model.sdc
+set constraints $views/work/$design.$mode.model.sdc
 file mkdir [file dirname $constraints]
-set source [open constraints/$design.func.sdc]
+set source [open constraints/$design.$mode.sdc]
 set copy [open $constraints w]
 foreach line [split [read $source] "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -27,9 +28,25 @@ close $file
 
 read_spef $views/$design.spef
 set ::clock_tree_built 1
+
+# In shift the clock gates' test enable is held at 1, and the timer then passes no clock edge
+# through a gate. The gate is open either way, so its test enable is held at 0 here, ahead of
+# the constraints that refer the port budgets to the register nearest the mean arrival.
+if {$mode eq "shift"} {
+  set enables {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend enables [get_pins [get_full_name $gate]/SE]
+  }
+  require {[llength $enables] > 0} "no clock gate found for the shift model"
+  set_case_analysis 0 $enables
+}
 read_sdc $constraints
-set model $views/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+# The functional model keeps the plain names. The scan flops' SI setup and hold take other
+# arcs with SE at 1, so shift has a model of its own.
+set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set model $views/$name.lib
+write_timing_model -library_name $name -cell_name $design $model
 
 # The model is committed, so its first line names the target that writes it, in place of
 # the writer's own stamp.

@@ -75,6 +75,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--models", nargs=3, required=True, help="SS, TT and FF models")
     parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--max-driver-ps", type=float, required=True,
+                        help="largest difference in the clock port driver's delay that may widen the tolerance")
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--open-clock", action="append", default=[],
                         help="a clock whose rows are an open item: their misses are reported, none failing fails")
@@ -102,6 +104,13 @@ def main():
                           for clock, (root_early, root_late, early, late) in references.items()}
             drivers = {clock: max(abs(references[clock][0] - ports[clock][0]), abs(references[clock][1] - ports[clock][1]))
                        for clock in references}
+            # A model whose clock pin loads its driver far from the routed net would widen its
+            # own tolerance, so the difference is bounded.
+            for clock, driver in sorted(drivers.items()):
+                if driver > args.max_driver_ps:
+                    failures += 1
+                    lines.append(f"{mode} {corner} {clock}: clock port driver differs by {driver:.1f} ps, "
+                                 f"over {args.max_driver_ps:.1f}\tFAIL")
             keys = sorted({key[:2] for key in flat} | {key[:2] for key in model})
             for group, direction in keys:
                 flat_row = flat.get((group, direction, side))

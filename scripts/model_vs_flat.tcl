@@ -127,7 +127,8 @@ if {$view eq "flat"} {
 # at a top after its tree, and the port budgets count from the clock ports, since the model
 # has no reference register.
 if {$view eq "model"} {
-  set model [expr {[info exists ::env(VIEWS_MODEL)] ? $::env(VIEWS_MODEL) : "$views/${design}_$corner.lib"}]
+  set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+  set model [expr {[info exists ::env(VIEWS_MODEL)] ? $::env(VIEWS_MODEL) : "$views/$library.lib"}]
   read_liberty $model
   set cell [sta::find_liberty_cell $design]
   if {$cell eq "NULL"} {
@@ -194,7 +195,7 @@ set groups {
   scan clk {{scan_in\[[0-6]\]} {scan_out\[[0-6]\]}}
   scan_ring ring_clk {{scan_in\[7\]} {scan_out\[7\]}}
 }
-# The models are written from the functional SDC, so shift compares the scan ports alone.
+# Shift, with its own models, compares the scan ports, which only it times apart from func.
 if {$mode eq "shift"} {
   set groups [lrange $groups 12 end]
 }
