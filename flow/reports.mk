@@ -51,12 +51,12 @@ hold-buffers-bad: hold-buffers
 
 # CLOCK ESTIMATE AGAINST EXTRACTION
 # Hold is repaired on the global routes' estimates, so their clock arrivals at FF must stay
-# within 5 ps of the sign-off's extraction for each group of sinks. The same routes estimated
-# from the platform's wire values alone read the bus input stage 18.7 ps late in run respin4,
-# and must fail.
+# within 5 ps of the sign-off's extraction on each group's mean and within 8 ps at each sink.
+# The same routes estimated from the platform's wire values alone read the bus input stage
+# 18.7 ps late in run respin4, and must fail.
 CORRELATION_DIR := $(FLOW_DIR)/correlation
 CORRELATION_RUN = $(FLOW_ENV) CORRELATION_LAYOUT=$(FLOW_DIR)/10_grt.odb CORRELATION_SPEF=$(HOLD_SPEF) \
-  CORRELATION_LIMIT_PS=5 $(FLOW_RUN) scripts/estimate_vs_extraction.tcl
+  CORRELATION_LIMIT_PS=5 CORRELATION_SINK_LIMIT_PS=8 $(FLOW_RUN) scripts/estimate_vs_extraction.tcl
 CLEAN_PATHS += $(CORRELATION_DIR)
 SIGNOFF_REPORTS += check-estimate-correlation check-estimate-correlation-bad
 

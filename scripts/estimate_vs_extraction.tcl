@@ -7,6 +7,7 @@ set spef $::env(CORRELATION_SPEF)
 set report_file $::env(CORRELATION_REPORT)
 set use_rules [expr {$::env(CORRELATION_ESTIMATE) eq "rules"}]
 set limit $::env(CORRELATION_LIMIT_PS)
+set sink_limit $::env(CORRELATION_SINK_LIMIT_PS)
 
 read_db $layout
 flow_hook open correlation
@@ -86,6 +87,7 @@ puts $report "estimate [expr {$use_rules ? {global routes, extraction rules} : {
 puts $report "corner FF, early rising arrivals in ps"
 puts $report [format "%-24s %7s %10s %10s %8s %12s" group sinks estimated extracted mean "worst sink"]
 set worst 0.0
+set worst_any_sink 0.0
 dict for {group pins} $groups {
   lassign [dict get $estimated $group] estimate_mean estimate_values
   lassign [dict get $extracted $group] extract_mean extract_values
@@ -101,15 +103,21 @@ dict for {group pins} $groups {
   if {abs($difference) > abs($worst)} {
     set worst $difference
   }
+  if {abs($worst_sink) > abs($worst_any_sink)} {
+    set worst_any_sink $worst_sink
+  }
 }
 puts $report ""
 puts $report [format "%-56s %10s %10s %8s" "clock path of the first bus input register" estimated extracted difference]
 foreach pin $path estimate [dict get $estimated path] extract [dict get $extracted path] {
   puts $report [format "%-56s %10.1f %10.1f %+8.1f" $pin $estimate $extract [expr {$estimate - $extract}]]
 }
-set verdict [expr {abs($worst) <= $limit ? "PASS" : "FAIL"}]
+set verdict [expr {abs($worst) <= $limit && abs($worst_any_sink) <= $sink_limit ? "PASS" : "FAIL"}]
 puts $report ""
-puts $report [format "worst group mean %+.1f ps (limit %.1f ps) %s" $worst $limit $verdict]
+puts $report [format "worst group mean %+.1f ps (limit %.1f ps), worst sink %+.1f ps (limit %.1f ps) %s" \
+                $worst $limit $worst_any_sink $sink_limit $verdict]
 close $report
 puts [exec cat $report_file]
-require {$verdict eq "PASS"} [format "a group's mean clock arrival is estimated %+.1f ps off extraction, over %.1f ps" $worst $limit]
+require {abs($worst) <= $limit} [format "a group's mean clock arrival is estimated %+.1f ps off extraction, over %.1f ps" $worst $limit]
+require {abs($worst_any_sink) <= $sink_limit} \
+  [format "a sink's clock arrival is estimated %+.1f ps off extraction, over %.1f ps" $worst_any_sink $sink_limit]
