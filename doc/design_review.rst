@@ -525,3 +525,111 @@ or a ring reset alone and the first cycle after it, unknown enables after
 reset, ``ring_out`` cycle by cycle at the port, ``bus_out`` against the early
 input stage, and the macros' early clock against hold at their outputs and
 setup into them.
+
+Release 3.1
+-----------
+
+The post-route hold stage, the global-route estimate and the timing models'
+comparison of release 3.1 were reviewed apart from the work on them, from the
+requirements and the changes alone, on the layout of run ``h2``. R45 to R53
+are that review's findings, each shown with a run on copies of that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R45
+     - The hold stage judged a delay cell by its rising delay, taken at the
+       earliest corner, against the worst slack over both edges, so it
+       overstated the slack left by up to 2.5 ps, more than its 2 ps guard.
+       Nine of the 83 cells that it took out left less than the margin and
+       guard (hold10654: 12.8 ps judged, 10.9 ps on the falling edge).
+     - moderate
+     - Each edge is judged on its own slack less its own delay. The stage
+       extracts again after routing and repairs whatever is under the
+       margin.
+     - The stage's report (``12_hold.txt``), run ``h3``; the sign-off's
+       hold at FF, run ``respin5-record``.
+   * - R46
+     - The stage's comments said that a merged net errs on the safe side.
+       The router estimates such a net again, and those estimates read hold
+       up to 5.1 ps (SS) and 3.5 ps (FF) better than the routed wires did on
+       41 of 82 loads.
+     - moderate
+     - Comments and record corrected. The repair after the second extraction
+       holds the margin whatever the estimate read.
+     - As R45.
+   * - R47
+     - The router's extraction reads about 9% more wire capacitance than the
+       sign-off's from the same rules (92.04 against 84.19 pF), which made
+       hold up to 6.7 ps better on short paths. The stage saw 10.2 ps where
+       the sign-off read 9.57 ps at FF on a load of a removed cell, so no
+       repair ran. The hand-off SPEF was the router's extraction too.
+     - moderate
+     - The stage and the hand-off SPEF now take their parasitics from
+       OpenROAD's extraction with the kit's rules and via resistances
+       (``flow/extract.tcl``), whose SPEF equals the sign-off's in every
+       net's capacitance (84.19 pF).
+     - The stage's report against the sign-off's hold at FF, runs ``h3``
+       and ``respin5-record``.
+   * - R48
+     - The timing models' comparison widened its tolerance by the measured
+       difference in the clock port driver's delay without a bound, so an
+       SS model with ten times the ``clk`` pin capacitance passed (rows 47 ps
+       off, tolerance 114 ps).
+     - moderate
+     - The difference may widen the tolerance by 3 ps at most (0.1 ps on
+       ``clk`` and 1.8 ps on ``ring_clk`` in run ``h2``); above that the
+       comparison fails.
+     - ``make check-views-bad``, which now also runs that model and requires
+       the failure.
+   * - R49
+     - The comparison takes each port group's worst path, so a model with
+       one output 40 ps early that is not its group's worst (``bus_out[5]``)
+       passes.
+     - low
+     - None in this release: the check is by group, as written. Hold and
+       setup of every port are timed flat by the sign-off, and the models
+       are held equal to the build's.
+     - Listed as not checked in ``runs/ring_views.rst``.
+   * - R50
+     - Flat timing in the comparison read the hand-off SPEF, the router's
+       extraction, while its report called it signed-off flat timing.
+       Against the sign-off's parasitics six setup rows of the models fell
+       outside the tolerance, all pessimistic.
+     - low
+     - The hand-off SPEF is now OpenROAD's extraction (R47), so flat timing
+       reads the sign-off's parasitics.
+     - ``make check-views``, run ``h3``.
+   * - R51
+     - The estimate check judged group means alone, so a SPEF with ``clk``
+       leaf nets alternately 2.5 and 0.1 times their capacitance passed with
+       a sink 17.9 ps off.
+     - low
+     - Each sink must also lie within 8 ps (worst 4.6 ps in run ``h1``).
+     - ``make check-estimate-correlation``, run ``h3``.
+   * - R52
+     - With ``scan_en`` free, the layout's constraints time its own paths to
+       8,152 scan and clock gate enables for hold, which neither sign-off
+       mode has, and repair put a delay cell on one.
+     - low
+     - A hold false path from ``scan_en`` in the layout's constraints, with
+       its reason; setup keeps its buffer tree timed.
+     - ``make hold-buffers`` (no cell on ``scan_en``), run ``h3``.
+   * - R53
+     - Each layout stage's record of its inputs held the layout's SDC but not
+       the functional SDC that it reads, nor the sign-off's helper, so an
+       edit there left the stages counted as current.
+     - low
+     - Both are inputs of every stage that reads the SDC.
+     - ``flow/flow.mk``.
+
+The review recomputed hold on the final layout with the sign-off's SPEFs and
+constraints, one corner a session, in both modes, and found no corner broken
+by a removal, the clock nets unchanged, the incremental routes clean and the
+shift reference of the comparison equal to the functional one.
