@@ -680,3 +680,43 @@ power-rule``), against 51.80 and 44.01 mW in release 2.0. The cells draw
 the cache ways less, since the keys to uncached destinations no longer fill.
 Sign-off's own power is 96.04 mW (99.29 mW in 2.0) and its drop at the virus
 power 1.95% on VDD and 1.41% on VSS (run ``respin4-record``).
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's RTL laid out again with hold judged on extracted
+wires after routing. The outline, pins, pin order, macro places, power grid and
+scan chains are 3.0's, and the LEF abstract is release 2.0's byte for byte, so
+the chip's floorplan, blockages and power feeds stand.
+
+The timing models under ``handoff/`` are new and must replace 3.0's:
+
+- The functional models keep their names (``rlu_slice_SS.lib``, ``_TT``,
+  ``_FF``). Scan shift now has models of its own (``rlu_slice_shift_SS.lib``
+  and its kin). In shift the scan flops' SI checks take the arcs with SE at 1,
+  and the functional models read ``scan_in[2]``'s setup up to 11.7 ps
+  pessimistic there. Time each mode with its models.
+- ``bus_in`` lost the 434 delay cells that stood behind its port cells, so its
+  setup constraints fall and its hold constraints rise. In the block's own
+  constraints (minimum input delay 0 from the mean clock arrival) the worst
+  ``bus_in`` hold slack at FF is 22.6 ps in flat timing, against 42.0 ps in
+  3.0 on its own SPEF, and its setup slack at SS 102.7 ps, against 86.3 ps (runs ``respin5``
+  and ``respin4``, ``make check-views``). At the chip, hold into ``bus_in`` at FF must be
+  checked with the 3.1 models.
+- The hand-off SPEF is now extracted as the sign-off extracts (OpenROAD with
+  the kit's rules and via resistances). The router's own extraction, which
+  3.0's SPEF and models came from, read about 9% more wire capacitance.
+- The models match flat timing within 2.5 ps on every row of both clocks and
+  both modes (run ``respin5``, ``make check-views``).
+
+The mean insertion of ``clk`` is 265.3, 187.6 and 144.8 ps at SS, TT and FF
+(run ``respin5``, ``make check-clock-skew``), within 0.5 ps of 3.0's. The first
+bus stage is clocked 26.1 ps ahead of that mean at SS and 11.7 ps at FF, its
+earliest register 30.5 ps, inside the sign-off's window of 47.15 ps. The ring
+outputs leave within 20.6 ps of each other in the SS model.
+
+By the 4 mW rule the slice draws 48.50 mW under the virus (3.0: 48.59 mW). The
+mixed stream now hits half the time at the lookup stage, so it reads less than
+3.0's: 37.91 mW, with the cells at 13.58 mW (run ``respin5``, ``make
+power-rule``). Sign-off's own power is 95.94 mW and its drop at the virus power
+1.95% on VDD and 1.41% on VSS (run ``respin5-record``).

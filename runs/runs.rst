@@ -917,6 +917,226 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 38,645
 
+   * - hold-alone
+     - uncommitted, on 28986b4
+     - the post-route hold stage alone on respin4's routed database, the router's own extraction: 649 delay cells judged, 564 taken out, 1,110 -> 546, hold 10.2 ps with no repair needed
+     - +44.9 (flow)
+     - 0
+     - +10.2 (flow)
+     - -
+     - 0
+     - 24,439 core
+     - 38,081
+
+   * - h1
+     - c05cea3 (then uncommitted)
+     - full flow with the global-route estimate from the extraction rules and the first form of the hold stage: 571 -> 99 delay cells at global route, 83 taken out after routing, 554 in all and 320 on bus_in; whole sign-off passed but the committed models
+     - +49.4
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 24,439 core
+     - 38,086
+
+   * - ring-views
+     - uncommitted, on 1f9e63a
+     - the timing models against flat timing on respin4's layout with the comparison's two faults and the joint-input timing of the views fixed: every ring_clk row within 3.4 ps (runs/ring_views.rst)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 38,645
+
+   * - h2
+     - 141afa0
+     - h1's layout again with the views' fixes: every row of both clocks within tolerance (worst -4.8 ps of 5.1)
+     - +49.4
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 24,439 core
+     - 38,086
+
+   * - rec-734d346
+     - 734d346
+     - make signoff from a fresh clone of h2's commit: SIGNOFF PASS with the record compared, 24 minutes, every check and report passed; replaced after the review (design review R45 to R53)
+     - +49.4
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 24,439 core
+     - 38,086
+
+   * - h3
+     - uncommitted, on 734d346
+     - the hold stage on the sign-off's extraction with the router's default hold repair: 52 taken out, 400 delay cells put on 5 ends under the margin, 969 in all and 503 on bus_in; failed
+     - +48.5 (flow)
+     - 0
+     - +10.7 (flow)
+     - -
+     - 0
+     - 24,439 core
+     - -
+
+   * - h4
+     - ff7b223
+     - as h3 with only the missing ends repaired: 52 taken out, 10 nets changed by the repair, 573 delay cells and 320 on bus_in; one shift row of the models' comparison 0.1 ps outside its tolerance
+     - +48.4 (flow)
+     - 0
+     - +10.0 (flow)
+     - -
+     - 0
+     - 24,439 core
+     - 38,122
+
+   * - h5
+     - 3c46b77
+     - h4's layout with timing models of each mode: every row of both clocks within tolerance (worst -2.4 ps)
+     - +48.4 (flow)
+     - 0
+     - +10.0 (flow)
+     - -
+     - 0
+     - 24,439 core
+     - 38,122
+
+   * - hit-share4
+     - 55cd625
+     - make hit-share: the new mixed stream's window hits 998 of 2,000 keys (49.9%) at the lookup stage, release 3.0's stream (mixed_3_0) 772 (38.6%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - bench31
+     - 55cd625
+     - the sign-off's bench on release 3.0's RTL with the new mixed stream and the errors run's new walks: 16 of 16 items, mixed 1.000 keys a cycle, all-miss 0.907, hit latency 5, turnaround 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - access-mixed4
+     - 55cd625
+     - SRAM accesses over the mixed window: 865 cache way writes and 3,300 bank reads on the new stream, 1,076 and 4,020 on release 3.0's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - mutants31
+     - 7c56da8
+     - the sign-off's mutant draw on release 3.0's RTL with the new bench: 28 of 30, 20 of 20 in control; mutants 4 and 21 survive
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - faults31
+     - 7c56da8
+     - the sign-off's fault check: 5 of 5 planted faults caught, the two new ones by the errors run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - faults-mut31
+     - uncommitted, on 7c56da8
+     - mutants 4 and 21 planted as faults in a scratch configuration: 0 of 2 caught, as their proofs say
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - eq-done-leaf
+     - uncommitted, on 7c56da8
+     - the equivalence checker on the thread unit against a copy with mutant 4: no answer within 300 s (exit 2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - proofs31
+     - 7c56da8
+     - make check-mutant-proofs: mutants 4 and 21 change no output of rlu_threads, proved by induction in 498 and 399 s; the bad copy fails at step 13
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - respin5
+     - 66a203f
+     - ``make signoff`` from a fresh clone of 66a203f with ``build/`` empty, exit 0 in 22 minutes: the layout with the post-route hold stage, the views of each mode, every project check and report passed, SIGNOFF PASS with the record compared (31 checks), ``signoff/pending`` empty; 573 delay cells, 320 on ``bus_in``
+     - +50.6
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 24,439 core
+     - 38,122
+
+   * - respin5-record
+     - 66a203f
+     - whole sign-off with --record on respin5's build, written to ``runs/signoff.csv`` in commit 9bd38cb: SIGNOFF PASS, 30 checks, 10 minutes
+     - +50.6
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 24,439 core
+     - 38,122
+
+   * - ci-66a203f
+     - 66a203f
+     - ``.ci/run`` on a clean clone with 4 threads: ``make test`` with the internal checks, the protocol models, the flow through global placement, the placed netlist's equivalence, the early run and the floorplan check, passed in 7 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
+   * - release-3.1
+     - 9bd38cb
+     - ``make signoff`` from a fresh clone with ``build/`` empty, exit 0 in 20 minutes, SIGNOFF PASS with the record compared (31 checks), ``signoff/pending`` empty; then the whole sign-off with ``--release``, SIGNOFF PASS, 31 checks, nothing unrun, 11 minutes; the six timing models and the LEF equal to those under ``handoff/``; ``make runs-pictures`` on its build
+     - +50.6
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 24,439 core
+     - 38,122
+
 Records
 -------
 
@@ -961,3 +1181,10 @@ Records
   and the clean-checkout release run
 - ``ring_views.rst``: the timing models against flat timing on ``ring_clk``,
   the three causes of the difference and the models written again
+- ``mixed_stream.rst``: release 3.1's mixed stream, which hits half the time,
+  its measurement and release 3.0's stream beside it
+- ``hold_repair.rst``: release 3.1's post-route hold stage: the estimate
+  against the extraction before and after, the delay cells by class before
+  and after, and the trials, the failed ones included
+- ``release_3_1.rst``: the release note of 3.1, with its figures beside 3.0's
+  and the clean-checkout release run
