@@ -63,7 +63,7 @@ Figures
    * - cells' power, virus / mixed stream
      - 16.18 / 14.70 mW
      - 16.09 / 13.58 mW (14.27 on 3.0's stream)
-     - respin5-record, respin5
+     - respin5-record, respin5, power-3-0-stream
    * - slice by the 4 mW rule, virus / mixed stream
      - 48.59 / 40.90 mW
      - 48.50 / 37.91 mW

@@ -1137,6 +1137,28 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 38,122
 
+   * - power-3-0-stream
+     - 9bd38cb
+     - ``make power-classes MIXED_TEST=mixed_3_0`` on release-3.1's build after its release run: the cells draw 14.27 mW under release 3.0's mixed stream, within the 15.55 mW bound, as in run respin5's build; 16.09 mW under the virus
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - 38,122
+
+   * - ci-3108ba0
+     - 3108ba0
+     - ``.ci/run`` on a clean clone of release 3.1's records commit with 4 threads: ``make test`` with the internal checks, the protocol models, the flow through global placement, the placed netlist's equivalence, the early run and the floorplan check, passed in 6 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
 Records
 -------
 
