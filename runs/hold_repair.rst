@@ -13,9 +13,9 @@ is judged last.
 Estimate against extraction
 ---------------------------
 
-We compared the clock arrivals at FF that the global-route stage estimates
-with those of the sign-off's extraction of the routed layout, on the same
-nets (``scripts/estimate_vs_extraction.tcl``). With the platform's wire values
+The script ``scripts/estimate_vs_extraction.tcl`` compares the clock
+arrivals at FF that the global-route stage estimates with those of the
+sign-off's extraction of the routed layout, on the same nets. With the platform's wire values
 alone, every group read late, the bus input stage most, because its tap runs
 from the second tree level over about 160 um of M4 to M7:
 
