@@ -118,7 +118,7 @@ pins do not change.
 Report excerpts
 ---------------
 
-From the logs of run ``release-3.1`` (the picture of its routed layout is
+From the logs of run ``release-3.1`` (the views' table with its tabs as spaces) (the picture of its routed layout is
 ``runs/final_routed.png``)::
 
     SIGNOFF PASS rlu_slice: 31 passed; not applicable: frozen, antenna, levels
@@ -127,12 +127,12 @@ From the logs of run ``release-3.1`` (the picture of its routed layout is
     hold buffers 573 (bound 1000)
     hold buffers on bus_in (in) 320 (bound 320)
     spread 20.6 ps (bound 100.0 ps)
-    func    hold  bus        input   clk       22.6  0.0  22.1  -0.4  -5.0/+5.0  PASS
-    func    setup ring       output  ring_clk  2173.0 0.0 2170.5 -2.5 -5.8/+5.8  PASS
+    func  setup  ring  output  ring_clk  2173.0  0.0  2170.5  -2.5  -5.8/+5.8  PASS
+    func  hold   bus   input   clk       22.6    0.0  22.1    -0.4  -5.0/+5.0  PASS
     model_vs_flat: PASS
     worst group mean -2.0 ps (limit 5.0 ps), worst sink -5.7 ps (limit 8.0 ps) PASS
-    eco1     u_threads.done_leaf*   slack 411.8 ps, the class costs 212 ps: PASS
-    eco2     u_threads.fill_key*    slack 380.2 ps, the class costs 305 ps: PASS
+    eco1     u_threads.done_leaf*         slack   411.8 ps at u_threads.done_leaf$_DFF_P_/QN, the class costs 212 ps: PASS
+    eco2     u_threads.fill_key*          slack   380.2 ps at u_threads.fill_key[26]$_DFF_P_/QN, the class costs 305 ps: PASS
     BOUND virus: cells 16.09 mW, at most 17.20 mW, PASS
     BOUND mixed: cells 13.58 mW, at most 15.55 mW, PASS
     manifest: 13 views in build/handoff/MANIFEST.tsv
