@@ -20,6 +20,7 @@ include tools/tools.mk
 -include flow/reports.mk
 -include flow/integration.mk
 -include flow/eco.mk
+-include flow/grade.mk
 -include model/model.mk
 -include tests/formal/formal.mk
 -include tools/checks.mk
@@ -64,10 +65,11 @@ test: $(TEST_CHECKS)
 
 # SIGNOFF_PREREQUISITES names the final layout stage and the project checks. SIGNOFF_REPORTS
 # read the sign-off run's activity, parasitics or timing reports, so they follow that run. A
-# failing report does not stop the others. Release 2.0 is signed off first, then each ECO
-# level on its own layout.
-signoff: synth equiv gds $(SIGNOFF_PREREQUISITES)
+# failing report does not stop the others. Level rlu_slice (943 ps) is signed off first, then
+# level rlu_slice_1200 (833 ps) on the same layout, then each ECO level on its own layout.
+signoff: synth equiv gds grade-design $(SIGNOFF_PREREQUISITES)
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	signoff run $(GRADE_CONFIG) || status=1; \
 	for config in $(ECO_SIGNOFF_CONFIGS); do signoff run $$config || status=1; done; \
 	$(MAKE) --no-print-directory --keep-going $(SIGNOFF_REPORTS) || status=1; exit $$status
 

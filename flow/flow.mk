@@ -15,8 +15,9 @@ FLOW_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW
   FLOW_EXTRACT="$(EXTRACT_RUN)"
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
-# The layout's SDC reads the functional one and the sign-off's helper.
-FLOW_SDC_FILES := $(FLOW_SDC) constraints/rlu_slice.func.sdc /opt/signoff/sdc.tcl
+# The layout's SDC reads a grade's functional one, the layout's additions and the sign-off's helper.
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/rlu_slice.func.sdc constraints/rlu_slice_1200.func.sdc \
+  constraints/rlu_slice.layout.sdc /opt/signoff/sdc.tcl
 
 PLACED_NETLIST := $(FLOW_DIR)/placed.v
 PLACED_DEF := $(FLOW_DIR)/placed.def
