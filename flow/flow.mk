@@ -6,8 +6,9 @@
 FLOW_DIR ?= $(BUILD)/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 # The layout's SDC leaves scan_en free, so that the shift paths get hold repair and scan_en
-# a buffer tree that is timed.
-FLOW_SDC ?= constraints/rlu_slice.flow.sdc
+# a buffer tree that is timed. One layout serves both grades, so it is implemented against the
+# faster one's constraints (833 ps).
+FLOW_SDC ?= constraints/rlu_slice_1200.flow.sdc
 FLOW_RUN = $(PNR) $(PNR_FLAGS) -no_splash -exit -threads $(CPUS)
 # Parasitics that timing is judged on are extracted by OpenROAD, as the sign-off extracts them.
 EXTRACT_RUN = openroad -no_splash -exit -threads $(CPUS) flow/extract.tcl
@@ -159,12 +160,13 @@ check-clock-skew-bad:
 
 # POWER
 # Access rates of the macro ports over the virus window, from the RTL and its testbench.
-ACCESS_DIR := $(FLOW_DIR)/access
+ACCESS_DIR ?= $(FLOW_DIR)/access
+POWER_PERIOD_NS ?= 0.943
 
 macro-access:
 	@mkdir -p $(ACCESS_DIR)
 	$(SIM_FOURSTATE) --top rlu_macro_access -f $(RTL_LIST) $(MACRO_MODELS) tb/rlu_tb.sv scripts/macro_access.sv \
-	  -I tb -I rtl +test=virus +period_ns=0.943 > $(ACCESS_DIR)/virus.log 2>&1 \
+	  -I tb -I rtl +test=virus +period_ns=$(POWER_PERIOD_NS) > $(ACCESS_DIR)/virus.log 2>&1 \
 	  || { tail -20 $(ACCESS_DIR)/virus.log; exit 1; }
 	@grep -q "^BENCH PASS" $(ACCESS_DIR)/virus.log || { echo "macro-access: the virus run did not pass" >&2; exit 1; }
 	grep "^access" $(ACCESS_DIR)/virus.log
@@ -172,27 +174,36 @@ macro-access:
 # The virus IR map at 1.25 times the virus power on the final layout: each rail's node
 # voltages in build/flow/ir_virus/NET.voltage.csv and the worst drop in summary.rpt. The
 # activity is that of the virus run on the final netlist, as the last whole sign-off run
-# recorded it, and an assumed one where there is none (the summary says which).
+# recorded it, and an assumed one where there is none (the summary says which). The 1.2 GHz
+# grade's map takes its own level's virus run, clocked at 833 ps, and the macros' energy per
+# access at that period.
 IR_VIRUS_DIR := $(FLOW_DIR)/ir_virus
 IR_ACTIVITY ?= $(wildcard $(BUILD)/signoff/rlu_slice/activity/activity.tcl)
-SIGNOFF_REPORTS += ir-virus ir-virus-sram2
+IR_GRADE_DIR := $(FLOW_DIR)/ir_virus_1200
+IR_GRADE_ACTIVITY ?= $(wildcard $(BUILD)/signoff/rlu_slice_1200/activity/activity.tcl)
+IR_GRADE_ACCESS_MW := 4.528
+SIGNOFF_REPORTS += ir-virus ir-virus-sram2 ir-virus-1200
+
+# $(call ir_map,FOLDER,SDC,ACTIVITY,ACCESS_MW[,MACRO_SCALE])
+define ir_map
+	@mkdir -p $(1)
+	$(FLOW_ENV) IR_LAYOUT=$(FLOW_DIR)/final IR_SCALE=1.25 IR_DIR=$(1) IR_SPEF=$(HANDOFF_DIR)/rlu_slice.spef \
+	  IR_SDC=$(2) IR_ACTIVITY=$(3) IR_ACCESS_MW=$(4) $(if $(5),IR_MACRO_SCALE=$(5)) \
+	  $(FLOW_RUN) scripts/ir_estimate.tcl > $(1)/ir.log 2>&1 || { tail -20 $(1)/ir.log; exit 1; }
+	cat $(1)/summary.rpt
+endef
 
 ir-virus: handoff
-	@mkdir -p $(IR_VIRUS_DIR)
-	$(FLOW_ENV) IR_LAYOUT=$(FLOW_DIR)/final IR_SCALE=1.25 IR_DIR=$(IR_VIRUS_DIR) IR_SPEF=$(HANDOFF_DIR)/rlu_slice.spef \
-	  IR_ACTIVITY=$(IR_ACTIVITY) \
-	  $(FLOW_RUN) scripts/ir_estimate.tcl > $(IR_VIRUS_DIR)/ir.log 2>&1 || { tail -20 $(IR_VIRUS_DIR)/ir.log; exit 1; }
-	cat $(IR_VIRUS_DIR)/summary.rpt
+	$(call ir_map,$(IR_VIRUS_DIR),constraints/rlu_slice.func.sdc,$(IR_ACTIVITY),4.0)
 
 # The same with the SRAMs at twice the rule's power, since the rule is an estimate.
 IR_SRAM_DOUBLE_DIR := $(FLOW_DIR)/ir_virus_sram2
 
 ir-virus-sram2: handoff
-	@mkdir -p $(IR_SRAM_DOUBLE_DIR)
-	$(FLOW_ENV) IR_LAYOUT=$(FLOW_DIR)/final IR_SCALE=1.25 IR_MACRO_SCALE=2.0 IR_DIR=$(IR_SRAM_DOUBLE_DIR) \
-	  IR_SPEF=$(HANDOFF_DIR)/rlu_slice.spef IR_ACTIVITY=$(IR_ACTIVITY) \
-	  $(FLOW_RUN) scripts/ir_estimate.tcl > $(IR_SRAM_DOUBLE_DIR)/ir.log 2>&1 || { tail -20 $(IR_SRAM_DOUBLE_DIR)/ir.log; exit 1; }
-	cat $(IR_SRAM_DOUBLE_DIR)/summary.rpt
+	$(call ir_map,$(IR_SRAM_DOUBLE_DIR),constraints/rlu_slice.func.sdc,$(IR_ACTIVITY),4.0,2.0)
+
+ir-virus-1200: handoff
+	$(call ir_map,$(IR_GRADE_DIR),$(GRADE_SDC),$(IR_GRADE_ACTIVITY),$(IR_GRADE_ACCESS_MW))
 
 # Bump feed points on the final layout's M9 straps, for the [power] table of the sign-off
 # configuration.
@@ -232,6 +243,6 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-fill route gds handoff check-clock-skew \
-  check-clock-skew-bad macro-access power-sources ir-virus ir-virus-sram2
+  check-clock-skew-bad macro-access power-sources ir-virus ir-virus-sram2 ir-virus-1200
 .PHONY: flow-floorplan flow-scan-swap flow-macros flow-pins flow-tap flow-pdn flow-global-place \
   flow-scan-stitch floorplan place check-floorplan check-floorplan-bad ir-estimate early

@@ -3,7 +3,7 @@ set design rlu_slice
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/rlu_slice.v"}]
-set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/rlu_slice.func.sdc"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/rlu_slice_1200.func.sdc"}]
 set threads 8
 set thresholds {L R SL}                       ;# LEF suffixes of the three Vt libraries
 set liberty_thresholds {LVT RVT SLVT}
@@ -90,9 +90,9 @@ set port_buffer BUFx2_ASAP7_75t_R
 # about 20 ps more than bus_in.
 set delayed_inputs {bus_in* HB4xp67_ASAP7_75t_R key_* HB4xp67_ASAP7_75t_R res_ready HB3xp67_ASAP7_75t_R
   ring_in_* HB4xp67_ASAP7_75t_R scan_in* HB4xp67_ASAP7_75t_R}
-# The placed and repaired layout may miss setup by 5% of the period on ideal clocks.
+# The placed and repaired layout may miss setup by 5% of the 833 ps period on ideal clocks.
 # The clock tree stage repairs the rest against the real tree.
-set place_setup_floor -47.0
+set place_setup_floor -41.0
 
 # Spare groups on a grid of 10 by 5 over the core, and one more between four grid points
 # wherever the placed logic is denser than the core's mean by 5% or more. The gates are sized for
@@ -148,8 +148,9 @@ set bus_in_clock_top_levels 2
 set bus_in_tap_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set setup_margin 10.0                         ;# ps
-# Power recovery spends setup slack beyond this, which keeps the design margin of 20 ps at
-# sign-off with the 15 ps by which placement estimates read below extracted wires in 2.0.
+# Power recovery spends setup slack beyond this. At 833 ps it keeps the grade's design margin
+# of 10 ps, the 15 ps by which placement estimates read below extracted wires in 2.0, and 10 ps
+# for the walker's read stage, which loses slack from the tree to routing.
 set recover_power_margin 35.0
 # Hold is repaired with this much in hand at FF, for the difference between estimated
 # and extracted wires.
