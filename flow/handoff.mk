@@ -4,6 +4,8 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+# Each speed grade has its own constraints for each mode. One set of timing models serves both.
+HANDOFF_GRADES := rlu_slice rlu_slice_1200
 HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 CLEAN_PATHS += $(HANDOFF_DIR)
 
@@ -15,10 +17,11 @@ define write_views
 	  || { tail -20 $(2)/work/abstract.log; exit 1; }
 	EXTRACT_DEF=$(1)/final.def EXTRACT_SPEF=$(2)/rlu_slice.spef $(EXTRACT_RUN) > $(2)/work/extract.log 2>&1 \
 	  || { tail -20 $(2)/work/extract.log; exit 1; }
-	for mode in $(HANDOFF_MODES); do \
-	  $(HANDOFF_ENV) FLOW_RESULTS=$(1) HANDOFF_DIR=$(2) HANDOFF_MODE=$$mode $(FLOW_RUN) flow/constraints_view.tcl \
-	    > $(2)/work/sdc_$$mode.log 2>&1 || { tail -20 $(2)/work/sdc_$$mode.log; exit 1; }; \
-	done
+	for grade in $(HANDOFF_GRADES); do for mode in $(HANDOFF_MODES); do \
+	  $(HANDOFF_ENV) FLOW_RESULTS=$(1) HANDOFF_DIR=$(2) HANDOFF_GRADE=$$grade HANDOFF_MODE=$$mode \
+	    $(FLOW_RUN) flow/constraints_view.tcl > $(2)/work/sdc_$${grade}_$$mode.log 2>&1 \
+	    || { tail -20 $(2)/work/sdc_$${grade}_$$mode.log; exit 1; }; \
+	done; done
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_ENV) FLOW_RESULTS=$(1) HANDOFF_DIR=$(2) HANDOFF_CORNER=$$corner HANDOFF_MODEL_MODE=$$mode \
 	    $(FLOW_RUN) flow/timing_model.tcl > $(2)/work/model_$${mode}_$$corner.log 2>&1 \
@@ -72,7 +75,8 @@ handoff-views:
 # $(call view_manifest,VIEWS_FOLDER)
 view_manifest = python3 scripts/manifest.py --folder $(1) --out $(1)/MANIFEST.tsv \
   --view rlu_slice.gds rlu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rlu_slice_$(corner).lib rlu_slice_shift_$(corner).lib) \
-  rlu_slice.v rlu_slice.spef $(foreach mode,$(HANDOFF_MODES),rlu_slice.$(mode).sdc) --optional 'rlu_slice.virus.*'
+  rlu_slice.v rlu_slice.spef $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(grade).$(mode).sdc)) \
+  --optional 'rlu_slice.virus.*'
 
 handoff-manifest:
 	$(call view_manifest,$(HANDOFF_DIR))

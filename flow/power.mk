@@ -11,6 +11,8 @@ POWER_SPEF ?= $(HANDOFF_DIR)/rlu_slice.spef
 POWER_SDC ?= $(HANDOFF_DIR)/rlu_slice.func.sdc
 POWER_SIGNOFF ?= $(BUILD)/signoff/rlu_slice
 VIRUS_ACTIVITY ?= $(HANDOFF_DIR)/rlu_slice.virus.saif
+POWER_CONFIG ?= $(SIGNOFF_CONFIG)
+POWER_ACCESS_MW ?= 4.0
 POWER_CPUS ?= 4
 POWER_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 POWER_CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -36,7 +38,7 @@ MIXED_TEST ?= mixed
 macro-access-mixed: power-rtl-list
 	@mkdir -p $(ACCESS_DIR)
 	$(SIM_FOURSTATE) --top rlu_macro_access -f $(RTL_LIST) $(MACRO_MODELS) tb/rlu_tb.sv scripts/macro_access.sv \
-	  -I tb -I rtl +test=$(MIXED_TEST) +window=keys +period_ns=0.943 > $(ACCESS_DIR)/mixed.log 2>&1 \
+	  -I tb -I rtl +test=$(MIXED_TEST) +window=keys +period_ns=$(POWER_PERIOD_NS) > $(ACCESS_DIR)/mixed.log 2>&1 \
 	  || { tail -20 $(ACCESS_DIR)/mixed.log; exit 1; }
 	@grep -q "^BENCH PASS" $(ACCESS_DIR)/mixed.log || { echo "macro-access-mixed: the mixed run did not pass" >&2; exit 1; }
 	grep "^access" $(ACCESS_DIR)/mixed.log
@@ -53,7 +55,7 @@ define netlist_activity
 	test -n "$$window" || { echo "power: no window '$(2)' in $(3)" >&2; exit 1; }; \
 	from_ps=$$(echo "$$window" | awk '{ printf "%d", $$5 * 1000 + 0.5 }'); \
 	$(SIM_ACTIVITY_RUN) --top rlu_macro_access $(call sim_parameter,PORTS=0) $(POWER_DIR)/rlu_slice.sim.v \
-	  tb/rlu_tb.sv scripts/macro_access.sv -I tb +test=$(or $(5),$(1)) +window=$(2) +stop_at_close +period_ns=0.943 \
+	  tb/rlu_tb.sv scripts/macro_access.sv -I tb +test=$(or $(5),$(1)) +window=$(2) +stop_at_close +period_ns=$(POWER_PERIOD_NS) \
 	  $(call sim_activity,$(POWER_DIR)/$(1).nets.saif,rlu_macro_access.tb.dut,$$from_ps) \
 	  > $(POWER_DIR)/$(1).sim.log 2>&1 || { tail -20 $(POWER_DIR)/$(1).sim.log; exit 1; }; \
 	if grep -E "BENCH FAIL|^ERROR|^FATAL" $(POWER_DIR)/$(1).sim.log; then \
@@ -87,7 +89,7 @@ mixed-activity: power-inputs macro-access-mixed
 # own netlist run is listed beside them as a check on that run's power table.
 power-rule: virus-activity mixed-activity
 	python3 scripts/power_rule.py --def $(POWER_LAYOUT).def --lef $(POWER_CELL_LEFS) $(POWER_MACRO_LEFS) \
-	  --settings flow/settings.tcl --config $(SIGNOFF_CONFIG) --report $(POWER_REPORT) \
+	  --settings flow/settings.tcl --config $(POWER_CONFIG) --access-mw $(POWER_ACCESS_MW) --report $(POWER_REPORT) \
 	  --workload virus $(POWER_SIGNOFF)/power/instances.tsv $(ACCESS_DIR)/virus.log $(POWER_SIGNOFF)/power/power.log \
 	    "sign-off run $(POWER_SIGNOFF), power/instances.tsv (+test=virus on the final netlist, its own window)" \
 	  --workload virus-netlist $(POWER_DIR)/virus.instances.tsv $(ACCESS_DIR)/virus.log $(POWER_DIR)/virus.power.log \
@@ -125,7 +127,7 @@ power-rule-bad: power-inputs
 # power, beside the macros at the rule's figure. The classes come from the final layout, the
 # kit's Liberty and the hold buffers' records, and must add up to the rule's totals.
 POWER_CLASSES_REPORT ?= $(FLOW_DIR)/power_classes.rpt
-POWER_CLASSES = python3 scripts/power_classes.py --lef $(POWER_CELL_LEFS) $(POWER_MACRO_LEFS) --settings flow/settings.tcl
+POWER_CLASSES = python3 scripts/power_classes.py --access-mw $(POWER_ACCESS_MW) --lef $(POWER_CELL_LEFS) $(POWER_MACRO_LEFS) --settings flow/settings.tcl
 CLASSES_LAYOUT = --def $(POWER_LAYOUT).def
 CLASSES_LIBERTY = --liberty $(KIT_LIBERTY)
 CLASSES_RECORDS = --records $(HOLD_DIR)/records.tsv
@@ -135,7 +137,20 @@ SIGNOFF_REPORTS += power-classes power-classes-bad
 
 # Release 3.0's targets for the cells: 8% under release 2.0's 18.72 mW under the virus, 10%
 # under its 17.28 mW under the mixed stream.
-CLASSES_BOUNDS := --max-cells-mw virus 17.20 --max-cells-mw mixed 15.55
+CLASSES_BOUNDS ?= --max-cells-mw virus 17.20 --max-cells-mw mixed 15.55
+
+# The 1.2 GHz grade: the same layout, every run clocked at 833 ps, the virus figures of its own
+# level's sign-off run, the macros' energy per access at that period (4.528 mW at one access a
+# cycle) and the bounds scaled by 943/833.
+POWER_GRADE = POWER_PERIOD_NS=$(GRADE_PERIOD_NS) ACCESS_DIR=$(FLOW_DIR)/access_1200 POWER_DIR=$(FLOW_DIR)/power_1200 \
+  POWER_REPORT=$(FLOW_DIR)/power_rule_1200.rpt POWER_CLASSES_REPORT=$(FLOW_DIR)/power_classes_1200.rpt \
+  POWER_SDC=$(HANDOFF_DIR)/rlu_slice_1200.func.sdc POWER_SIGNOFF=$(BUILD)/signoff/rlu_slice_1200 \
+  POWER_CONFIG=$(GRADE_CONFIG) POWER_ACCESS_MW=4.528 VIRUS_ACTIVITY=$(FLOW_DIR)/power_1200/rlu_slice.virus.saif \
+  CLASSES_BOUNDS="--max-cells-mw virus 19.47 --max-cells-mw mixed 17.60"
+SIGNOFF_REPORTS += power-classes-1200
+
+power-classes-1200:
+	$(MAKE) --no-print-directory power-classes $(POWER_GRADE)
 
 power-classes: power-rule hold-buffers
 	$(POWER_CLASSES) $(CLASSES_LAYOUT) $(CLASSES_LIBERTY) $(CLASSES_RECORDS) $(CLASSES_RULE) \
@@ -179,7 +194,7 @@ power-classes-bad: power-classes
 	  $(CLASSES_RECORDS) $(CLASSES_RULE) --max-cells-mw virus 1.0)
 
 .PHONY: power-inputs power-rtl-list macro-access-mixed virus-activity mixed-activity power-rule power-rule-bad power-classes \
-  power-classes-bad
+  power-classes-bad power-classes-1200
 
 # POWER AT GLOBAL ROUTE
 # The cells' power of the global-routed layout under both workloads, with wires estimated

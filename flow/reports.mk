@@ -140,11 +140,15 @@ RESERVE_RUN = $(FLOW_ENV) RESERVE_LAYOUT=$(FLOW_DIR)/final.odb RESERVE_SPEF=$(HA
 CLEAN_PATHS += $(RESERVE_DIR)
 SIGNOFF_REPORTS += check-eco-reserve check-eco-reserve-bad
 
+# Each grade keeps the reserve at its own period; the 1.2 GHz grade's is the tighter.
 check-eco-reserve: handoff
 	@mkdir -p $(RESERVE_DIR)
-	RESERVE_REPORT=$(RESERVE_DIR)/reserve.rpt RESERVE_CLASSES="$(RESERVE_CLASSES)" $(RESERVE_RUN) \
-	  > $(RESERVE_DIR)/reserve.log 2>&1 || { tail -20 $(RESERVE_DIR)/reserve.log; exit 1; }
+	RESERVE_REPORT=$(RESERVE_DIR)/reserve.rpt RESERVE_CLASSES="$(RESERVE_CLASSES)" RESERVE_SDC=constraints/rlu_slice.func.sdc \
+	  $(RESERVE_RUN) > $(RESERVE_DIR)/reserve.log 2>&1 || { tail -20 $(RESERVE_DIR)/reserve.log; exit 1; }
 	cat $(RESERVE_DIR)/reserve.rpt
+	RESERVE_REPORT=$(RESERVE_DIR)/reserve_1200.rpt RESERVE_CLASSES="$(RESERVE_CLASSES)" RESERVE_SDC=$(GRADE_SDC) \
+	  $(RESERVE_RUN) > $(RESERVE_DIR)/reserve_1200.log 2>&1 || { tail -20 $(RESERVE_DIR)/reserve_1200.log; exit 1; }
+	cat $(RESERVE_DIR)/reserve_1200.rpt
 
 # A class that costs more than the whole period must fail.
 check-eco-reserve-bad: handoff

@@ -14,7 +14,7 @@ flow_hook open eco_reserve
 read_libraries SS
 read_spef $::env(RESERVE_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/rlu_slice.func.sdc
+read_sdc [expr {[info exists ::env(RESERVE_SDC)] ? $::env(RESERVE_SDC) : "constraints/rlu_slice.func.sdc"}]
 set_propagated_clock [all_clocks]
 
 set report [open $::env(RESERVE_REPORT) w]

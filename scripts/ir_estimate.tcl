@@ -11,7 +11,7 @@ puts [exec python3 scripts/ir_sources.py --def $layout.def --out $sources --volt
 read_db $layout.odb
 flow_hook open ir
 read_libraries TT
-read_sdc $sdc_file
+read_sdc [expr {[info exists ::env(IR_SDC)] ? $::env(IR_SDC) : $sdc_file}]
 source $platform/setRC.tcl
 foreach {layer resistance} $supply_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance -capacitance 0
@@ -74,8 +74,9 @@ report_power > $sources/power.rpt
 # 4 mW per macro at one access a cycle, spread over its rails. Over the virus window of
 # +test=virus a cache way is read 0.893 and written 0.223 times a cycle, and a bank read
 # 0.446 and written 0.029 times. The Liberty view's own figure is taken out, so each macro
-# draws exactly this. IR_MACRO_SCALE multiplies it, for the margin against the rule.
-set access_mw 4.0
+# draws exactly this. IR_MACRO_SCALE multiplies it, for the margin against the rule. The rule
+# is an energy per access, so IR_ACCESS_MW gives a faster grade's figure (4.53 mW at 833 ps).
+set access_mw [expr {[info exists ::env(IR_ACCESS_MW)] ? $::env(IR_ACCESS_MW) : 4.0}]
 set macro_scale [expr {[info exists ::env(IR_MACRO_SCALE)] ? $::env(IR_MACRO_SCALE) : 1.0}]
 set accesses [dict create fakeregfile_128x64 1.116 fakeram_256x64 0.476]
 set corner [sta::cmd_corner]
