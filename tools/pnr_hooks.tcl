@@ -41,6 +41,9 @@ proc hook_open {stage} {
   if {$stage eq "handoff"} {
     check_run -allow {STA-1140 STA-1122 LPN-0006}
     set_joint_inputs 0
+  } elseif {$stage eq "path_classes"} {
+    # A report by class is read on layouts that miss setup too.
+    check_run -allow {STA-1140 STA-1122} {clocked timed}
   } elseif {$stage eq "correlation"} {
     check_run -allow {STA-1140 STA-1122 STA-1647 STA-1650 STA-1654 STA-3192}
   } else {
