@@ -21,6 +21,7 @@ include tools/tools.mk
 -include flow/integration.mk
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/paths.mk
 -include model/model.mk
 -include tests/formal/formal.mk
 -include tools/checks.mk

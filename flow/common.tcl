@@ -197,9 +197,13 @@ proc require {condition message} {
 
 # STAGE REPORT
 # Slack of every corner loaded, in ps, with the cell counts, area and utilization (cells,
-# taps and macros over the core), into RESULTS/NAME.rpt.
+# taps and macros over the core), into RESULTS/NAME.rpt, and setup by path class into
+# RESULTS/NAME.classes.rpt.
+source flow/path_classes.tcl
+
 proc report_stage {name} {
   global results
+  report_path_classes $results/$name.classes.rpt
   set report [open $results/$name.rpt w]
   foreach scene [sta::scenes] {
     set figures {}

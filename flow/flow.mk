@@ -51,7 +51,7 @@ define flow_stage
 	   /^# [A-Z]+$$/ { on = substr($$0, 3) in keep } on' \
 	  flow/settings.tcl > $(FLOW_DIR)/settings/$(1).tcl
 	$(FLOW_ENV) $(STAGE) run --stamp $(FLOW_DIR)/$(1).inputs \
-	  --inputs $(2) flow/common.tcl $(FLOW_DIR)/settings/$(1).tcl $(3) $(PNR_HOOKS) \
+	  --inputs $(2) flow/common.tcl flow/path_classes.tcl $(FLOW_DIR)/settings/$(1).tcl $(3) $(PNR_HOOKS) \
 	  --outputs $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def \
 	  --value "$(PNR_VERSION)" "flags: $(PNR_FLAGS)" "$(FLOW_NETLIST)" "$(FLOW_SDC)" $(if $(4),"$(4)") \
 	  --log $(FLOW_DIR)/$(1).log -- \
