@@ -31,6 +31,7 @@ foreach pair $macro_clock_pins {
 # The spare flops are taken off the clock nets too, so that the tree is built and balanced
 # for the design's registers alone. Each is hung on the nearest leaf of its clock afterwards.
 set spare_clock_pins {}
+set spare_leaves {}
 foreach inst [[block] getInsts] {
   if {[string match spare_*_flop_* [$inst getName]]} {
     set iterm [$inst findITerm CLK]
@@ -411,6 +412,7 @@ foreach pair $spare_clock_pins {
   }
   require {$best ne ""} "no leaf of the $clock tree for [$iterm getName]"
   $iterm connect [[[lindex $best 0] findITerm Y] getNet]
+  lappend spare_leaves [lindex $best 0]
 }
 puts "spare flops: [llength $spare_clock_pins] hung on leaves"
 
@@ -461,6 +463,39 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# LEAVES WITH SPARE FLOPS
+# A leaf that took spare flops drives more wire than the builder sized it for. Its buffer
+# steps up through the listed sizes until every clock pin on it switches within the bound.
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set resized_leaves 0
+foreach leaf [lsort -unique $spare_leaves] {
+  set net [[$leaf findITerm Y] getNet]
+  set before [[$leaf getMaster] getName]
+  set sizes [lrange $spare_leaf_buffers [expr {[lsearch -exact $spare_leaf_buffers [[$leaf getMaster] getName]] + 1}] end]
+  set slew [leaf_slew $net]
+  while {$slew > $spare_leaf_slew && [llength $sizes]} {
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $sizes 0]]
+    set sizes [lrange $sizes 1 end]
+    estimate_parasitics -placement
+    set slew [leaf_slew $net]
+  }
+  require {$slew <= $spare_leaf_slew} \
+    "[$net getName] with spare flops switches in [format %.1f $slew] ps at [[$leaf getMaster] getName]"
+  if {[[$leaf getMaster] getName] ne $before} {
+    incr resized_leaves
+    puts [format "spare flop leaf %s: %s to %s, %.1f ps" [$net getName] $before [[$leaf getMaster] getName] $slew]
+  }
+}
+
+puts "spare flop leaves resized: $resized_leaves"
 
 # REPAIR
 # Setup first, then power recovery on the slack beyond the design margin, then hold, so that

@@ -147,6 +147,12 @@ set bus_in_clock_levels 4
 set bus_in_clock_top_levels 2
 set bus_in_tap_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+# A leaf buffer that takes spare flops may step up through these sizes until every clock pin
+# on it switches within 90 ps at SS, about 58 ps at TT against the sign-off's 60 ps. Run
+# grade1 left a ring_clk leaf (a BUFx3 with five spare flops over 52 um) at 69.8 ps at TT.
+set spare_leaf_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+  BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set spare_leaf_slew 90.0
 set setup_margin 10.0                         ;# ps
 # Power recovery spends setup slack beyond this. At 833 ps it keeps the grade's design margin
 # of 10 ps, the 15 ps by which placement estimates read below extracted wires in 2.0, and 10 ps
