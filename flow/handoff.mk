@@ -82,11 +82,13 @@ handoff-manifest:
 	$(call view_manifest,$(HANDOFF_DIR))
 
 # MODEL AGAINST FLAT
-# Each port group's worst slack from the timing model in a top of its own, against flat timing
-# of the layout with its SPEF, under the same SDC. Setup at SS and hold at FF, one corner a
-# session. The functional mode times every group in the functional models, and shift the scan
-# ports in the shift models.
+# Every port's worst slack from the timing model in a top of its own, against flat timing of
+# the layout with its SPEF, under the same SDC. Setup at SS and hold at FF, one corner a
+# session. The functional mode times every port group in the functional models, and shift the
+# scan ports in the shift models. The report gives each group's worst port and every port
+# outside the tolerance.
 VIEWS_CHECK_DIR := $(HANDOFF_DIR)/check
+VIEWS_REPORT := $(HANDOFF_DIR)/model_vs_flat.rpt
 SIGNOFF_REPORTS += check-views check-views-bad
 VIEWS_FLAT_DIR := $(VIEWS_CHECK_DIR)/flat
 VIEWS_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
@@ -122,17 +124,22 @@ check-views: views-flat
 	    VIEWS_OUT=$(VIEWS_CHECK_DIR)/$${session}_model.tsv $(call VIEWS_RUN,$(CPUS)) \
 	    > $(VIEWS_CHECK_DIR)/$${session}_model.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/$${session}_model.log; exit 1; }; \
 	done
-	$(VIEWS_COMPARE) --model $(VIEWS_CHECK_DIR) --modes $(HANDOFF_MODES) --report $(HANDOFF_DIR)/model_vs_flat.rpt \
+	$(VIEWS_COMPARE) --model $(VIEWS_CHECK_DIR) --modes $(HANDOFF_MODES) --report $(VIEWS_REPORT) \
 	  $(if $(shell grep -s '^check-views-ring ' signoff/pending),--open-clock ring_clk)
 
 # The comparison must fail on an SS model whose clock-to-output arcs of key_ready are 40 ps
-# early, and on one whose clk pin loads its driver ten times as much. It reads the flat timing
-# of the last check-views.
+# early, on one whose clk pin loads its driver ten times as much, and on one with a single
+# bus_out bit 15 ps early. It reads the flat timing and models of the last check-views.
 VIEWS_BAD_DIR := $(VIEWS_CHECK_DIR)/bad
+# The early bit is not the worst of its group at setup, and the bad case checks that the
+# group's worst port and slack stay as they were, so only the per-port comparison finds it.
+VIEWS_BUS_WORST = awk -F'\t' '$$1 == "port" && $$2 == "bus" && $$3 == "output" && $$4 == "max" \
+  && (port == "" || $$7 < worst) {worst = $$7; port = $$5} END {if (port != "") print port, worst}'
 
 check-views-bad:
-	@mkdir -p $(VIEWS_BAD_DIR)/load
-	@for file in $(filter $(VIEWS_FLAT_DIR)/func_%,$(VIEWS_FLAT)) $(VIEWS_CHECK_DIR)/func_FF_model.tsv; do \
+	@mkdir -p $(VIEWS_BAD_DIR)/load $(VIEWS_BAD_DIR)/bit
+	@for file in $(filter $(VIEWS_FLAT_DIR)/func_%,$(VIEWS_FLAT)) $(VIEWS_CHECK_DIR)/func_SS_model.tsv \
+	  $(VIEWS_CHECK_DIR)/func_FF_model.tsv; do \
 	  test -s $$file || { echo "check-views-bad: $$file is missing, run make check-views first" >&2; exit 1; }; \
 	done
 	python3 tests/cases/views_early_arc.py --pin key_ready --shift-ps -40 \
@@ -143,7 +150,7 @@ check-views-bad:
 	  || { tail -20 $(VIEWS_BAD_DIR)/func_SS_model.log; exit 1; }
 	@if $(VIEWS_COMPARE) --model $(VIEWS_BAD_DIR) --modes func --report $(VIEWS_BAD_DIR)/model_vs_flat.rpt > /dev/null; then \
 	  echo "check-views-bad: a model with an early key_ready arc passed" >&2; exit 1; fi
-	$(call expect_failure,check-views-bad,$(VIEWS_BAD_DIR)/model_vs_flat.rpt,^func.setup.key.output.*FAIL)
+	$(call expect_failure,check-views-bad,$(VIEWS_BAD_DIR)/model_vs_flat.rpt,^func.setup.key.output.key_ready.*FAIL$$)
 	python3 tests/cases/views_clock_load.py --pin clk --scale 10 \
 	  $(HANDOFF_DIR)/rlu_slice_SS.lib $(VIEWS_BAD_DIR)/load/rlu_slice_SS.lib
 	cp $(VIEWS_CHECK_DIR)/func_FF_model.tsv $(VIEWS_BAD_DIR)/load/
@@ -153,6 +160,18 @@ check-views-bad:
 	@if $(VIEWS_COMPARE) --model $(VIEWS_BAD_DIR)/load --modes func --report $(VIEWS_BAD_DIR)/load/model_vs_flat.rpt \
 	  > /dev/null; then echo "check-views-bad: a model with ten times the clk pin load passed" >&2; exit 1; fi
 	$(call expect_failure,check-views-bad,$(VIEWS_BAD_DIR)/load/model_vs_flat.rpt,^func SS clk: clock port driver differs)
+	python3 tests/cases/views_early_arc.py --pin 'bus_out[5]' --shift-ps -15 \
+	  $(HANDOFF_DIR)/rlu_slice_SS.lib $(VIEWS_BAD_DIR)/bit/rlu_slice_SS.lib
+	cp $(VIEWS_CHECK_DIR)/func_FF_model.tsv $(VIEWS_BAD_DIR)/bit/
+	VIEWS_MODE=func VIEWS_CORNER=SS VIEWS_VIEW=model VIEWS_MODEL=$(VIEWS_BAD_DIR)/bit/rlu_slice_SS.lib \
+	  VIEWS_WORK=$(VIEWS_BAD_DIR)/bit VIEWS_OUT=$(VIEWS_BAD_DIR)/bit/func_SS_model.tsv $(call VIEWS_RUN,$(CPUS)) \
+	  > $(VIEWS_BAD_DIR)/bit/func_SS_model.log 2>&1 || { tail -20 $(VIEWS_BAD_DIR)/bit/func_SS_model.log; exit 1; }
+	@good=$$($(VIEWS_BUS_WORST) $(VIEWS_CHECK_DIR)/func_SS_model.tsv); bad=$$($(VIEWS_BUS_WORST) $(VIEWS_BAD_DIR)/bit/func_SS_model.tsv); \
+	  test -n "$$good" && test "$$good" = "$$bad" \
+	    || { echo "check-views-bad: the bus outputs' worst setup moved from '$$good' to '$$bad'" >&2; exit 1; }
+	@if $(VIEWS_COMPARE) --model $(VIEWS_BAD_DIR)/bit --modes func --report $(VIEWS_BAD_DIR)/bit/model_vs_flat.rpt \
+	  > /dev/null; then echo "check-views-bad: a model with bus_out[5] early passed" >&2; exit 1; fi
+	$(call expect_failure,check-views-bad,$(VIEWS_BAD_DIR)/bit/model_vs_flat.rpt,^func.setup.bus.output.bus_out\[5\].*FAIL$$)
 
 .PHONY: handoff-views handoff-manifest views-flat check-views check-views-bad
 

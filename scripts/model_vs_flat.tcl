@@ -184,7 +184,7 @@ if {$view eq "model"} {
   }
 }
 
-# WORST SLACK OF EACH PORT GROUP
+# PORT GROUPS
 # Each group's ports are timed against one clock, so that one reference arrival serves the
 # whole group. Chain 7 of the scan ports runs on ring_clk.
 set groups {
@@ -195,14 +195,90 @@ set groups {
   scan clk {{scan_in\[[0-6]\]} {scan_out\[[0-6]\]}}
   scan_ring ring_clk {{scan_in\[7\]} {scan_out\[7\]}}
 }
+# The clock ports start the model's arcs and scan_en is constant in either mode. The resets
+# are bounded by a maximum delay that ignores clock latency, which the model's setup arcs
+# include, so their slacks differ by the insertion and are not compared.
+set outside {clk clock ring_clk clock scan_en constant rst_n reset rst_ring_n reset}
+
+set inputs [lmap port [all_inputs] {get_full_name $port}]
+set outputs [lmap port [all_outputs] {get_full_name $port}]
+foreach port [concat $inputs $outputs] {
+  set grouped [dict exists $outside $port]
+  foreach {group clock patterns} $groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        set grouped 1
+      }
+    }
+  }
+  if {!$grouped} {
+    error "port $port is in no group"
+  }
+}
+
 # Shift, with its own models, compares the scan ports, which only it times apart from func.
 if {$mode eq "shift"} {
   set groups [lrange $groups 12 end]
 }
-set inputs [lmap port [all_inputs] {get_full_name $port}]
-set outputs [lmap port [all_outputs] {get_full_name $port}]
-set report [open $::env(VIEWS_OUT) w]
+set members {}
+foreach {group clock patterns} $groups {
+  foreach direction {input output} {
+    foreach pattern $patterns {
+      foreach port [lsearch -all -inline -glob [set ${direction}s] $pattern] {
+        lappend members [list $group $direction $port $clock]
+      }
+    }
+  }
+}
+
+# WORST PATH OF EACH GROUP
 set paths [open [file rootname $::env(VIEWS_OUT)].paths w]
+foreach {group clock patterns} $groups {
+  foreach direction {input output} {
+    set ports [lmap member $members {
+      if {[lindex $member 0] ne $group || [lindex $member 1] ne $direction} continue
+      lindex $member 2
+    }]
+    if {[llength $ports] == 0} continue
+    set ends [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+      sta::redirect_string_begin
+      report_checks $ends [get_ports $ports] -path_delay $side -format full_clock_expanded \
+        -fields {slew cap input_pins} -digits 2
+      puts $paths "### $group $direction $side\n[sta::redirect_string_end]"
+    }
+  }
+}
+close $paths
+
+# WORST SLACK OF EACH PORT
+# Every port is timed with common-path credit and again without it, which a model can't
+# take. Each switch of the credit times the whole design again, so it is switched once.
+proc port_slacks {members} {
+  set slacks {}
+  foreach member $members {
+    lassign $member group direction port
+    set ends [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+      set found [find_timing_paths $ends [get_ports $port] -path_delay $side -sort_by_slack -group_path_count 1]
+      if {[llength $found] == 0} {
+        dict set slacks $port $side [list none -]
+        continue
+      }
+      set path [lindex $found 0]
+      dict set slacks $port $side [list [format %.2f [expr {1e12 * [$path slack]}]] \
+                                    [get_full_name [[$path path] pin]]]
+    }
+  }
+  return $slacks
+}
+
+set credited [port_slacks $members]
+set ::sta_crpr_enabled 0
+set bare [port_slacks $members]
+set ::sta_crpr_enabled 1
+
+set report [open $::env(VIEWS_OUT) w]
 puts $report "# view $view corner $corner mode $mode"
 if {$view eq "flat"} {
   puts $report [join $notes "\n"]
@@ -210,41 +286,18 @@ if {$view eq "flat"} {
 foreach reference $references {
   puts $report [join [list reference {*}$reference] "\t"]
 }
-foreach {group clock patterns} $groups {
-  foreach direction {input output} {
-    set members {}
-    foreach pattern $patterns {
-      lappend members {*}[lsearch -all -inline -glob [set ${direction}s] $pattern]
+foreach {port reason} $outside {
+  puts $report [join [list outside $port $reason] "\t"]
+}
+foreach member $members {
+  lassign $member group direction port clock
+  foreach side {max min} {
+    lassign [dict get $credited $port $side] slack pin
+    set bare_slack [lindex [dict get $bare $port $side] 0]
+    if {$slack eq "none"} {
+      set bare_slack -
     }
-    if {[llength $members] == 0} continue
-    set ports [get_ports $members]
-    set ends [expr {$direction eq "input" ? "-from" : "-to"}]
-    foreach side {max min} {
-      set found [find_timing_paths $ends $ports -path_delay $side -sort_by_slack -group_path_count 1]
-      if {[llength $found] == 0} {
-        puts $report [join [list $group $direction $side none - [llength $members] $clock - -] "\t"]
-        continue
-      }
-      set path [lindex $found 0]
-      set slack [format %.2f [expr {1e12 * [$path slack]}]]
-      set pin [get_full_name [[$path path] pin]]
-
-      # Worst path in full, with its common-path credit
-      sta::redirect_string_begin
-      report_checks $ends $ports -path_delay $side -format full_clock_expanded -fields {slew cap input_pins} -digits 2
-      set text [sta::redirect_string_end]
-      puts $paths "### $group $direction $side\n$text"
-      set credit 0.00
-      regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit
-
-      # Worst slack again with no common-path credit, which a model can't take
-      set ::sta_crpr_enabled 0
-      set bare [lindex [find_timing_paths $ends $ports -path_delay $side -sort_by_slack -group_path_count 1] 0]
-      set bare_slack [format %.2f [expr {1e12 * [$bare slack]}]]
-      set ::sta_crpr_enabled 1
-      puts $report [join [list $group $direction $side $slack $pin [llength $members] $clock $credit $bare_slack] "\t"]
-    }
+    puts $report [join [list port $group $direction $side $port $clock $slack $bare_slack $pin] "\t"]
   }
 }
-close $paths
 close $report
