@@ -74,3 +74,51 @@ eco-layers-bad:
 	$(call expect_failure,eco-layers-bad,$(BUILD)/checks/eco_layers/bad.log,has no NETS section)
 
 .PHONY: spare-budget-eco-bad eco-layers-bad
+
+# SPARE PLAN TRIALS
+# Each class of the spare plan built on the routed layout's spare cells and routed: ECO 1's
+# reserved-code compare (flow/eco_trial1.tcl) and release 2.1's range compare
+# (flow/eco_trial2.tcl). Both terms are in the RTL already, so the fill enable keeps its
+# function. The trials are timed at the faster grade's functional constraints, because the
+# layout's own constraints hold the reserve back as a delay bound that a trial must spend.
+ECO_TRIAL_SDC = $(GRADE_SDC)
+ECO_TRIAL_REPORT := $(BUILD)/eco_trials.rpt
+CLEAN_PATHS += $(BUILD)/eco_trial1 $(BUILD)/eco_trial2 $(ECO_TRIAL_REPORT)
+SIGNOFF_REPORTS += eco-trials
+
+# One line a trial from the setup reports at SS through its moved load: the latest arrival
+# after the clock edge, the slack before and after, and the cost that check-eco-reserve
+# counts for the class.
+# $(call eco_trial_line,NAME,CLASS)
+define eco_trial_line
+	awk -v trial=$(1) -v class=$(2) -v classes="$(RESERVE_CLASSES)" ' \
+	  FNR == 1 { side++ } \
+	  side == 1 && $$1 == "SS" && $$3 == "through" { before[$$4] = $$6 } \
+	  side == 2 && $$1 == "SS" && $$3 == "through" { after[$$4] = $$6 } \
+	  side == 2 && $$1 == "measured:" && pin == "" { pin = $$2; delay = $$4 } \
+	  END { \
+	    count = split(classes, words, " "); \
+	    for (i = 1; i + 2 <= count; i += 3) if (words[i] == class && cost == "") cost = words[i + 2]; \
+	    if (side != 2 || pin == "" || !(pin in before) || !(pin in after) || cost == "") { \
+	      print trial ": no arrival, slack or class cost in the path reports" > "/dev/stderr"; exit 1 } \
+	    printf "%-11s %-22s %12.1f %12.1f %12.1f %12.1f %6s %s\n", trial, pin, delay, after[pin], \
+	      before[pin], before[pin] - after[pin], class, cost }' \
+	  $(BUILD)/$(1)/paths/start_SS.rpt $(BUILD)/$(1)/paths/eco_SS.rpt >> $(ECO_TRIAL_REPORT)
+endef
+
+eco-trials: route
+	$(MAKE) --no-print-directory eco-trial-runs FLOW_SDC=$(ECO_TRIAL_SDC)
+
+eco-trial-runs:
+	$(call eco_layout,eco_trial1,flow/eco_trial1.tcl,$(FLOW_DIR),$(BUILD)/eco_trial1)
+	$(call eco_layout,eco_trial2,flow/eco_trial2.tcl,$(FLOW_DIR),$(BUILD)/eco_trial2)
+	$(call eco_paths,$(FLOW_DIR),$(BUILD)/eco_trial1,$(BUILD)/eco_trial1/paths)
+	$(call eco_paths,$(FLOW_DIR),$(BUILD)/eco_trial2,$(BUILD)/eco_trial2/paths)
+	@echo "setup at SS on the flow's extraction, $(FLOW_SDC), in ps" > $(ECO_TRIAL_REPORT)
+	@printf "%-11s %-22s %12s %12s %12s %12s %6s %s\n" trial "moved load" "edge to pin" "slack left" \
+	  "slack before" "slack taken" class cost >> $(ECO_TRIAL_REPORT)
+	@$(call eco_trial_line,eco_trial1,eco1)
+	@$(call eco_trial_line,eco_trial2,eco2)
+	cat $(ECO_TRIAL_REPORT)
+
+.PHONY: eco-trials eco-trial-runs
