@@ -72,9 +72,13 @@ signoff: synth equiv gds grade-design $(SIGNOFF_PREREQUISITES)
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	signoff run $(GRADE_CONFIG) || status=1; \
 	for config in $(ECO_SIGNOFF_CONFIGS); do signoff run $$config || status=1; done; \
-	$(MAKE) --no-print-directory --keep-going $(SIGNOFF_REPORTS) || status=1; exit $$status
+	$(MAKE) --no-print-directory signoff-reports || status=1; exit $$status
+
+# The reports alone, after a sign-off run of each level (with --record, for instance).
+signoff-reports:
+	$(MAKE) --no-print-directory --keep-going $(SIGNOFF_REPORTS)
 
 clean:
 	rm -rf $(CLEAN_PATHS)
 
-.PHONY: test signoff clean place model
+.PHONY: test signoff signoff-reports clean place model
