@@ -6,6 +6,8 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(CPU
 MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 CLEAN_PATHS += $(PICTURES_DIR)
 SIGNOFF_REPORTS += drop-maps power-grid-report
+# The bump feed points stand in the part of the sign-off configuration that both levels share.
+POWER_SOURCES := signoff/rlu_slice.common.toml
 
 layout-picture: place
 	@mkdir -p $(PICTURES_DIR)
@@ -43,7 +45,7 @@ SUPPLY_VOLTAGE := 0.70
 ir-virus-nominal: handoff
 	@mkdir -p $(IR_NOMINAL_DIR)
 	$(FLOW_ENV) IR_LAYOUT=$(FLOW_DIR)/final IR_SCALE=1.0 IR_DIR=$(IR_NOMINAL_DIR) IR_SPEF=$(HANDOFF_DIR)/rlu_slice.spef \
-	  IR_ACTIVITY=$(IR_ACTIVITY) \
+	  IR_SDC=constraints/rlu_slice.func.sdc IR_ACTIVITY=$(IR_ACTIVITY) \
 	  $(FLOW_RUN) scripts/ir_estimate.tcl > $(IR_NOMINAL_DIR)/ir.log 2>&1 || { tail -20 $(IR_NOMINAL_DIR)/ir.log; exit 1; }
 	cat $(IR_NOMINAL_DIR)/summary.rpt
 
@@ -51,7 +53,7 @@ ir-virus-nominal: handoff
 define drop_map
 	python3 scripts/layout_map.py drop --def $(FLOW_DIR)/final.def --lef $(MACRO_LEFS) \
 	  --voltage $(1)/$(2).voltage.csv --net $(2) --supply $(SUPPLY_VOLTAGE) --label "$(4)" \
-	  --sources $(SIGNOFF_CONFIG) --report $(PICTURES_DIR)/$(3).rpt --png $(PICTURES_DIR)/$(3).png
+	  --sources $(POWER_SOURCES) --report $(PICTURES_DIR)/$(3).rpt --png $(PICTURES_DIR)/$(3).png
 endef
 
 drop-maps: ir-virus ir-virus-nominal
@@ -66,7 +68,7 @@ drop-maps: ir-virus ir-virus-nominal
 GRID_REPORT ?= $(FLOW_DIR)/grid.rpt
 
 power-grid-report: route
-	GRID_LAYOUT=$(FLOW_DIR)/final.odb GRID_REPORT=$(GRID_REPORT) GRID_SOURCES=$(SIGNOFF_CONFIG) \
+	GRID_LAYOUT=$(FLOW_DIR)/final.odb GRID_REPORT=$(GRID_REPORT) GRID_SOURCES=$(POWER_SOURCES) \
 	  $(FLOW_RUN) scripts/power_grid.tcl
 
 # The drop map must refuse a voltage table with a broken line, and the grid report a
@@ -77,11 +79,11 @@ check-pictures-bad:
 	@mkdir -p $(PICTURES_DIR)
 	@if python3 scripts/layout_map.py drop --def tests/cases/floorplan_bad.def --lef $(MACRO_LEFS) \
 	  --voltage tests/cases/ir_voltage_bad.csv --net VDD --supply $(SUPPLY_VOLTAGE) --label bad \
-	  --sources $(SIGNOFF_CONFIG) --report $(PICTURES_DIR)/bad.rpt --png $(PICTURES_DIR)/bad.png \
+	  --sources $(POWER_SOURCES) --report $(PICTURES_DIR)/bad.rpt --png $(PICTURES_DIR)/bad.png \
 	  > $(PICTURES_DIR)/bad.log 2>&1; then \
 	  echo "check-pictures-bad: a broken voltage table was drawn" >&2; exit 1; fi
 	$(call expect_failure,check-pictures-bad,$(PICTURES_DIR)/bad.log,line 4 is not a node)
-	@if GRID_LAYOUT=$(PICTURES_DIR)/missing.odb GRID_REPORT=$(PICTURES_DIR)/bad_grid.rpt GRID_SOURCES=$(SIGNOFF_CONFIG) \
+	@if GRID_LAYOUT=$(PICTURES_DIR)/missing.odb GRID_REPORT=$(PICTURES_DIR)/bad_grid.rpt GRID_SOURCES=$(POWER_SOURCES) \
 	  $(FLOW_RUN) scripts/power_grid.tcl > $(PICTURES_DIR)/bad_grid.log 2>&1; then \
 	  echo "check-pictures-bad: the grid report ran without a layout" >&2; exit 1; fi
 	$(call expect_failure,check-pictures-bad,$(PICTURES_DIR)/bad_grid.log,no file .*missing.odb)
