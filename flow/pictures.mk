@@ -56,10 +56,12 @@ define drop_map
 	  --sources $(POWER_SOURCES) --report $(PICTURES_DIR)/$(3).rpt --png $(PICTURES_DIR)/$(3).png
 endef
 
-drop-maps: ir-virus ir-virus-nominal
+drop-maps: ir-virus ir-virus-nominal ir-virus-1200
 	@mkdir -p $(PICTURES_DIR)
 	$(call drop_map,$(IR_VIRUS_DIR),VDD,ir_vdd,1.25 x virus power)
 	$(call drop_map,$(IR_VIRUS_DIR),VSS,ir_vss,1.25 x virus power)
+	$(call drop_map,$(IR_GRADE_DIR),VDD,ir_vdd_1200,1.25 x virus power at 833 ps)
+	$(call drop_map,$(IR_GRADE_DIR),VSS,ir_vss_1200,1.25 x virus power at 833 ps)
 	$(call drop_map,$(IR_NOMINAL_DIR),VDD,ir_vdd_1x,1 x virus power)
 	$(call drop_map,$(IR_NOMINAL_DIR),VSS,ir_vss_1x,1 x virus power)
 
