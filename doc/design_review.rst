@@ -633,3 +633,66 @@ The review recomputed hold on the final layout with the sign-off's SPEFs and
 constraints, one corner a session, in both modes, and found no corner broken
 by a removal, the clock nets unchanged, the incremental routes clean and the
 shift reference of the comparison equal to the functional one.
+
+Release 4.0
+-----------
+
+The plan's section on the 1.2 GHz grade was reviewed from the requirements,
+both grades' limits and release 3.1's figures before the work on it. S1 to S5
+are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - A restructured unit whose ready output falls one cycle late passes the
+       equivalence check, which proves a netlist against its own RTL.
+     - serious
+     - Each restructured unit would be proved equal to release 3.1's RTL at
+       its ports from reset by a sequential proof, seen to fail on a copy one
+       cycle late. Release 4.0 restructures no RTL: the grade closed with
+       release 3.1's netlist, byte for byte.
+     - No proof needed in this release; the locked testbench ran at both
+       periods in the sign-off (runs ``grade2-record`` and
+       ``grade2-record-1200``).
+   * - S2
+     - The walker's read stage, not the hit path, binds at 833 ps, about
+       46 ps short in the lane's logic and wire.
+     - moderate
+     - Both macro-launched paths are reported on their own at every layout
+       stage with their split into macro, logic, wire and skew, and were
+       budgeted from a trial of release 3.1's netlist at 833 ps.
+     - ``make path-classes`` and each stage's ``NAME.classes.rpt``; the trial
+       in ``runs/speed_grade.rst`` (runs ``base31`` and ``trial1200``).
+   * - S3
+     - A bus budget scaled to 455 ps could not be met by the chip, since the
+       bus's wire to far neighbours does not speed up.
+     - moderate
+     - The bus keeps 515 ps in the grade's limits and constraints.
+     - The sign-off's sdc check of level ``rlu_slice_1200``.
+   * - S4
+     - At the grade's power bound the drop scales to about 2.25% against
+       2.4%, and the worst VDD spot is beside cache way 1.
+     - moderate
+     - The drop is read at the grade's own virus power, not scaled.
+     - The sign-off's ir of level ``rlu_slice_1200`` and ``make
+       ir-virus-1200`` at 1.25 times the 833 ps virus power.
+   * - S5
+     - Crossing bounds of one core period copied at 943 ps into the grade's
+       constraints pass every locked limit and leave the crossings 110 ps
+       loose.
+     - moderate
+     - The crossing bounds in both modes of the grade's constraints are
+       833 ps.
+     - ``make check-crossing-bounds``, which fails on the grade's
+       constraints with 943 ps (``make check-crossing-bounds-bad``).
+
+Review R49 of release 3.1 is closed in this release: ``make check-views``
+compares every port, and fails on a model in which one bus bit that is not its
+group's worst is 15 ps early.

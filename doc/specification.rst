@@ -13,7 +13,8 @@ stages that we place and time.
 
 The block is hardened flat as one level, ``rlu_slice``, in ASAP7. The core
 clock ``clk`` runs at 1.06 GHz (943 ps) and the ring clock ``ring_clk`` at
-250 MHz, asynchronous to it. The planned size is about 49,000 instances and 12
+250 MHz, asynchronous to it. From release 4.0 the same layout also serves a
+1.2 GHz grade (833 ps), described under Speed grade 1.2 GHz. The planned size is about 49,000 instances and 12
 SRAM macros.
 
 Everything that is seen at the ports, including the word formats, the walk
@@ -32,6 +33,9 @@ Targets
    * - core clock
      - 943 ps at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Setup
        uncertainty 28 ps, hold uncertainty 8 ps
+   * - core clock, 1.2 GHz grade
+     - 833 ps on the same layout, with the same conditions, at least 10 ps of
+       setup slack kept as design margin
    * - ring clock
      - 4.0 ns, asynchronous to the core clock
    * - modes
@@ -662,8 +666,9 @@ takes about 130 cycles after the release, plus any wait for older keys.
 
 The crossings are the two Gray-coded FIFOs, the reset synchronizers and the
 ring reset's copy in the ``clk`` domain. Their paths get
-``set_max_delay -ignore_clock_latency`` of one core period (0.943 ns) and
-``set_false_path -hold``, never clock groups. The maximum delay keeps the bits
+``set_max_delay -ignore_clock_latency`` of one core period (0.943 ns, and
+0.833 ns in the 1.2 GHz grade's constraints) and ``set_false_path -hold``,
+never clock groups. The maximum delay keeps the bits
 of a Gray pointer within one core period of each other, so the receiving side
 never samples two bits of one change on different edges. Hold is meaningless
 across unrelated clocks, which is the reason for the false path.
@@ -1229,20 +1234,88 @@ Repair and margin
 ~~~~~~~~~~~~~~~~~
 
 After setup repair the tree stage gives the setup slack beyond 35 ps back to
-power and area, and then repairs hold. The 35 ps are the 20 ps of setup
-margin at SS that sign-off keeps as design margin, plus the 15 ps by which
-placement estimates read below extracted wires in release 2.0. The recovery
+power and area, and then repairs hold. From release 4.0 the repair works at
+833 ps. The 35 ps are the 10 ps of setup margin at SS that the 1.2 GHz grade
+keeps as design margin, the 15 ps by which placement estimates read below
+extracted wires in release 2.0, and 10 ps for the walker's read stage, which
+loses slack from the tree to routing. At 943 ps the same layout keeps the 20
+ps margin of the 1.06 GHz grade with the 110 ps of the period's difference. The recovery
 spends this design margin alone. The uncertainties, derates and port budgets
 stay as specified above.
+
+Speed grade 1.2 GHz
+-------------------
+
+A faster grade of the same slice closes ``clk`` at 833 ps (1.2 GHz) at SS,
+0.63 V, 100 C, with the same OCV and uncertainties. Function, cycle counts,
+outline, pins, pin order and power bumps are those of the 1.06 GHz grade, so
+one layout serves both grades and its LEF abstract stays release 2.0's. The
+layout is implemented against the 1.2 GHz grade's constraints and signed off
+at both periods.
+
+The parser and the next-hop stage sit beside the north edge and run on the
+same clock, so the key and result budgets keep their share of the core
+period. The bus budget is mostly wire to far neighbours and stays 515 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - interface
+     - external delay
+     - left inside the block at 833 ps
+   * - key
+     - 336 ps
+     - 833 - 336 - 28 = 469 ps
+   * - result
+     - 376 ps
+     - 833 - 376 - 28 = 429 ps
+   * - bus in, bus out
+     - 515 ps
+     - 833 - 515 - 28 = 290 ps at each edge
+   * - ring
+     - 1.6 ns
+     - unchanged, on ``ring_clk``
+
+The crossing bounds are one core period of 833 ps in this grade's
+constraints, in both modes. Scan shift stays at 100 MHz and ``ring_clk`` at
+250 MHz.
+
+Two paths start at a macro and cannot be pipelined, because the cycle counts
+are fixed:
+
+- The hit path, from a cache way's read through the 44-bit tag compare and the
+  way select into the lookup's K2 registers. The read takes 240 ps at SS with
+  the macros' 10% derate, which leaves 833 - 28 - 240 = 565 ps.
+- The walker's read stage, from a node bank's read into each lane's return
+  registers. Release 2.0 left 621 ps for it after the macro at 943 ps. It is
+  the binding path of the grade.
+
+The layout reaches the grade with release 3.1's netlist. Setup repair at every
+stage works against 833 ps and may take SLVT cells where a path needs them,
+within the 32% share. The SLVT cells raise leakage, which the power bounds
+below hold.
+
+Energy per cycle must not grow. Every power bound holds at 943 ps on the one
+layout and scales by 943/833 at 833 ps: the cells' power 17.20 mW under the
+virus and 15.55 mW under the mixed stream become 19.47 and 17.60 mW, and the
+sign-off power bound of 97.76 mW becomes 110.67 mW. The SRAM rule is an energy
+per access, so each macro's configured power scales by the same ratio (4 mW at
+one access a cycle becomes 4.53 mW). Static drop scales with current, so the
+drop map is read at the grade's own virus power. Hold does not depend on the
+period and keeps its 10 ps repair margin. The spare plan's ECO classes keep
+their reserve (212 and 305 ps) at 833 ps.
 
 Sign-off
 --------
 
-The block is one sign-off level, ``rlu_slice``, checked by the ``signoff``
-command in the functional and shift modes at SS and FF with 5% OCV, with TT
-for power and IR. Its limits hold the clocks and port budgets above, the cell
-ceiling, the IR limit of 2.4% at the virus power, the routing layers, and four
-testbench goals:
+The block is signed off at two levels on one layout: ``rlu_slice`` at 943 ps
+and ``rlu_slice_1200`` at 833 ps, whose bench runs at 0.833 ns so that the
+virus activity is at the faster clock. Each level is checked by the
+``signoff`` command in the functional and shift modes at SS and FF with 5%
+OCV, with TT for power and IR. Its limits hold its grade's clocks and port
+budgets, the cell ceiling, the IR limit of 2.4% at its virus power, the
+routing layers, and four testbench goals:
 
 .. list-table::
    :header-rows: 1
