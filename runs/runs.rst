@@ -1159,6 +1159,83 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - -
 
+   * - base31
+     - c6c3bd2
+     - ``make signoff`` of release 3.1 in a new build folder on a replaced machine: SIGNOFF PASS with the record compared; the synthesized netlist, LEF, six timing models and both SDCs equal to release-3.1's manifest, the GDS and SPEF of the same sizes with hashes that differ by their write dates; then timed at 833 ps by path class (``make path-classes``): 301 ends miss, the walker's read stage by 54.3 ps and the hit path by 15.2 ps
+     - +50.6
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 24,439 core
+     - 38,122
+
+   * - trace30
+     - 5b078a3, 9bd38cb
+     - release 3.0's layout rebuilt from its commit, a third layout of 3.0's scripts with 3.1's layout SDC, and base31, each extracted as the sign-off extracts and timed at 943 ps: +64.6, +55.8 and +50.7 ps; the 14 ps that 3.1 lost come from the hold false path of ``scan_en`` changing the tree stage's sizing and from the global route's new estimates leaving the thread clock gate paths unrepaired (``runs/speed_grade.rst``)
+     - +64.6 / +50.7
+     - 0
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
+   * - trial1200
+     - 6089239
+     - release 3.1's netlist laid out against the 833 ps constraints through routing, not signed off: placement repair met every end on ideal clocks (+24.9 ps), the tree stage +9.3 ps on estimates; routed, the walker's read stage is worst at +26.8 ps at 833 ps on the sign-off's extraction, the hit path +50.6 ps, SLVT 17.6%
+     - +26.8 at 833
+     - 0
+     - +10.1
+     - 30
+     - 0
+     - 24,439 core
+     - 38,515
+
+   * - grade1
+     - 52019bf
+     - ``make signoff`` of the layout implemented at 833 ps (trial1200's layout, byte for byte), both levels: every check but the clocks passed; a ``ring_clk`` leaf (a BUFx3 with five spare flops over 52 um) switched in 69.8 ps at TT against 60 on 7 pins; setup +106.1 ps at 943 and +27.0 ps at 833, cells 16.21 and 18.27 mW, sign-off power 96.06 and 108.46 mW; not kept
+     - +106.1 / +27.0
+     - 0
+     - +10.1
+     - 30
+     - 0
+     - 24,439 core
+     - 38,515
+
+   * - grade2
+     - 70dcf7e
+     - ``make signoff`` with the spare-flop leaves stepped up (a ``clk`` leaf BUFx6f to BUFx12f, the ``ring_clk`` leaf BUFx3 to BUFx4f, 82.7 ps at SS on estimates): hold buffers 605 and 320 on ``bus_in``, every one of 894 ports of the models within the tolerance (worst 3.2 ps), skew 67.3 ps at SS, SLVT 13.5%, the ECO reserve 345.1 ps at 833 ps, the ECO trials taking 178.4 and 219.5 ps; its sign-off runs were replaced by the record runs. Drop maps, the grid report and the grade's power split failed first (the feed points moved to the shared configuration file, and the banks' configured power at 833 ps read 2.151 mW against 2.140 from that period's access rates) and passed on its build after commits ea54f42 and 42d392f
+     - +103.1 / +22.1
+     - 0
+     - +10.2
+     - 31
+     - 0
+     - 24,439 core
+     - 38,477
+
+   * - grade2-record
+     - c948b62
+     - whole sign-off of level ``rlu_slice`` with --record on grade2's build, written to ``runs/signoff.csv``: SIGNOFF PASS, 30 checks, 18 minutes; cells 16.06 mW, sign-off power 95.91 mW, drop 1.95%
+     - +103.1
+     - 0
+     - +10.2
+     - 31
+     - 0
+     - 24,439 core
+     - 38,477
+
+   * - grade2-record-1200
+     - c948b62
+     - whole sign-off of level ``rlu_slice_1200`` with --record on grade2's build, the bench at 0.833 ns: SIGNOFF PASS, 30 checks, 18 minutes; cells 18.10 mW, sign-off power 108.29 mW with the macros at 4.864 and 2.151 mW, drop 2.21%
+     - +22.1 at 833
+     - 0
+     - +10.2
+     - 31
+     - 0
+     - 24,439 core
+     - 38,477
+
 Records
 -------
 
@@ -1210,3 +1287,8 @@ Records
   and after, and the trials, the failed ones included
 - ``release_3_1.rst``: the release note of 3.1, with its figures beside 3.0's
   and the clean-checkout release run
+- ``speed_grade.rst``: release 4.0's 1.2 GHz grade: the trial of release 3.1's
+  netlist at 833 ps, the paths by class before and after, the levers and the
+  trace of release 3.1's setup loss against 3.0
+- ``release_4_0.rst``: the release note of 4.0, with the figures of both
+  levels beside 3.1's and the clean-checkout release run
