@@ -61,8 +61,10 @@ check-reset-assertion-bad: check-reset-liberty
 
 .PHONY: check-reset-liberty check-reset-assertion check-reset-assertion-final check-reset-assertion-bad
 
-test: $(TEST_CHECKS)
+# The 1.2 GHz grade's level runs the locked testbench at its own period.
+test: $(TEST_CHECKS) grade-design
 	signoff run $(SIGNOFF_CONFIG) --only $(TEST_GROUPS)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/test_1200
 
 # SIGNOFF_PREREQUISITES names the final layout stage and the project checks. SIGNOFF_REPORTS
 # read the sign-off run's activity, parasitics or timing reports, so they follow that run. A

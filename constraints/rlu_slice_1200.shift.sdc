@@ -1,7 +1,7 @@
 # Shift mode of the 1.2 GHz grade (level rlu_slice_1200). Arranged as the 1.06 GHz grade's
-# constraints, with the core period at 833 ps, the key budget at 336 ps and the result budget at
-# 376 ps (scaled by 833/943), the bus at 515 ps, and every crossing bounded by one core period of
-# 833 ps. The ring clock and scan shift are unchanged.
+# shift constraints, with the clocks at 10 ns for scan shift, the key budget at 336 ps and the
+# result budget at 376 ps (scaled by 833/943), the bus at 515 ps, and every crossing bounded by
+# the grade's core period of 833 ps.
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]

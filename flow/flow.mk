@@ -239,8 +239,10 @@ ir-estimate: place
 	@mkdir -p $(FLOW_DIR)/ir
 	$(FLOW_ENV) $(FLOW_RUN) -log $(FLOW_DIR)/ir/ir_estimate.log scripts/ir_estimate.tcl
 
-early: place
+# Each level's constraints and taps on the one placed layout.
+early: place grade-design
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(GRADE_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early_1200
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-fill route gds handoff check-clock-skew \
   check-clock-skew-bad macro-access power-sources ir-virus ir-virus-sram2 ir-virus-1200

@@ -76,7 +76,7 @@ handoff-views:
 view_manifest = python3 scripts/manifest.py --folder $(1) --out $(1)/MANIFEST.tsv \
   --view rlu_slice.gds rlu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rlu_slice_$(corner).lib rlu_slice_shift_$(corner).lib) \
   rlu_slice.v rlu_slice.spef $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(grade).$(mode).sdc)) \
-  --optional 'rlu_slice.virus.*'
+  --optional 'rlu_slice.virus.*' 'rlu_slice_1200.virus.*'
 
 handoff-manifest:
 	$(call view_manifest,$(HANDOFF_DIR))

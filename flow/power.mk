@@ -145,7 +145,7 @@ CLASSES_BOUNDS ?= --max-cells-mw virus 17.20 --max-cells-mw mixed 15.55
 POWER_GRADE = POWER_PERIOD_NS=$(GRADE_PERIOD_NS) ACCESS_DIR=$(FLOW_DIR)/access_1200 POWER_DIR=$(FLOW_DIR)/power_1200 \
   POWER_REPORT=$(FLOW_DIR)/power_rule_1200.rpt POWER_CLASSES_REPORT=$(FLOW_DIR)/power_classes_1200.rpt \
   POWER_SDC=$(HANDOFF_DIR)/rlu_slice_1200.func.sdc POWER_SIGNOFF=$(BUILD)/signoff/rlu_slice_1200 \
-  POWER_CONFIG=$(GRADE_CONFIG) POWER_ACCESS_MW=4.528 VIRUS_ACTIVITY=$(FLOW_DIR)/power_1200/rlu_slice.virus.saif \
+  POWER_CONFIG=$(GRADE_CONFIG) POWER_ACCESS_MW=4.528 VIRUS_ACTIVITY=$(HANDOFF_DIR)/rlu_slice_1200.virus.saif \
   CLASSES_BOUNDS="--max-cells-mw virus 19.47 --max-cells-mw mixed 17.60"
 SIGNOFF_REPORTS += power-classes-1200
 

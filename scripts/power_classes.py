@@ -301,7 +301,7 @@ def main():
         classes = classify(components, pins, uses, lef_classes, liberty, hold, spare_members)
         counts = Counter(classes.values())
 
-        lines = [f"Power of rlu_slice by class of cell, with each SRAM macro at {args.access_mw:.1f} mW per access a cycle",
+        lines = [f"Power of rlu_slice by class of cell, with each SRAM macro at {args.access_mw:.3f} mW per access a cycle",
                  ""]
         lines.append("Cells take their own Liberty power at TT with the activity of the named run, split into")
         lines.append("switching, internal and leakage power. The macros take the rule's figure at their access rate")

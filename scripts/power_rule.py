@@ -246,7 +246,7 @@ def main():
             bands.append((region, bottom))
         voltage = settings["supply_voltage"]
 
-        lines = ["Power of rlu_slice with each SRAM macro at %.1f mW per access a cycle" % args.access_mw, ""]
+        lines = ["Power of rlu_slice with each SRAM macro at %.3f mW per access a cycle" % args.access_mw, ""]
         lines.append("Cells take their own Liberty power at TT with the activity of the named run, and each")
         lines.append("macro takes the rule's figure at its own access rate in place of its Liberty power.")
         lines.append(f"Rails carry the same current, the total power over {voltage:.2f} V.")
