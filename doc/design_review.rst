@@ -693,6 +693,108 @@ are that review's findings.
      - ``make check-crossing-bounds``, which fails on the grade's
        constraints with 943 ps (``make check-crossing-bounds-bad``).
 
+The grade as built was then reviewed apart from the work on it, from the
+requirements, the specification's grade section and the changes, on the layout
+of run ``grade2``, across both periods, corners and modes. G1 to G11 are that
+review's findings. None makes either level's timing, hold, power or drop check
+pass where it should fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The 1.2 GHz level's macro power was 1.06 GHz's times 943/833, but the
+       ring writes the banks at 250 MHz in both grades, so a bank takes fewer
+       writes a core cycle at 833 ps; the project's power rule refused 2.151
+       mW against 2.140 from the rates.
+     - moderate
+     - The configured power is the energy per access at 833 ps at that
+       period's access rates (4.866 and 2.140 mW); the specification says so.
+     - ``make power-classes-1200``, whose rule checks the configuration
+       against the rates (run ``grade2``).
+   * - G2
+     - The IR map's macro access rates are typed into its script (1.116 and
+       0.476 a cycle) and predate release 3.0's fill rule, so each cache way
+       draws 3.8% more than the configuration at 833 ps.
+     - low
+     - None in this release: the map errs high, and the sign-off's drop reads
+       the configuration.
+     - Listed as open in the release note.
+   * - G3
+     - The integration notes gave 0.43% of drop for the levels above the
+       bumps from an older run; at 833 ps the sign-off's 2.21% leaves 0.19%,
+       and the project's map reads lower than the sign-off without a reason
+       given.
+     - moderate
+     - The notes give the share above the bumps for each grade and why the
+       map reads lower.
+     - Integration notes, section Power.
+   * - G4
+     - The hand-off held the virus vectors at 943 ps only.
+     - moderate
+     - The 833 ps run's vectors are written as ``rlu_slice_1200.virus.saif``
+       among the hand-off views and listed in the manifest.
+     - ``make power-classes-1200``, ``make handoff-manifest``.
+   * - G5
+     - CI ran the early check and the bench for level ``rlu_slice`` alone;
+       the internal checks and the hit share run at 943 ps only.
+     - moderate
+     - ``make early`` runs both levels, and ``make test`` runs the 1.2 GHz
+       level's lock, design and bench checks. The internal checks and the hit
+       share stay at 943 ps; at 0.833 ns all twelve runs passed and 49.9% hit
+       in a run outside the project.
+     - ``.ci/run``.
+   * - G6
+     - The hand-off notes named release 3.1's models and release 3.0's
+       manifest.
+     - low
+     - Both describe release 4.0.
+     - ``handoff/README.rst``, ``handoff/MANIFEST.tsv``.
+   * - G7
+     - The specification said the 943 ps level keeps the whole 110 ps of the
+       period difference; port paths gain 66 and 61 ps, since their budgets
+       shrink too.
+     - low
+     - The text gives both gains.
+     - Specification, section Repair and margin.
+   * - G8
+     - At 833 ps the sign-off's window for registers on port paths is 41.65
+       ps, and the first bus stage stands 35.5 ps ahead, 6.2 ps inside it,
+       against 11.7 ps at 943 ps; the tap's scatter between runs has reached
+       10 ps.
+     - low
+     - None in this release: it passes at both levels. The window at 833 ps
+       is given in the specification.
+     - The sign-off's port skew check of level ``rlu_slice_1200``.
+   * - G9
+     - The models were compared with flat timing under the 943 ps constraints
+       alone.
+     - low
+     - None in this release: the models do not depend on the period, and the
+       notes say which constraints the comparison used.
+     - Integration notes, section Release 4.0.
+   * - G10
+     - The stage records hold the thread count, so a run at another count
+       rebuilds the whole layout (it did, byte for byte).
+     - low
+     - None: the README asks for the default thread count.
+     - README, Building and testing.
+   * - G11
+     - Comments out of date: the 1.2 GHz shift constraints' header, the fill
+       reserve's cost of ECO 1 (200 ps, now 212) in the layout additions, and
+       the power reports printing 4.528 mW as 4.5 mW.
+     - low
+     - The header and the reports are mended; the layout additions' comment
+       stays until the next layout change, since the file is an input of
+       every layout stage.
+     - Listed as open in the release note.
+
 Review R49 of release 3.1 is closed in this release: ``make check-views``
 compares every port, and fails on a model in which one bus bit that is not its
 group's worst is 15 ps early.

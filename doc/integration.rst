@@ -24,8 +24,9 @@ Clocks and resets
    * - input
      - what the chip provides
    * - ``clk``
-     - Core clock, 943 ps (1.06 GHz) in the functional mode, 10 ns in the
-       shift mode. It is also the clock of the key, result and bus ports.
+     - Core clock, 943 ps (1.06 GHz) in the functional mode, or 833 ps
+       (1.2 GHz) in the faster grade, 10 ns in the shift mode. It is also the
+       clock of the key, result and bus ports.
    * - ``ring_clk``
      - Ring clock, 4.0 ns (250 MHz) in the functional mode, 10 ns in the
        shift mode. No phase or frequency relation to ``clk`` is assumed, and
@@ -349,7 +350,11 @@ package or the chip's supply, adds to the block's, so the limit for the chip
 as a whole must be shared out between the levels. The whole sign-off of run
 ``spares`` measured 1.97% (13.8 mV) at the virus power. If the limit holds
 from the chip's supply down, that leaves 0.43% (3.0 mV) for the levels above
-the bumps. The virus
+the bumps. Release 4.0's sign-off reads 1.95% at 943 ps and 2.21% at 833 ps,
+which leaves 0.45% and 0.19% (1.4 mV) above the bumps for the 1.2 GHz part.
+These are the figures to budget with. The project's map reads lower (1.34% at
+1.25 times the 833 ps virus power), because it counts each SRAM at the rule
+alone, where the sign-off adds the rule to the macros' Liberty power. The virus
 IR map at 1.25 times is part of the hand-off, and its SRAM power is an
 estimate. The run record Static IR drop under the power virus gives the
 workload, the power by region, both rails' maps with their worst spots, the
@@ -473,10 +478,12 @@ Hand-off views
    * - SPEF
      - Extracted parasitics of the final netlist
    * - SDC
-     - Constraints of the functional and shift modes
+     - Constraints of the functional and shift modes, for each grade
+       (``rlu_slice.*.sdc`` at 943 ps, ``rlu_slice_1200.*.sdc`` at 833 ps)
 
 The virus IR map at 1.25 times and the virus run's vectors are handed over
-with them. The SRAM macros have no layout in the kit and are empty cells in
+with them, the vectors for each grade (``rlu_slice.virus.saif`` at 943 ps and
+``rlu_slice_1200.virus.saif`` at 833 ps). The SRAM macros have no layout in the kit and are empty cells in
 the GDS.
 
 The runs table records which views the last full run has built and whether
@@ -720,3 +727,77 @@ mixed stream now hits half the time at the lookup stage, so it reads less than
 3.0's: 37.91 mW, with the cells at 13.58 mW (run ``respin5``, ``make
 power-rule``). Sign-off's own power is 95.94 mW and its drop at the virus power
 1.95% on VDD and 1.41% on VSS (run ``respin5-record``).
+
+Release 4.0
+-----------
+
+Release 4.0 is the same block in a second speed grade. One GDS, LEF abstract,
+netlist, SPEF and set of timing models serves a 1.06 GHz part and a 1.2 GHz
+part, and the layout is signed off at both periods. The outline, pins, pin
+order, macro places, power grid and bumps are release 3.1's, and the LEF
+abstract is release 2.0's byte for byte, so the chip's floorplan, blockages and
+power feeds stand. Function and cycle counts are unchanged in both grades.
+
+The 1.2 GHz grade runs ``clk`` at 833 ps at SS, 0.63 V, 100 C with the same
+uncertainties and OCV. The neighbours north of the block keep their share of
+the period, the bus keeps its external delay, and the ring and scan shift are
+unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - interface
+     - external delay at 943 ps
+     - external delay at 833 ps
+     - left inside the block at 833 ps
+   * - key (``key_*``)
+     - 380 ps
+     - 336 ps
+     - 469 ps
+   * - result (``res_*``)
+     - 425 ps
+     - 376 ps
+     - 429 ps
+   * - bus (``bus_in``, ``bus_out``)
+     - 515 ps
+     - 515 ps
+     - 290 ps at each end
+   * - ring (``ring_clk``, 4.0 ns)
+     - 1.6 ns
+     - 1.6 ns
+     - 2,372 ps
+
+At 1.2 GHz the packet buffer must deliver ``bus_in`` within 515 ps of the
+``clk`` edge at the block's registers and capture ``bus_out`` with 515 ps of
+its own, as at 1.06 GHz. Only 290 ps of each period remain inside the block,
+so the bus wire outside may not take more of the period than it does in the
+1.06 GHz part. The crossing bounds of the grade's constraints are 833 ps.
+
+Time each grade with its own SDC (``rlu_slice_1200.func.sdc`` and
+``rlu_slice_1200.shift.sdc`` for the faster part) and the common timing
+models. The models carry the block's side of each port path and do not depend
+on the period (the minimum period of ``clk`` in the SS model is 811.5 ps). They
+match flat timing within 3.2 ps on every one of the 894 ports in both modes
+under the 943 ps constraints (run ``grade2``, ``make check-views``); the
+comparison was not run under the 833 ps constraints. The models are new and
+must replace 3.1's.
+
+The layout now closes at 833 ps, which took SLVT cells on the critical cones
+(13.5% of instances, against 7.2%) and larger cells. The mean insertion of
+``clk`` rose to 297.2, 208.5 and 158.2 ps at SS, TT and FF (3.1: 265.3, 187.6
+and 144.8 ps), with the skew over all sinks at 67.3 ps at SS (run ``grade2``,
+``make check-clock-skew``). A chip tree balanced to 3.1's insertion must be
+balanced again.
+
+By the 4 mW rule the slice draws 48.48 mW under the virus at 943 ps and
+54.69 mW at 833 ps, with the same energy per SRAM access (run ``grade2``,
+``make power-classes`` and ``make power-classes-1200``). Sign-off's own power
+is 95.91 and 108.29 mW, and its drop at the virus power 1.95% and 2.21% on
+VDD (runs ``grade2-record`` and ``grade2-record-1200``). The worst spot of the
+1.2 GHz drop map is a macro clock buffer between cache ways 0 and 1, at
+1.34% of 0.70 V at 1.25 times the virus power on the project's map. The first
+bus stage's registers stand 35.5 ps ahead of the mean clock arrival at SS,
+6.2 ps inside the sign-off's window of 5% of 833 ps for registers on port
+paths.
+

@@ -1228,7 +1228,9 @@ the stage comes out 27.1 ps ahead of the mean at SS and 12.5 ps at FF, its
 earliest register 31.8 ps ahead (run ``respin4``). That is inside the
 sign-off's window for registers on port paths, 47.15 ps (5% of the period) at
 every corner, which the sign-off's report gives as "at most 0.04715 ns" (run
-``respin-record``).
+``respin-record``). At 833 ps the window is 41.65 ps, and release 4.0's
+earliest register stands 35.5 ps ahead, 6.2 ps inside it (run
+``grade2-record-1200``).
 
 Repair and margin
 ~~~~~~~~~~~~~~~~~
@@ -1239,7 +1241,9 @@ power and area, and then repairs hold. From release 4.0 the repair works at
 keeps as design margin, the 15 ps by which placement estimates read below
 extracted wires in release 2.0, and 10 ps for the walker's read stage, which
 loses slack from the tree to routing. At 943 ps the same layout keeps the 20
-ps margin of the 1.06 GHz grade with the 110 ps of the period's difference. The recovery
+ps margin of the 1.06 GHz grade. Register paths gain the 110 ps of the period's
+difference there, and port paths 66 ps (key) and 61 ps (result), since their
+budgets shrink with the period too. The recovery
 spends this design margin alone. The uncertainties, derates and port budgets
 stay as specified above.
 
@@ -1300,8 +1304,10 @@ Energy per cycle must not grow. Every power bound holds at 943 ps on the one
 layout and scales by 943/833 at 833 ps: the cells' power 17.20 mW under the
 virus and 15.55 mW under the mixed stream become 19.47 and 17.60 mW, and the
 sign-off power bound of 97.76 mW becomes 110.67 mW. The SRAM rule is an energy
-per access, so each macro's configured power scales by the same ratio (4 mW at
-one access a cycle becomes 4.53 mW). Static drop scales with current, so the
+per access, so 4 mW at one access a cycle becomes 4.53 mW, taken at the access
+rates of the virus run at 833 ps. The ring writes the banks at 250 MHz in both
+grades, so a bank takes fewer writes a core cycle at 833 ps, and its configured
+power is 2.140 mW, 0.5% under 1.90 mW scaled by 943/833. Static drop scales with current, so the
 drop map is read at the grade's own virus power. Hold does not depend on the
 period and keeps its 10 ps repair margin. The spare plan's ECO classes keep
 their reserve (212 and 305 ps) at 833 ps.

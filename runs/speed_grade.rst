@@ -206,7 +206,9 @@ Setup at SS by class on the routed layout of ``grade2`` and its extraction
      - +342.6
      - the ECO reserve, 345.1 ps from the result bits
 
-At 943 ps every class keeps at least the 110 ps of the period difference more.
+At 943 ps the register classes gain the 110 ps of the period difference, and
+the port classes 66 ps (key) and 61 ps (result), since their budgets shrink
+too; the result port, +102.4 ps, is the 943 ps level's worst path.
 The sign-off reads +22.1 ps at 833 ps and +103.1 ps at 943 ps (runs
 ``grade2-record-1200`` and ``grade2-record``). Hold is +10.2 ps at FF at both
 levels, since it does not depend on the period.
