@@ -1236,6 +1236,17 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 38,477
 
+   * - release-4.0
+     - 8a5bbb9
+     - ``make signoff`` from a fresh clone with ``build/`` empty, exit 0 in 63 minutes: SIGNOFF PASS at both levels with the record compared (31 checks each), every project check and report passed, ``signoff/pending`` empty; the final netlist and DEF equal to grade2's, the GDS and SPEF equal in content; ``signoff run signoff/rlu_slice.toml --release`` SIGNOFF PASS, 31 checks, nothing unrun, 19 minutes; ``make runs-pictures`` on its build; sign-off power at 833 ps 108.21 mW
+     - +103.1 / +22.1
+     - 0
+     - +10.2
+     - 31
+     - 0
+     - 24,439 core
+     - 38,477
+
 Records
 -------
 
