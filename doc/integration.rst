@@ -793,8 +793,8 @@ balanced again.
 By the 4 mW rule the slice draws 48.48 mW under the virus at 943 ps and
 54.69 mW at 833 ps, with the same energy per SRAM access (run ``grade2``,
 ``make power-classes`` and ``make power-classes-1200``). Sign-off's own power
-is 95.91 and 108.29 mW, and its drop at the virus power 1.95% and 2.21% on
-VDD (runs ``grade2-record`` and ``grade2-record-1200``). The worst spot of the
+is 95.91 and 108.21 mW, and its drop at the virus power 1.95% and 2.21% on
+VDD (runs ``grade2-record`` and ``release-4.0``). The worst spot of the
 1.2 GHz drop map is a macro clock buffer between cache ways 0 and 1, at
 1.34% of 0.70 V at 1.25 times the virus power on the project's map. The first
 bus stage's registers stand 35.5 ps ahead of the mean clock arrival at SS,
