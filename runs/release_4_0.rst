@@ -20,7 +20,8 @@ on 8 threads:
   signoff/rlu_slice_1200.toml --release`` on that build, each with its own
   ``--out``: SIGNOFF PASS under the release bars at level ``rlu_slice``, 31
   checks, with nothing left unrun (``report.json`` marks it a release), in 19
-  minutes; level ``rlu_slice_1200``: see below. A first attempt stopped at
+  minutes, and at level ``rlu_slice_1200``, 31 checks, nothing unrun, in 25
+  minutes. A first attempt stopped at
   once, since its ``--out`` held files of an earlier, stopped run; both
   were run again with new folders after ``make runs-pictures``.
 
@@ -147,10 +148,12 @@ From the logs of run ``release-4.0`` (the picture of its routed layout is
     VDD worst drop 9.40 mV, 1.34% of 0.70 V
     manifest: 16 views in build/handoff/MANIFEST.tsv
 
-and from the ``--release`` run of level ``rlu_slice``::
+and from the ``--release`` runs of both levels::
 
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS rlu_slice: 31 passed; not applicable: frozen, antenna, levels
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rlu_slice_1200: 31 passed; not applicable: frozen, antenna, levels
 
 Not run or not checked
 ----------------------

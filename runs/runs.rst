@@ -1238,7 +1238,7 @@ stage was not reached or the figure was not measured.
 
    * - release-4.0
      - 8a5bbb9
-     - ``make signoff`` from a fresh clone with ``build/`` empty, exit 0 in 63 minutes: SIGNOFF PASS at both levels with the record compared (31 checks each), every project check and report passed, ``signoff/pending`` empty; the final netlist and DEF equal to grade2's, the GDS and SPEF equal in content; ``signoff run signoff/rlu_slice.toml --release`` SIGNOFF PASS, 31 checks, nothing unrun, 19 minutes; ``make runs-pictures`` on its build; sign-off power at 833 ps 108.21 mW
+     - ``make signoff`` from a fresh clone with ``build/`` empty, exit 0 in 63 minutes: SIGNOFF PASS at both levels with the record compared (31 checks each), every project check and report passed, ``signoff/pending`` empty; the final netlist and DEF equal to grade2's, the GDS and SPEF equal in content; ``signoff run signoff/rlu_slice.toml --release`` and ``signoff/rlu_slice_1200.toml --release`` SIGNOFF PASS, 31 checks each, nothing unrun, 19 and 25 minutes; ``make runs-pictures`` on its build; sign-off power at 833 ps 108.21 mW
      - +103.1 / +22.1
      - 0
      - +10.2
@@ -1246,6 +1246,17 @@ stage was not reached or the figure was not measured.
      - 0
      - 24,439 core
      - 38,477
+
+   * - ci-718761b
+     - 718761b
+     - ``.ci/run`` on a clean clone of release 4.0's records with 4 threads: ``make test`` with both levels' bench, the internal checks and the crossing bounds, the protocol models, the flow through global placement at 833 ps, the placed netlist's equivalence, the early run of both levels and the floorplan check, passed in 19 minutes beside the release run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
 
 Records
 -------
