@@ -184,10 +184,10 @@ IR_GRADE_ACTIVITY ?= $(wildcard $(BUILD)/signoff/rlu_slice_1200/activity/activit
 IR_GRADE_ACCESS_MW := 4.528
 SIGNOFF_REPORTS += ir-virus ir-virus-sram2 ir-virus-1200
 
-# $(call ir_map,FOLDER,SDC,ACTIVITY,ACCESS_MW[,MACRO_SCALE])
+# $(call ir_map,FOLDER,SDC,ACTIVITY,ACCESS_MW[,MACRO_SCALE[,SCALE]]), SCALE 1.25 unless given
 define ir_map
 	@mkdir -p $(1)
-	$(FLOW_ENV) IR_LAYOUT=$(FLOW_DIR)/final IR_SCALE=1.25 IR_DIR=$(1) IR_SPEF=$(HANDOFF_DIR)/rlu_slice.spef \
+	$(FLOW_ENV) IR_LAYOUT=$(FLOW_DIR)/final IR_SCALE=$(or $(6),1.25) IR_DIR=$(1) IR_SPEF=$(HANDOFF_DIR)/rlu_slice.spef \
 	  IR_SDC=$(2) IR_ACTIVITY=$(3) IR_ACCESS_MW=$(4) $(if $(5),IR_MACRO_SCALE=$(5)) \
 	  $(FLOW_RUN) scripts/ir_estimate.tcl > $(1)/ir.log 2>&1 || { tail -20 $(1)/ir.log; exit 1; }
 	cat $(1)/summary.rpt

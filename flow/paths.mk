@@ -2,8 +2,8 @@
 # Setup at SS by class of path on the routed layout's extraction, under each grade's functional
 # constraints: the cache hit and walker read paths from the SRAM macros first, then the clock
 # gate enables, the ports, the sweeper's set choice, the completion registers, the bus and the
-# rest of clk. A run fails where the router's own end checks find setup missed, after its
-# report is written, so every grade is run before the target fails.
+# rest of clk. The runs read layouts that miss setup too; a grade whose run fails still lets
+# the other run before the target fails.
 PATH_CLASSES_DIR := $(BUILD)/checks/path_classes
 PATH_CLASSES_GRADES := rlu_slice rlu_slice_1200
 PATH_CLASSES_RUN = $(FLOW_ENV) PATHS_LAYOUT=$(FLOW_DIR)/final.odb PATHS_SPEF=$(HANDOFF_DIR)/rlu_slice.spef \

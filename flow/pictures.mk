@@ -43,11 +43,7 @@ IR_NOMINAL_DIR ?= $(FLOW_DIR)/ir_virus_1x
 SUPPLY_VOLTAGE := 0.70
 
 ir-virus-nominal: handoff
-	@mkdir -p $(IR_NOMINAL_DIR)
-	$(FLOW_ENV) IR_LAYOUT=$(FLOW_DIR)/final IR_SCALE=1.0 IR_DIR=$(IR_NOMINAL_DIR) IR_SPEF=$(HANDOFF_DIR)/rlu_slice.spef \
-	  IR_SDC=constraints/rlu_slice.func.sdc IR_ACTIVITY=$(IR_ACTIVITY) \
-	  $(FLOW_RUN) scripts/ir_estimate.tcl > $(IR_NOMINAL_DIR)/ir.log 2>&1 || { tail -20 $(IR_NOMINAL_DIR)/ir.log; exit 1; }
-	cat $(IR_NOMINAL_DIR)/summary.rpt
+	$(call ir_map,$(IR_NOMINAL_DIR),constraints/rlu_slice.func.sdc,$(IR_ACTIVITY),4.0,,1.0)
 
 # $(call drop_map,VOLTAGE_DIR,NET,NAME,LABEL)
 define drop_map
