@@ -1258,6 +1258,17 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - -
 
+   * - ci-e2c5b50
+     - e2c5b50
+     - ``.ci/run`` on a clean clone of release 4.0's last records commit with 4 threads, the same steps as ci-718761b, passed in 13 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
 Records
 -------
 
