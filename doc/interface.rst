@@ -110,11 +110,12 @@ Ports
 The parameter ``THREADS`` sets the number of walk threads (default 18, legal
 12 to 24). Each thread walks one miss at a time, and while misses wait every
 thread is walking, so exactly ``THREADS`` walks are in flight. Of ``THREADS`` + 1
-first-time misses offered back to back to an empty slice, each reading *n*
-nodes and no two reading one bank in the same cycle, the first ``THREADS``
-results leave at most one level turnaround (4 cycles) apart, and the last
-leaves at least 4 *n* cycles after the first. ``THREADS`` changes this count
-and miss throughput, and nothing else that is specified here.
+first-time misses offered back to back to an empty slice, all reading *n*
+nodes and no two reading one bank in the same cycle, each of the first
+``THREADS`` results leaves at most one level turnaround (4 cycles) after the
+one before it, and the last leaves at least 4 *n* cycles after the first.
+``THREADS`` changes this count and miss throughput, and nothing else that is
+specified here.
 
 Clocks and resets
 -----------------
@@ -154,10 +155,13 @@ delivered at a rising edge where ``res_valid`` and ``res_ready`` are both 1.
   every key taken, whether it hit, missed or ended in a reserved code.
 * The slice holds at most 64 keys whose results have not been delivered. With
   ``res_ready`` held at 0 it takes at most 64 keys and then keeps
-  ``key_ready`` at 0.
+  ``key_ready`` at 0. After the limit it raises ``key_ready`` again one cycle
+  after no more than 62 results are undelivered.
 * ``key_ready`` also falls for single cycles when the sweeper forces an idle
   slot (see `Prefix invalidation`_), during a core reset and during the cache
-  clear that follows it.
+  clear that follows it, and while the miss queue of 8 entries could not take
+  every key in the lookup pipeline, which happens only while every thread is
+  walking.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -184,6 +188,10 @@ its result, with ``res_ready`` held at 1 and no older result waiting.
 The level turnaround is seen at the ports as the difference in latency between
 two keys, each alone in the slice, whose walks read *n* and *n* + 1 nodes.
 A latency of more than 5 for a key alone in the slice means that it missed.
+
+With ``res_ready`` at 1, a complete result is delivered one cycle after the
+result before it, so a hit behind older results leaves 5 cycles after its key
+or one cycle after the result before it, whichever is later.
 
 With ``res_ready`` held at 1 the slice sustains:
 
@@ -276,8 +284,8 @@ its leaf's result in key order with the latency of any other walk, and every
 later lookup of the key walks again. Only the fill is left out: the walk,
 the result, the reserved-code rule and a drop of the fill by an invalidation
 or a sweeper clear are as for any other key. Its lookup chooses a victim way
-and advances the victim counter like any other miss, though nothing is then
-written. A suppressed fill writes no way
+and advances the victim counter like any other miss that walks, though
+nothing is then written. A suppressed fill writes no way
 and takes no part in the collision check of `Requests that meet`_, so a
 lookup of the same set in that cycle reads the cache as it stands. The
 neighbouring destinations (1.0.0.0, 126.255.255.255, 128.0.0.0,
@@ -301,8 +309,9 @@ of a set matches, the lowest way is used. Under the controller's rules all
 matching ways hold the same result (see `Requests that meet`_).
 
 A miss chooses its victim way when it is looked up. It takes the lowest way
-that was invalid at that lookup. When all four were valid, a 2-bit counter
-that advances on every miss chooses the way.
+that was invalid at that lookup. When all four were valid, the way is chosen
+by a 2-bit counter that advances on every miss that walks the trie (a
+no-route answer or a bad root stride does not move it).
 
 The cache way word is
 
@@ -510,11 +519,13 @@ The ring stop treats each arriving slot as follows.
 * A command with ``hop`` 0 is taken. Any other command passes with ``hop``
   less one.
 * A response passes with ``hop`` plus one, held at 7 once it gets there.
-* The oldest waiting acknowledge is inserted into an empty slot, into the slot
-  of a command that is taken, or into the slot of a poll that is taken. A
-  passing command or response is never replaced.
+* The oldest waiting acknowledge is inserted into the first free slot, that
+  is an empty slot, the slot of a command that is taken or the slot of a poll
+  that is taken. A passing command or response is never replaced. An
+  acknowledge is queued at its completion point and, with no older one
+  waiting, leaves in the first free slot from 3 ``ring_clk`` after it.
 * A poll taken with no acknowledge waiting leaves as a response with ``hop``
-  0, ``op`` 3, the poll's tag and status 2.
+  0, ``op`` 3, the poll's tag, ``addr`` 0, status 2 and the other data bits 0.
 
 An acknowledge always carries its command's ``op``, 0 to 2, in whichever
 slot it leaves, a poll's slot included, and never status 2. An empty response
@@ -708,8 +719,8 @@ release reaches the ``clk`` domain, at most five ``ring_clk`` edges and five
 misses, so a key taken after the flush end is the first that can hit, and it
 hits only an entry filled after the flush end, that is after the root entries
 have been written again. The acknowledge of the first command that waited for
-the flush is queued two cycles after the flush end and leaves in the first
-free slot from the third rising edge of ``ring_clk`` after that.
+the flush is queued two cycles after the flush end, so it leaves in the first
+free slot from 3 ``ring_clk`` + 2 ``clk`` after the flush end.
 
 With *s* sweeper clears during the flush and the last older key delivered at
 *d*, the bounds counted from the rise of ``rst_ring_n`` are:
@@ -729,9 +740,9 @@ With *s* sweeper clears during the flush and the last older key delivered at
      - the first free slot from 3 ``ring_clk`` + 2 ``clk`` after the
        latest flush end
 
-With ``res_ready`` at 1, older keys whose results are complete when the set
-clear ends leave one a cycle, so *n* of them move the latest flush end to
-5 ``ring_clk`` + (136 + *s* + *n*) ``clk``.
+With ``res_ready`` at 1, *n* older keys whose results are complete when the
+set clear ends move the latest flush end to 5 ``ring_clk`` + (136 + *s* +
+*n*) ``clk``.
 
 Test
 ----
