@@ -51,7 +51,8 @@
       "+test=ring_reset",
       "+test=errors",
       "+test=walks",
-      "+test=round_edge"
+      "+test=round_edge",
+      "+test=held_result"
     ],
     "timescale": "1ns/1ps"
   },

@@ -41,6 +41,7 @@ KEY_GROUP = 240       # one of THREADS walks offered back to back to an empty sl
 KEY_GROUP_THREAD_LSB = 241  # its place in the group, which is the thread that serves it
 KEY_GROUP_LIMIT = 246  # the group's walks reach the level limit
 KEY_STOP_LSB = 247    # alone, a repeat of a walk that stops without a leaf, by how it stops
+KEY_FIXED = 249       # its result is that of the world in force when it was taken
 LINE_END = 255
 
 CLASS_NONE = 0
@@ -83,6 +84,7 @@ FLAG_POLL_PENDING = 113   # poll with the tag of the outstanding invalidation
 FLAG_CALIBRATE = 114      # its acknowledge gives the time from a sample to the end of its round
 FLAG_AT_EDGE = 115        # sampled a given number of cycles before the previous command's round ends
 EDGE_LEAD_LSB = 116
+FLAG_HELD = 123           # goes while exactly one key is outstanding, its result held at the port
 
 # A reset line holds its hold time in bits 15:0 and its delay in bits 31:16: cycles after the
 # previous command was sampled for a core reset, or cycles of settling after the last command
@@ -117,6 +119,7 @@ VRF_ARBITER = 0xE71
 ROOT_ARBITER = 14     # the sparse VRF's entry, which the miss test does not use
 ROOT_PARKED = 9       # a bad-stride VRF's entry, which the update test takes over
 VRF_BURST = (0x3E1, 0x9F2)
+VRF_HELD = 0x5A3
 ROOT_BURST = (10, 11)  # the other bad-stride VRFs' entries, taken over for the latency test's bursts
 STRIDE_FAMILIES = ([9, 7, 5, 8, 3], [9, 6, 9, 8], [9, 5, 6, 7, 5], [9, 8, 8, 7])
 
@@ -145,6 +148,12 @@ FLUSH_STREAM_AT = 132  # keys taken every cycle from the third ring reset to the
 FLUSH_PROBE_AT = (20, 26, 32, 38, 50, 60, 70, 80)  # keys after the third ring reset, inside its flush
 FLUSH_PROBE_ZERO = 2   # of them in the zero VRF, the rest in the multi-level VRF
 SECOND_HITS_AT = 20    # keys of the second ring reset's low spell before its first-hit cases
+
+HELD_SPELL = 1500     # cycles of res_ready at 0 from the held key on
+HELD_POLLS = 7        # ring slots between the held key and the command or reset behind it
+HELD_RESETS = (2, 5)  # ring_clk cycles of rst_ring_n low
+HELD_PROBE_GAPS = (255,) * 5 + (190,)  # keys taken during each flush that the held result keeps open,
+                                       # the last a few dozen cycles before res_ready rises
 
 SWEEP_OFFSETS = 16
 SWEEP_KEYS = 30
@@ -383,7 +392,8 @@ class Key:
                  forced_slots=False, window_start=False, window_end=False, hot=False, spell=0, burst=False,
                  must_miss=False, leaf_case=LEAF_NONE, leaf_result=None, leaf_hit=False, rewritten=False,
                  flush_probe=False, refill=False, first_hit=False, reads=None, spacing=None, uncached_section=False,
-                 first_world=0, back_to_back=False, group_thread=None, group_limit=False, stop=STOP_NONE):
+                 first_world=0, back_to_back=False, group_thread=None, group_limit=False, stop=STOP_NONE,
+                 fixed=False):
         self.vrf = vrf
         self.addr = addr
         self.gap = gap
@@ -412,13 +422,14 @@ class Key:
         self.group_thread = group_thread
         self.group_limit = group_limit
         self.stop = stop
+        self.fixed = fixed
 
 
 class Command:
     def __init__(self, word, at_key=0, switch=False, post=False, fence=False, drain=False,
                  hold_keys=False, walk=False, reset_core=0, reset_ring=0, post_at_ack=False,
                  reset_delay=0, after_sample=False, poll_pending=False, calibrate=False, edge_lead=None,
-                 fall=FALL_MID):
+                 fall=FALL_MID, held=False):
         self.word = word
         self.at_key = at_key
         self.switch = switch
@@ -436,6 +447,7 @@ class Command:
         self.calibrate = calibrate
         self.edge_lead = edge_lead
         self.fall = fall
+        self.held = held
         self.clears = 0
         self.status = m.STATUS_DONE
 
@@ -589,6 +601,7 @@ class Case:
                 value |= 1 << KEY_GROUP | key.group_thread << KEY_GROUP_THREAD_LSB
             value |= int(key.group_limit) << KEY_GROUP_LIMIT
             value |= key.stop << KEY_STOP_LSB
+            value |= int(key.fixed) << KEY_FIXED
             key_lines.append(value)
         key_lines.append(1 << LINE_END)
 
@@ -637,6 +650,7 @@ class Case:
             value |= int(command.calibrate) << FLAG_CALIBRATE
             if command.edge_lead is not None:
                 value |= 1 << FLAG_AT_EDGE | command.edge_lead << EDGE_LEAD_LSB
+            value |= int(command.held) << FLAG_HELD
             script_lines.append(value)
         script_lines.append(1 << 127)
 
@@ -2072,11 +2086,62 @@ def add_uncached_bursts(case):
     return case
 
 
+def held_release(case, at_key):
+    """A node write that goes once the slice is empty and every command is acknowledged, and holds
+    the keys from at_key until its own acknowledge."""
+    command = case.filler_write(at_key)
+    command.drain = True
+    command.hold_keys = True
+
+
+def case_held_result(tries):
+    """One key's result is held at the port by res_ready at 0, with no other key in the slice, while
+    an invalidation is posted and then across two ring resets. Nothing behind that result may be
+    acknowledged, and no reload may run, before it is delivered."""
+    rng = random.Random(21)
+    trie = m.Trie(Tries._routes(rng, 6, 1, 4), [4], m.Allocator(*UPDATE_REGION), default=random_result(rng))
+    roots = [0] * m.ROOTS
+    roots[0] = trie.root(VRF_HELD)
+    case = Case("held_result", tries, [], seed=21, nodes=trie.nodes, roots=roots)
+    loaded_state(case)
+
+    def held_key(**fields):
+        return case.key(VRF_HELD, case.rng.getrandbits(32), ready_mode=READY_LOW_SPELL, spell=HELD_SPELL,
+                        fixed=True, **fields)
+
+    def again(index):
+        case.key(VRF_HELD, case.keys[index].addr, gap=4, isolate=True)
+
+    def polls(at_key):
+        for _ in range(HELD_POLLS):
+            case.command(m.ring_word(m.OP_POLL), at_key=at_key)
+
+    # invalidation behind the held result
+    held = held_key()
+    polls(held + 1)
+    case.command(m.invalidate(VRF_NO_ROUTE[0], case.rng.getrandbits(32), 5), at_key=held + 1, held=True)
+    held_release(case, held + 1)
+    again(held)
+
+    # ring resets behind the held result, each followed by the reload of the root entry
+    for hold in HELD_RESETS:
+        older = held_key(isolate=True)
+        polls(older + 1)
+        case.command(0, at_key=older + 1, reset_ring=hold, reset_delay=1, held=True)
+        case.command(m.root_write(0, roots[0]), at_key=older + 1, switch=True, post_at_ack=True)
+        probes = [case.key(VRF_HELD, case.rng.getrandbits(32), gap=gap, fixed=True) for gap in HELD_PROBE_GAPS]
+        held_release(case, len(case.keys))
+        again(older)
+        again(probes[-1])
+    return case
+
+
 def main():
     os.makedirs(OUT_DIR, exist_ok=True)
     tries = Tries()
     builders = (case_latency, case_mixed, case_mixed_3_0, case_miss, case_virus, case_update, case_ring,
-                case_hotkey, case_core_reset, case_ring_reset, case_errors, case_walks, case_round_edge)
+                case_hotkey, case_core_reset, case_ring_reset, case_errors, case_walks, case_round_edge,
+                case_held_result)
     for builder in builders:
         case = builder(tries)
         keys, commands, worlds = case.write(OUT_DIR)
