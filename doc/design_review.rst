@@ -179,8 +179,8 @@ settled in the interface.
      - serious
      - A ring reset starts a flush: every lookup misses from the reset on,
        the generation moves on once, all 128 sets are cleared after the
-       release, and new commands wait until that is done and older keys have
-       left the reorder buffer.
+       release, and new commands wait until that is done and every older
+       key's result has been delivered at the result port.
      - ``+test=ring_reset``: after the reload without any invalidation, A
        returns the new result and never R1, and the first command after the
        release waits for the flush.

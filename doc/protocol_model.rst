@@ -6,9 +6,10 @@ controller builds a new subtree in free nodes, switches the parent pointer with
 one write and posts an invalidation. The slice forces matching keys to miss from
 the posting point on, drops fills whose generation moved, reads every set once
 per round and acknowledges the entry when the round is done and every earlier
-key has left the ROB. Only then may the controller reuse the old nodes. A ring
-reset loses commands, so the slice then flushes the cache and the controller
-writes its tables again without an invalidation.
+key's result has been delivered at the result port. Only then may the
+controller reuse the old nodes. A ring reset loses commands, so the slice then
+flushes the cache and the controller writes its tables again without an
+invalidation.
 
 We check this protocol with two Murphi models in ``model/murphi/``. The message
 model follows commands, lookups, walks, fills, sweeps, acknowledges, both
@@ -45,8 +46,8 @@ rule of its own. Compiled with ``-O2``, the pipeline checker took 220 s in one
 
 In the last ``make model`` run before the flush, when the controller posted an
 invalidation after every ring reset, the message model had 2,439,502 states.
-The flush holds the restart's commands until older keys have left, which
-removes most interleavings, even with the larger credit count below.
+The flush holds the restart's commands until older results are delivered,
+which removes most interleavings, even with the larger credit count below.
 
 Sizes
 -----
@@ -82,8 +83,8 @@ entries and a blocked invalidation silent, clears the root entry and starts a
 flush. The flush steps the generation unless a flush is already running, forces
 every lookup to miss and holds command execution. A blocked invalidation still
 waits for a free entry and holds later commands as well. A later step clears
-the set, and the flush ends once that clear is done and every key that was in
-the ROB at the reset has left it. A core reset ends a running flush. In the
+the set, and the flush ends once that clear is done and every key taken before
+the reset has delivered its result. A core reset ends a running flush. In the
 same step as the reset the controller restarts. It sends the newest leaf, the
 pointer and then the root entry again, posts no invalidation, and frees the
 leaves it holds at the acknowledge of that leaf write. Six credits let one
@@ -101,6 +102,7 @@ It leaves out:
 
 - more than one set, so a round is a single read (the pipeline model has rounds over two sets),
 - the K1 to K3 stages, which are one step here, with the pointer read taken at K1 (a later read can only return a newer leaf),
+- the result port's output register, so a result leaves the ROB and is delivered in one step, which the entries and the flush wait for,
 - the ring itself, as acknowledges reach the controller in the step that sends them, with no hop counts, polls or acknowledge queue limits,
 - rejected commands and the reserved results other than no-route,
 - the time a ring reset is held and the three quiet ring cycles after it, so the reset, its release and the controller restart are one step,
@@ -132,11 +134,11 @@ an invalidation posts in the same cycle. While ``flushing`` is set every
 lookup is forced to miss. After the release, each cycle without a sweeper
 clear clears every way of the next set, with the K1 bypass and the fill drop
 of any clear. The flush ends one cycle after every set is cleared and the
-release pointer has reached the captured point. New commands load only
-outside a reset and a flush. An invalidation that has not posted at a reset
-is either lost, as a queued command is, or posts later, as the command in
-execution does. Resets may come in any number, in any state, and may be held
-for any number of cycles, including during a flush.
+count of delivered results has reached the captured point. New commands load
+only outside a reset and a flush. An invalidation that has not posted at a
+reset is either lost, as a queued command is, or posts later, as the command
+in execution does. Resets may come in any number, in any state, and may be
+held for any number of cycles, including during a flush.
 
 It checks:
 
@@ -157,7 +159,8 @@ It leaves out:
 - the ``clk`` edges from the release of the ring reset to the release of its ``clk`` copy, which is the model's input,
 - walk latency, which may be a single cycle,
 - the registered form of ``key_ready``, which is computed in the cycle it is used,
-- the K4 and K5 output registers and the retirement handshake, so an entry retires in the cycle its conditions hold,
+- the K4 and K5 output registers, so the ROB head leaves the ROB and is delivered at the port on one edge, and the entries and the flush count that delivery,
+- the retirement handshake, so an entry retires in the cycle its conditions hold,
 - the need for the forced slot. With two ROB entries and two walks at most two keys are in K1 to K3, so an idle slot comes at least every third cycle. Throughput and progress under a key every cycle are left to the mixed-stream run.
 
 Decisions
@@ -178,7 +181,7 @@ These go into the specification.
 - Commands keep executing during the set clear after a core reset, and an entry posted then retires with the others at its end.
 - A ring reset starts a flush. Every lookup misses from the reset on, the generation steps once per flush, the sets are cleared after the release, and a miss without a root entry returns 18'h3FFFF.
 - A posting in the first cycle of a ring reset and the flush's generation step together step the generation once.
-- The flush ends when the clear is done and every key taken before the release has left the ROB. Commands that arrive after the reset run only then. A core reset ends the flush.
+- The flush ends when the clear is done and every key taken before the release has delivered its result at the result port. Commands that arrive after the reset run only then. A core reset ends the flush.
 - After a ring reset the controller writes the nodes again before the root entries and posts no invalidation. It may reuse the nodes it held for acknowledges lost in the reset once the first command sent after the reset is acknowledged.
 
 With these rules a read counts for a round only if it is issued at least two
@@ -283,11 +286,12 @@ cleared its set.
 
 The old fault that released the held nodes at the ring reset itself is no
 longer in the list, because the flush makes it harmless. Every command sent
-after the reset waits until the keys from before it have left, so a reused
-node is rewritten only after their walks. We ran the faulty copy outside the
-make targets with the same rumur options. With 4 credits it found no error
-(3,685,142 states), and with 6 it stops only with ``model too small: age
-saturated``, as repeated resets and updates age a waiting key without bound.
+after the reset waits until the results of the keys from before it are
+delivered, so a reused node is rewritten only after their walks. We ran the
+faulty copy outside the make targets with the same rumur options. With 4
+credits it found no error (3,685,142 states), and with 6 it stops only with
+``model too small: age saturated``, as repeated resets and updates age a
+waiting key without bound.
 Waiting for the first acknowledge therefore keeps a margin, and the model does
 not show that it is needed.
 

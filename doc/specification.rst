@@ -93,7 +93,8 @@ Units
      - 4,000
    * - ``rlu_rob``
      - Reorder buffer of 64 entries of 18 bits, with a hit and a completion
-       write port and in-order release to the result port
+       write port, in-order release to the result port and a count of the
+       results delivered there
      - 5,000
    * - ``rlu_sweeper``
      - Pending table of 4 entries, generation counter, prefix compare on every
@@ -523,10 +524,13 @@ invalidation of the prefix. The slice guarantees:
   not cached), so that an address scan or a multicast burst does not evict
   the unicast routes. Release 2.0 and earlier fill such keys. Release 2.1
   made the rule in metal on release 2.0's layout (ECO 2), and from release
-  3.0 it is part of the RTL of this tree. The testbench and its case files
-  are locked as ECO 2's patch made them.
+  3.0 it is part of the RTL of this tree.
 * An entry retires, and its acknowledge is sent, when its round has visited
-  all 128 sets and every key taken before it has left the reorder buffer. The
+  all 128 sets and every key taken before it has delivered its result. The
+  entry keeps the reorder buffer's allocation point at its posting, and the
+  sweeper compares it with the buffer's delivery count, which advances when
+  ``res_valid`` and ``res_ready`` are both 1. A result that waits in the
+  output register while ``res_ready`` is 0 still holds the entry back. The
   controller may reuse the old nodes only after that acknowledge.
 
 A ring reset also moves the generation on, once for each flush (see `Resets
@@ -534,8 +538,8 @@ and crossings`_). A posting in the same cycle adds no second step, since one
 change of the count is all that a fill's check needs.
 
 The generation counter is 4 bits. An entry posted after a key's K1 cannot
-retire before that key has left the reorder buffer, and a flush that starts
-after a key's K1 cannot end before that key has left it, so at most 4
+retire before that key's result is delivered, and a flush that starts after a
+key's K1 cannot end before then, so at most 4
 postings and one flush can fall between a key's lookup and its fill, and 16
 values leave no chance of a wrapped count looking unchanged.
 
@@ -651,7 +655,9 @@ therefore runs a flush, an internal invalidation that matches every key:
 * After the release, the 128 sets are cleared one a cycle through the write
   port, in cycles where no sweeper clear uses it.
 * The flush ends when all sets are cleared and every key taken before the
-  release has left the reorder buffer. New commands wait until then, so the
+  release has delivered its result. The sweeper keeps the allocation point
+  at the release and compares it with the delivery count, as for an
+  invalidation. New commands wait until then, so the
   root table stays empty meanwhile, no key taken during the flush fills, and
   no walk from before the reset reads a node that the controller rewrites.
 * The command in execution when the reset came finishes silently, and a
@@ -662,7 +668,8 @@ therefore runs a flush, an internal invalidation that matches every key:
 A core reset during a flush ends it, since its own set clear follows with the
 pipeline empty. After a ring reset alone, keys taken after its release are
 answered from the rewritten tables only. With ``res_ready`` at 1 the flush
-takes about 130 cycles after the release, plus any wait for older keys.
+takes about 130 cycles after the release, plus any wait for the delivery of
+older results.
 
 The crossings are the two Gray-coded FIFOs, the reset synchronizers and the
 ring reset's copy in the ``clk`` domain. Their paths get

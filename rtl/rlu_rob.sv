@@ -10,7 +10,7 @@ module rlu_rob
   input  logic                   alloc,
   output logic [ROB_TAG_W-1:0]   alloc_tag,
   output logic [ROB_TAG_W:0]     alloc_pointer,
-  output logic [ROB_TAG_W:0]     release_pointer,
+  output logic [ROB_TAG_W:0]     delivered_pointer, // results taken at the result port
   output logic                   space,            // room for two more keys
 
   // WRITE PORTS
@@ -32,6 +32,7 @@ module rlu_rob
   logic [ROB_TAG_W-1:0]                head;
   logic                                take;
   logic [ROB_TAG_W:0]                  occupancy;
+  logic [ROB_TAG_W:0]                  release_pointer;
 
   // POINTERS
   assign alloc_tag = alloc_pointer[ROB_TAG_W-1:0];
@@ -112,6 +113,17 @@ module rlu_rob
   always_ff @(posedge clk) begin
     if (take) begin
       res_data <= entry_result[head];
+    end
+  end
+
+  // DELIVERY COUNT
+  // A result counts as delivered only at the port handshake, not when it moves into res_data,
+  // so the sweeper never retires or ends a flush with an older result still held there.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delivered_pointer <= '0;
+    end else if (res_valid && res_ready) begin
+      delivered_pointer <= delivered_pointer + 1'b1;
     end
   end
 

@@ -63,7 +63,7 @@ module rlu_slice
   logic                       rob_alloc;
   logic [ROB_TAG_W-1:0]       rob_alloc_tag;
   logic [ROB_TAG_W:0]         rob_alloc_pointer;
-  logic [ROB_TAG_W:0]         rob_release_pointer;
+  logic [ROB_TAG_W:0]         rob_delivered_pointer;
   logic                       rob_space;
   logic                       rob_hit_write;
   logic [ROB_TAG_W-1:0]       rob_hit_tag;
@@ -307,7 +307,7 @@ module rlu_slice
     .retire_tag        (retire_tag),
     .retire_ready      (retire_ready),
     .alloc_pointer     (rob_alloc_pointer),
-    .release_pointer   (rob_release_pointer),
+    .delivered_pointer (rob_delivered_pointer),
     .check_key         (check_key),
     .key_pending       (key_pending),
     .generation        (generation),
@@ -484,7 +484,7 @@ module rlu_slice
     .alloc           (rob_alloc),
     .alloc_tag       (rob_alloc_tag),
     .alloc_pointer   (rob_alloc_pointer),
-    .release_pointer (rob_release_pointer),
+    .delivered_pointer (rob_delivered_pointer),
     .space           (rob_space),
     .hit_write       (rob_hit_write),
     .hit_tag         (rob_hit_tag),

@@ -23,7 +23,7 @@ module rlu_sweeper
 
   // ROB POINTERS
   input  logic [ROB_TAG_W:0]            alloc_pointer,
-  input  logic [ROB_TAG_W:0]            release_pointer,
+  input  logic [ROB_TAG_W:0]            delivered_pointer,
 
   // LOOKUP CHECK IN K1
   input  logic [KEY_W-1:0]              check_key,
@@ -59,7 +59,7 @@ module rlu_sweeper
   logic [PENDING-1:0]                   entry_silent;
   logic [PENDING-1:0]                   entry_member;      // in the round now running
   logic [PENDING-1:0]                   entry_swept;
-  logic [PENDING-1:0]                   entry_drained;     // every older key has left the ROB
+  logic [PENDING-1:0]                   entry_drained;     // every older key's result is delivered
   logic [PENDING-1:0]                   entry_flush;       // retires as part of the reset sequence
   logic [PENDING-1:0][RING_TAG_W-1:0]   entry_tag;
   logic [PENDING-1:0][VRF_W-1:0]        entry_vrf;
@@ -252,7 +252,7 @@ module rlu_sweeper
           entry_member[e] <= 1'b0;
           entry_swept[e] <= 1'b1;
         end
-        if (release_pointer == entry_pointer[e]) begin
+        if (delivered_pointer == entry_pointer[e]) begin
           entry_drained[e] <= 1'b1;
         end
       end
@@ -462,7 +462,7 @@ module rlu_sweeper
     end else if (!core_rst_n) begin
       flushing <= 1'b0;
     end else begin
-      if (release_pointer == flush_pointer) begin
+      if (delivered_pointer == flush_pointer) begin
         flush_drained <= 1'b1;
       end
       if (flush_set[SET_W] && flush_drained) begin

@@ -56,7 +56,7 @@ type
     tag: Tag;
     early: boolean;       -- posted before a ring reset, for checking only
     state: EntryState;
-    ahead: RobCount;      -- keys accepted before the posting still in the ROB
+    ahead: RobCount;      -- keys accepted before the posting and not yet delivered
   end;
 
   Line: record
@@ -104,7 +104,7 @@ var
   phase: Phase;
   flushing: boolean;
   flush_cleared: boolean;
-  flush_ahead: RobCount;          -- keys taken before the release still in the ROB
+  flush_ahead: RobCount;          -- keys taken before the release and not yet delivered
 
   posted_age: Age;                -- oldest route a new lookup may return, for checking only
   calm: boolean;                  -- no further resets, for checking only
@@ -581,8 +581,9 @@ ruleset r: RobIndex do
   end;
 end;
 
--- data check at the port
-rule "result leaves"
+-- Delivery at the result port, with the data check. The port register is
+-- left out, so a result leaves the ROB and is delivered in one step.
+rule "result delivered"
   rob_count > 0 & rob[0].state = Done
 ==>
 begin

@@ -97,7 +97,7 @@ type
     prefix: SetIndex;
     member: boolean;          -- in the round now running
     swept: boolean;
-    ahead: RobCount;          -- keys accepted before the posting still in the ROB
+    ahead: RobCount;          -- keys accepted before the posting and not yet delivered
     age: Age;                 -- route posted with it, for checking only
   end;
 
@@ -129,7 +129,7 @@ var
   flushing: boolean;
   flush_set: FlushCount;      -- next set to clear, SETS when done
   flush_drained: boolean;
-  flush_ahead: RobCount;      -- keys taken before the reset still in the ROB
+  flush_ahead: RobCount;      -- keys taken before the reset and not yet delivered
 
 -- HELPERS
 function older_age(age: Age): Age;
@@ -266,7 +266,7 @@ end;
 -- CYCLE
 -- One clock: every register is computed from the values before the edge.
 procedure cycle(key: boolean; key_set: SetIndex; compared_uncached: boolean; command: boolean; command_key: SetIndex;
-                complete: boolean; var finished: WalkIndex; result: Age; parked: boolean; release: boolean;
+                complete: boolean; var finished: WalkIndex; result: Age; parked: boolean; result_ready: boolean;
                 ring_reset: boolean; lose: boolean);
 var
   old_k1: First;
@@ -280,7 +280,7 @@ var
   marking: boolean;
   round_end: boolean;
   ready: boolean;
-  release_head: boolean;
+  delivery: boolean;
   read: boolean;
   read_set: SetIndex;
   read_line: Lines;
@@ -307,7 +307,7 @@ begin
   was_active := round_active;
   stalled := round_active & stall = FORCE - 1;
   ready := key_ready();
-  release_head := release & head_done();
+  delivery := result_ready & head_done();
 
   -- A round starts with every entry not yet swept, and it ends only after the
   -- reads that marked its sets have been compared and cleared.
@@ -542,8 +542,10 @@ begin
     stall := stall + 1;
   end;
 
-  -- ROB RELEASE
-  if release_head then
+  -- DELIVERY
+  -- The K4 and K5 registers are left out, so the head leaves the ROB and is
+  -- delivered at the port in one edge. The drain counts count deliveries.
+  if delivery then
     for r: RobIndex do
       if r + 1 < rob_count then
         done[r] := done[r + 1];
@@ -732,7 +734,7 @@ end;
 -- release 2.0's model checks both sets with cached keys. Choices that change
 -- nothing, such as a key while key_ready is low, are left to the rule
 -- without them.
-function distinct(key: KeyInput; uncached: boolean; command: CommandInput; release: boolean;
+function distinct(key: KeyInput; uncached: boolean; command: CommandInput; result_ready: boolean;
                   reset: ResetInput): boolean;
 begin
   return (uncached = (k2.kind = Lookup & k2.set = 0)) &
@@ -740,20 +742,20 @@ begin
          (command > SETS |
           command = SETS & unposted & pending_count < ENTRIES |
           !unposted & !flushing & reset = NoReset & (command = SETS) = !root_valid) &
-         (!release | head_done()) &
+         (!result_ready | head_done()) &
          (key = SETS | key_ready());
 end;
 
-ruleset key: KeyInput; uncached: boolean; command: CommandInput; release: boolean; reset: ResetInput do
+ruleset key: KeyInput; uncached: boolean; command: CommandInput; result_ready: boolean; reset: ResetInput do
   rule "cycle"
-    distinct(key, uncached, command, release, reset)
+    distinct(key, uncached, command, result_ready, reset)
   ==>
   var
     none: WalkIndex;
   begin
     undefine none;
     cycle(key < SETS, key < SETS ? key : 0, uncached, command <= SETS, command < SETS ? command : 0,
-          false, none, 0, false, release, reset != NoReset, reset = ResetLosing);
+          false, none, 0, false, result_ready, reset != NoReset, reset = ResetLosing);
   end;
 
   -- A walk returns the route current at its push or the newest one. Every
@@ -768,14 +770,14 @@ ruleset key: KeyInput; uncached: boolean; command: CommandInput; release: boolea
     rule "cycle with a walk completing"
       walks[finished].busy & (newest | !walks[finished].uncached & walks[finished].oldest > 0) &
       (!parked | newest & walks[finished].postings = 0 & !walks[finished].uncached) &
-      distinct(key, uncached, command, release, reset)
+      distinct(key, uncached, command, result_ready, reset)
     ==>
     var
       walk: WalkIndex;
     begin
       walk := finished;
       cycle(key < SETS, key < SETS ? key : 0, uncached, command <= SETS, command < SETS ? command : 0,
-            true, walk, newest ? 0 : walks[finished].oldest, parked, release,
+            true, walk, newest ? 0 : walks[finished].oldest, parked, result_ready,
             reset != NoReset, reset = ResetLosing);
     end;
   end;
