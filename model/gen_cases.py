@@ -1070,8 +1070,76 @@ def case_miss(tries, name="miss", seed=13, total=2200, window=(400, 2000), burst
     return case
 
 
+# POWER VIRUS
+# The virus walks a VRF of its own, so that every key fills a cache way. Its trie has the deep
+# trie's shape below a level-1 stride of 4. A key of rotation slot s takes level-1 entry s, or
+# s ^ 8 where entry s would put its first octet in an uncached range. Every array is 8-aligned,
+# so each key reads the banks that a deep key of the same slot and index reads, level by level.
+VRF_VIRUS = 0x6A4
+ROOT_VIRUS = 0        # the deep VRF's entry, since the virus loads no other trie
+VIRUS_KEYS = 3600
+VIRUS_WINDOW = (300, 3500)
+
+
+def virus_entry(slot):
+    """Level-1 entry and level-2 and level-3 positions of a virus key's rotation slot."""
+    a, j = slot % 8, slot // 8
+    p = a % 4 + 4 * j
+    q = (2 * a + j) % 8
+    entry = slot
+    if m.uncached((entry << 28) | (p << 25) | (q << 22)):
+        entry ^= 8
+    return entry, p, q
+
+
+def virus_trie(rng):
+    routes = [(0, 0, random_result(rng))]
+    below = {}
+    for slot in range(16):
+        entry, p, q = virus_entry(slot)
+        below.setdefault(entry, []).append((p, q))
+    for entry, positions in sorted(below.items()):
+        top = entry << 28
+        routes.append((top, 4, random_result(rng)))
+        for length in (5, 6, 7):
+            routes.append((top | (rng.getrandbits(length - 4) << (32 - length)), length, random_result(rng)))
+        for p, q in positions:
+            tp = top | (p << 25)
+            for length in (8, 9, 10):
+                routes.append((tp | (rng.getrandbits(length - 7) << (32 - length)), length, random_result(rng)))
+            tpq = tp | (q << 22)
+            for length in (11, 12, 13, 13):
+                routes.append((tpq | (rng.getrandbits(length - 10) << (32 - length)), length, random_result(rng)))
+    return m.Trie(routes, [4, 3, 3, 3], m.Allocator(*BASE_REGION))
+
+
 def case_virus(tries):
-    return case_miss(tries, name="virus", seed=14, total=3600, window=(300, 3500), burst=False)
+    trie = virus_trie(random.Random(114))
+    roots = tries.roots()
+    roots[ROOT_VIRUS] = trie.root(VRF_VIRUS)
+    if any(entry >> 27 and (entry >> 15) & 0xFFF == VRF_VIRUS for entry in roots[:ROOT_VIRUS] + roots[ROOT_VIRUS + 1:]):
+        raise ValueError("virus: another root entry holds the virus VRF")
+    if any(FILLER_REGION[0] <= addr < FILLER_REGION[1] for addr in trie.nodes):
+        raise ValueError("virus: a trie node lies where the testbench writes filler nodes")
+    case = Case("virus", tries, [], seed=14, nodes=trie.nodes, roots=roots)
+    loaded_state(case)
+
+    # The shuffles and low bits take the draws of Case.deep_key in the same order. getrandbits(19)
+    # uses one 32-bit word, as its getrandbits(20) does, so the slot order of seed 14 is kept.
+    shuffle = list(range(16))
+    for index in range(VIRUS_KEYS):
+        if index % 16 == 0:
+            case.rng.shuffle(shuffle)
+        slot = shuffle[index % 16]
+        entry, p, q = virus_entry(slot)
+        r = (index // 16 + 3 * slot) % 8
+        addr = (entry << 28) | (p << 25) | (q << 22) | (r << 19) | case.rng.getrandbits(19)
+        if m.uncached(addr):
+            raise ValueError("virus: key %08x is to an uncached destination" % addr)
+        if [node % BANKS for node in case.walk(VRF_VIRUS, addr)[1]] != [slot % 8, p, q, r]:
+            raise ValueError("virus: key %08x leaves the banks of its slot" % addr)
+        case.key(VRF_VIRUS, addr, window_start=index == VIRUS_WINDOW[0], window_end=index == VIRUS_WINDOW[1])
+    return case
 
 
 def case_update(tries):

@@ -45,10 +45,10 @@ min = 0.010
 # The rule is an energy per access, so at 833 ps each macro draws 4 x 943/833 = 4.528 mW at
 # one access a cycle, scaled by the access rate of its ports over the virus window of this
 # level's run at 833 ps (make macro-access with POWER_PERIOD_NS=0.833): a cache way is read
-# 0.893 and written 0.181 times a cycle, a node bank read 0.447 and written 0.026 times. The
+# 0.892 and written 0.223 times a cycle, a node bank read 0.446 and written 0.026 times. The
 # ring writes the banks at 250 MHz in both grades, so a bank takes fewer writes a core cycle
-# than at 943 ps (0.029), and its figure is 0.5% under level rlu_slice's scaled by 943/833
+# than at 943 ps (0.029), and its figure is 0.6% under level rlu_slice's scaled by 943/833
 # (2.151 mW). These are estimates.
 [power]
-macro_mw.fakeregfile_128x64 = 4.866
-macro_mw.fakeram_256x64 = 2.140
+macro_mw.fakeregfile_128x64 = 5.050
+macro_mw.fakeram_256x64 = 2.137
