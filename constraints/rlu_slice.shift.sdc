@@ -8,6 +8,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Shift mode: every clock gate is open and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# The timer passes no clock edge through a clock gate whose test enable is at 1, which leaves
+# every register behind a gate untimed. The gate is open in shift either way, so its test enable
+# is held at 0 for timing while the scan flops keep scan_en at 1. The timer warns at each gate
+# that the propagated 1 differs from the constraint, which is intended.
+set gate_enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  lappend gate_enables [get_pins [get_full_name $gate]/SE]
+}
+set_case_analysis 0 $gate_enables
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -29,17 +29,6 @@ close $file
 read_spef $views/$design.spef
 set ::clock_tree_built 1
 
-# In shift the clock gates' test enable is held at 1, and the timer then passes no clock edge
-# through a gate. The gate is open either way, so its test enable is held at 0 here, ahead of
-# the constraints that refer the port budgets to the register nearest the mean arrival.
-if {$mode eq "shift"} {
-  set enables {}
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    lappend enables [get_pins [get_full_name $gate]/SE]
-  }
-  require {[llength $enables] > 0} "no clock gate found for the shift model"
-  set_case_analysis 0 $enables
-}
 read_sdc $constraints
 
 # The functional model keeps the plain names. The scan flops' SI setup and hold take other
