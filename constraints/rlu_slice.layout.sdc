@@ -28,7 +28,7 @@ set_output_delay {*}$ring_edge -max 3675 $ring_outputs
 
 # FILL PATH RESERVE
 # A metal ECO on the spare cells joins the fill enable. Release 1.1's reserved-code compare
-# of the result bits costs about 200 ps, release 2.1's range compare of the key's first byte
+# of the result bits costs about 212 ps, release 2.1's range compare of the key's first byte
 # about 305 ps. The layout keeps 330 ps of setup slack on the paths from the completion
 # registers, which repair and power recovery would otherwise spend (240 ps were left in run
 # respin3). The sign-off modes keep the period. The bound follows the grade's core period

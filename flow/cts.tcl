@@ -475,7 +475,9 @@ proc leaf_slew {net} {
   return $worst
 }
 
-set resized_leaves 0
+# A stepped-up buffer can overlap its neighbours, so it is legalized with the repair below and
+# held again after it.
+set resized_leaves {}
 foreach leaf [lsort -unique $spare_leaves] {
   set net [[$leaf findITerm Y] getNet]
   set before [[$leaf getMaster] getName]
@@ -490,12 +492,13 @@ foreach leaf [lsort -unique $spare_leaves] {
   require {$slew <= $spare_leaf_slew} \
     "[$net getName] with spare flops switches in [format %.1f $slew] ps at [[$leaf getMaster] getName]"
   if {[[$leaf getMaster] getName] ne $before} {
-    incr resized_leaves
+    lappend resized_leaves $leaf
+    $leaf setPlacementStatus PLACED
     puts [format "spare flop leaf %s: %s to %s, %.1f ps" [$net getName] $before [[$leaf getMaster] getName] $slew]
   }
 }
 
-puts "spare flop leaves resized: $resized_leaves"
+puts "spare flop leaves resized: [llength $resized_leaves]"
 
 # REPAIR
 # Setup first, then power recovery on the slack beyond the design margin, then hold, so that
@@ -510,6 +513,9 @@ repair_hold $hold_margin
 repair_design
 repair_hold $hold_margin
 detailed_placement
+foreach leaf $resized_leaves {
+  $leaf setPlacementStatus FIRM
+}
 check_placement -verbose
 
 # CHECKS
