@@ -51,8 +51,7 @@
       "+test=ring_reset",
       "+test=errors",
       "+test=walks",
-      "+test=round_edge",
-      "+test=held_result"
+      "+test=round_edge"
     ],
     "timescale": "1ns/1ps"
   },

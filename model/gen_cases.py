@@ -85,6 +85,7 @@ FLAG_CALIBRATE = 114      # its acknowledge gives the time from a sample to the 
 FLAG_AT_EDGE = 115        # sampled a given number of cycles before the previous command's round ends
 EDGE_LEAD_LSB = 116
 FLAG_HELD = 123           # goes while exactly one key is outstanding, its result held at the port
+FLAG_HELD_START = 124     # the held cases start here, with the slice idle and their worlds counted anew
 
 # A reset line holds its hold time in bits 15:0 and its delay in bits 31:16: cycles after the
 # previous command was sampled for a core reset, or cycles of settling after the last command
@@ -429,7 +430,7 @@ class Command:
     def __init__(self, word, at_key=0, switch=False, post=False, fence=False, drain=False,
                  hold_keys=False, walk=False, reset_core=0, reset_ring=0, post_at_ack=False,
                  reset_delay=0, after_sample=False, poll_pending=False, calibrate=False, edge_lead=None,
-                 fall=FALL_MID, held=False):
+                 fall=FALL_MID, held=False, held_start=False):
         self.word = word
         self.at_key = at_key
         self.switch = switch
@@ -448,6 +449,7 @@ class Command:
         self.edge_lead = edge_lead
         self.fall = fall
         self.held = held
+        self.held_start = held_start
         self.clears = 0
         self.status = m.STATUS_DONE
 
@@ -525,12 +527,17 @@ class Case:
         """Apply the script to the trie state and write both hex files."""
         worlds = []
         holds = []
+        starts = [(0, 0)]  # first key and first world of each span of worlds
         state = m.Slice()
         for command in self.commands:
             if command.hold_keys:
                 holds.append((command.at_key, len(worlds)))
-            if command.switch or command.reset_ring:
+            if command.switch or command.reset_ring or command.held_start:
                 worlds.append(state.copy())
+            if command.held_start:
+                if not (command.drain and command.hold_keys):
+                    raise ValueError("%s: the held cases start without an idle slice" % self.name)
+                starts.append((command.at_key, len(worlds)))
             if command.reset_ring:
                 state.ring_reset()
                 continue
@@ -538,21 +545,28 @@ class Case:
                 continue
             command.status = state.apply(command.word)
         worlds.append(state.copy())
-        if len(worlds) > WORLDS:
-            raise ValueError("%s: %d worlds" % (self.name, len(worlds)))
+        firsts = [first for _, first in starts] + [len(worlds)]
+        spans = [worlds[first:last] for first, last in zip(firsts, firsts[1:])]
+        for span in spans:
+            if len(span) > WORLDS:
+                raise ValueError("%s: %d worlds" % (self.name, len(span)))
 
         # A key is unfilled while no earlier lookup of it can have ended in a leaf. A lookup sees
         # no world that starts at or after a held command that waits for it to leave the slice.
         # A key with a first world waited for that world's acknowledges, so the worlds before it
-        # carry its first world's result.
+        # carry its first world's result. A key's worlds are those of its span.
         filled = set()
         parked = set()
         key_lines = []
         for index, key in enumerate(self.keys):
+            span = max(number for number, (first_key, _) in enumerate(starts) if first_key <= index)
+            base = starts[span][1]
+            key_worlds = spans[span]
             last_world = next((count for at_key, count in holds if at_key > index), len(worlds) - 1)
+            last_world = min(last_world - base, len(key_worlds) - 1)
             results = []
             reads = None
-            for world in worlds[key.first_world:]:
+            for world in key_worlds[key.first_world:]:
                 result, nodes = world.lookup(key.vrf, key.addr)
                 results.append(result)
                 if reads is None:
@@ -561,14 +575,14 @@ class Case:
             results += [results[-1]] * (WORLDS - len(results))
             if key.leaf_case != LEAF_NONE:
                 results = [key.leaf_result] * WORLDS
-                reads = len(worlds[-1].lookup(key.vrf, key.addr)[1])
+                reads = len(key_worlds[-1].lookup(key.vrf, key.addr)[1])
             if key.reads is not None:
                 reads = key.reads
             unfilled = (key.vrf, key.addr) not in filled
             was_parked = unfilled and (key.vrf, key.addr) in parked
-            if any(world.fills(key.vrf, key.addr) for world in worlds[key.first_world:last_world + 1]):
+            if any(world.fills(key.vrf, key.addr) for world in key_worlds[key.first_world:last_world + 1]):
                 filled.add((key.vrf, key.addr))
-            if any(parks(world, key.vrf, key.addr) for world in worlds[key.first_world:last_world + 1]):
+            if any(parks(world, key.vrf, key.addr) for world in key_worlds[key.first_world:last_world + 1]):
                 parked.add((key.vrf, key.addr))
             value = (key.vrf << 32) | key.addr
             for world, result in enumerate(results):
@@ -606,10 +620,13 @@ class Case:
         key_lines.append(1 << LINE_END)
 
         # Entries that a sweeper clear can meet during a ring reset's flush: filled keys from before
-        # the reset under any invalidation sent before it.
+        # the reset under any invalidation sent before it. The held cases start once every earlier
+        # invalidation is acknowledged, so those can clear nothing there.
         state = m.Slice()
         prefixes = []
         for command in self.commands:
+            if command.held_start:
+                prefixes = []
             if command.reset_ring:
                 cached = {(key.vrf, key.addr) for key in self.keys[:command.at_key] if state.fills(key.vrf, key.addr)}
                 command.clears = min(512, sum(1 for vrf, addr in cached if any(
@@ -651,6 +668,7 @@ class Case:
             if command.edge_lead is not None:
                 value |= 1 << FLAG_AT_EDGE | command.edge_lead << EDGE_LEAD_LSB
             value |= int(command.held) << FLAG_HELD
+            value |= int(command.held_start) << FLAG_HELD_START
             script_lines.append(value)
         script_lines.append(1 << 127)
 
@@ -660,7 +678,7 @@ class Case:
         with open(os.path.join(path, self.name + ".script.hex"), "w") as out:
             out.write(HEADER)
             out.writelines("%032x\n" % line for line in script_lines)
-        return len(self.keys), len(self.commands), len(worlds)
+        return len(self.keys), len(self.commands), "+".join(str(len(span)) for span in spans)
 
 
 def parks(state, vrf, addr):
@@ -1672,6 +1690,8 @@ def case_ring_reset(tries):
             raise ValueError("ring_reset: first-hit key %03x/%08x under an invalidation" % (vrf, addr))
         if any((key.vrf, key.addr) == (vrf, addr) and not key.flush_probe for key in case.keys[reset_at:walk_at]):
             raise ValueError("ring_reset: first-hit key %03x/%08x looked up before its walk" % (vrf, addr))
+
+    add_held_results(case, allocator)
     return case
 
 
@@ -2154,27 +2174,33 @@ def add_uncached_bursts(case):
     return case
 
 
-def held_release(case, at_key):
+def held_release(case, rng, at_key):
     """A node write that goes once the slice is empty and every command is acknowledged, and holds
     the keys from at_key until its own acknowledge."""
-    command = case.filler_write(at_key)
-    command.drain = True
-    command.hold_keys = True
+    addr = rng.randrange(*FILLER_REGION)
+    case.command(m.node_write(addr, rng.getrandbits(64)), at_key=at_key, drain=True, hold_keys=True)
 
 
-def case_held_result(tries):
+def add_held_results(case, allocator):
     """One key's result is held at the port by res_ready at 0, with no other key in the slice, while
     an invalidation is posted and then across two ring resets. Nothing behind that result may be
-    acknowledged, and no reload may run, before it is delivered."""
+    acknowledged, and no reload may run, before it is delivered.
+
+    The cases follow the run's own traffic once every key has its result and every command is
+    acknowledged. They load a trie of their own, placed by the given allocator, whose root entry
+    takes index 0, the deep VRF's, which the run does not use. Their draws come from generators of
+    their own."""
+    tables = random.Random(21)
     rng = random.Random(21)
-    trie = m.Trie(Tries._routes(rng, 6, 1, 4), [4], m.Allocator(*UPDATE_REGION), default=random_result(rng))
-    roots = [0] * m.ROOTS
-    roots[0] = trie.root(VRF_HELD)
-    case = Case("held_result", tries, [], seed=21, nodes=trie.nodes, roots=roots)
-    loaded_state(case)
+    trie = m.Trie(Tries._routes(tables, 6, 1, 4), [4], allocator, default=random_result(tables))
+    root = trie.root(VRF_HELD)
+    start = len(case.keys)
+    for addr in sorted(trie.nodes):
+        case.command(m.node_write(addr, trie.nodes[addr]), at_key=start)
+    case.command(m.root_write(0, root), at_key=start, drain=True, hold_keys=True, held_start=True)
 
     def held_key(**fields):
-        return case.key(VRF_HELD, case.rng.getrandbits(32), ready_mode=READY_LOW_SPELL, spell=HELD_SPELL,
+        return case.key(VRF_HELD, rng.getrandbits(32), ready_mode=READY_LOW_SPELL, spell=HELD_SPELL,
                         fixed=True, **fields)
 
     def again(index):
@@ -2187,8 +2213,8 @@ def case_held_result(tries):
     # invalidation behind the held result
     held = held_key()
     polls(held + 1)
-    case.command(m.invalidate(VRF_NO_ROUTE[0], case.rng.getrandbits(32), 5), at_key=held + 1, held=True)
-    held_release(case, held + 1)
+    case.command(m.invalidate(VRF_NO_ROUTE[0], rng.getrandbits(32), 5), at_key=held + 1, held=True)
+    held_release(case, rng, held + 1)
     again(held)
 
     # ring resets behind the held result, each followed by the reload of the root entry
@@ -2196,24 +2222,22 @@ def case_held_result(tries):
         older = held_key(isolate=True)
         polls(older + 1)
         case.command(0, at_key=older + 1, reset_ring=hold, reset_delay=1, held=True)
-        case.command(m.root_write(0, roots[0]), at_key=older + 1, switch=True, post_at_ack=True)
-        probes = [case.key(VRF_HELD, case.rng.getrandbits(32), gap=gap, fixed=True) for gap in HELD_PROBE_GAPS]
-        held_release(case, len(case.keys))
+        case.command(m.root_write(0, root), at_key=older + 1, switch=True, post_at_ack=True)
+        probes = [case.key(VRF_HELD, rng.getrandbits(32), gap=gap, fixed=True) for gap in HELD_PROBE_GAPS]
+        held_release(case, rng, len(case.keys))
         again(older)
         again(probes[-1])
-    return case
 
 
 def main():
     os.makedirs(OUT_DIR, exist_ok=True)
     tries = Tries()
     builders = (case_latency, case_mixed, case_mixed_3_0, case_miss, case_virus, case_update, case_ring,
-                case_hotkey, case_core_reset, case_ring_reset, case_errors, case_walks, case_round_edge,
-                case_held_result)
+                case_hotkey, case_core_reset, case_ring_reset, case_errors, case_walks, case_round_edge)
     for builder in builders:
         case = builder(tries)
         keys, commands, worlds = case.write(OUT_DIR)
-        print("%-11s %5d keys %4d commands %d worlds" % (case.name, keys, commands, worlds))
+        print("%-11s %5d keys %4d commands %s worlds" % (case.name, keys, commands, worlds))
 
 
 if __name__ == "__main__":
