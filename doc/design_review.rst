@@ -798,3 +798,65 @@ pass where it should fail.
 Review R49 of release 3.1 is closed in this release: ``make check-views``
 compares every port, and fails on a model in which one bus bit that is not its
 group's worst is 15 ps early.
+
+Release 4.1
+-----------
+
+Release 4.0 as built had one design fault and two sign-off items that were
+weaker than the requirements. H1 to H3 are those findings, each with its
+failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - One key is taken and its result waits at the port with ``res_ready``
+       at 0. An invalidation posted 30 cycles later is acknowledged about
+       280 cycles after its sample, and after a ring reset the reload's root
+       write runs and is acknowledged, both before that result is delivered.
+       The sweeper took the reorder buffer's release pointer, which moves
+       when a result enters ``res_data``, for the count of delivered results.
+     - serious
+     - The reorder buffer counts results delivered at the port (``res_valid``
+       and ``res_ready`` both 1), and the sweeper compares each entry's and
+       the flush's allocation point with that count.
+     - The held-result cases at the end of ``+test=ring_reset``, which fail
+       on release 4.0's RTL for the invalidation and for both ring resets.
+       The protocol models have no output register and do not cover this
+       case.
+   * - H2
+     - With ``scan_en`` held at 1 in shift, the timer passes no clock edge
+       through a clock gate with the kit's Liberty, so the registers behind
+       the 218 gates and the scan ports of their chains are untimed in shift
+       (10,093 unconstrained endpoints at FF on the release 4.1 layout).
+     - moderate
+     - Both grades' shift constraints hold each gate's test enable at 0 for
+       timing while the scan flops keep ``scan_en`` at 1, with the reason
+       beside it. The timing models take it from the constraints.
+     - The sign-off's timing checks in shift at every corner of both levels;
+       no unconstrained endpoint with the kit's Liberty under the new
+       constraints (run ``r41``, ``runs/release_4_1.rst``).
+   * - H3
+     - 675 of the virus's 3,600 keys lie in 0.0.0.0/8, 127.0.0.0/8 and
+       224.0.0.0/4: they walk but never fill, so a cache way is written 0.181
+       times a cycle instead of 0.223, and the configured macro power and the
+       drop at the cache ways leave that fill power out.
+     - moderate
+     - The virus keys walk a VRF of their own whose trie reads the same banks
+       level by level, and none lies in the three ranges. The access rates,
+       the macro power, both levels' power and drop and the drop maps are
+       measured again.
+     - The sign-off's power and ir checks of both levels, ``make
+       macro-access``, ``make ir-virus`` and ``make ir-virus-1200``; the
+       generator refuses a virus key in an uncached range or off its banks.
+
+G2 and G11 of release 4.0 are closed in this release. The IR map's typed-in
+access rates (1.116 and 0.476 a cycle) now match the virus's measured rates at
+943 ps to 0.001, since every virus key fills, and the layout additions give
+ECO 1's cost as 212 ps.

@@ -350,9 +350,9 @@ package or the chip's supply, adds to the block's, so the limit for the chip
 as a whole must be shared out between the levels. The whole sign-off of run
 ``spares`` measured 1.97% (13.8 mV) at the virus power. If the limit holds
 from the chip's supply down, that leaves 0.43% (3.0 mV) for the levels above
-the bumps. Release 4.0's sign-off reads 1.95% at 943 ps and 2.21% at 833 ps,
-which leaves 0.45% and 0.19% (1.4 mV) above the bumps for the 1.2 GHz part.
-These are the figures to budget with. The project's map reads lower (1.34% at
+the bumps. Release 4.1's sign-off reads 1.97% at 943 ps and 2.23% at 833 ps,
+which leaves 0.43% and 0.17% (1.2 mV) above the bumps for the 1.2 GHz part.
+These are the figures to budget with. The project's map reads lower (1.22% at
 1.25 times the 833 ps virus power), because it counts each SRAM at the rule
 alone, where the sign-off adds the rule to the macros' Liberty power. The virus
 IR map at 1.25 times is part of the hand-off, and its SRAM power is an
@@ -398,63 +398,69 @@ gate. In the functional mode ``scan_en`` must be 0. ``scan_en`` enters at
      - ``scan_out`` at x (um)
    * - 0
      - ``clk``
-     - 1,024
-     - true
+     - 1,025
+     - inverting
      - 3.180
      - 29.580
    * - 1
      - ``clk``
-     - 1,025
-     - inverting
+     - 1,026
+     - true
      - 31.596
      - 57.996
    * - 2
      - ``clk``
-     - 1,025
-     - inverting
+     - 1,026
+     - true
      - 60.012
      - 86.412
    * - 3
      - ``clk``
-     - 1,025
-     - inverting
+     - 1,026
+     - true
      - 88.428
      - 114.828
    * - 4
      - ``clk``
-     - 1,025
-     - inverting
+     - 1,026
+     - true
      - 116.844
      - 143.244
    * - 5
      - ``clk``
-     - 1,025
-     - inverting
+     - 1,026
+     - true
      - 145.260
      - 171.660
    * - 6
      - ``clk``
-     - 1,025
-     - inverting
+     - 1,026
+     - true
      - 173.676
      - 200.076
    * - 7
      - ``ring_clk``
      - 760
-     - true
+     - inverting
      - 100.620
      - 102.636
 
 The lengths and polarities are those of the scan chain report of run
-``spares``, and a shift simulation of the final netlist passed 200 bits
-through every chain with no error. An inverting chain delivers at
-``scan_out`` the complement of the bits shifted in. The chains hold all 7,934
-scan flops. The 80 spare flops are in no chain.
+``r41``, and a shift simulation of its final netlist passed 200 bits through
+every chain with no error. An inverting chain delivers at ``scan_out`` the
+complement of the bits shifted in. The chains hold all 7,941 scan flops. The
+80 spare flops are in no chain.
 
-A pattern takes 1,025 shift cycles for the longest chains and one capture
-cycle, so 1,026 cycles or 10.26 us at 100 MHz, with each unload overlapping
-the next load. Chain 7 is shorter and needs 265 cycles of padding at the
+A pattern takes 1,026 shift cycles for the longest chains and one capture
+cycle, so 1,027 cycles or 10.27 us at 100 MHz, with each unload overlapping
+the next load. Chain 7 is shorter and needs 266 cycles of padding at the
 tester.
+
+In shift the timer passes no clock edge through a clock gate whose test
+enable is at 1 with the kit's Liberty, so the block's shift constraints hold
+each gate's test enable at 0 for timing while ``scan_en`` stays at 1 at the
+scan flops. The chip's shift constraints must do the same, or every register
+behind the 218 gates goes untimed in shift.
 
 Hand-off views
 --------------
@@ -801,3 +807,44 @@ bus stage's registers stand 35.5 ps ahead of the mean clock arrival at SS,
 6.2 ps inside the sign-off's window of 5% of 833 ps for registers on port
 paths.
 
+
+Release 4.1
+-----------
+
+Release 4.1 mends one fault at the ports and two sign-off loads, and is laid
+out again at both grades. The outline, pins, pin order, macro places, power
+grid and bumps are release 4.0's, and the LEF abstract is release 2.0's byte
+for byte, so the chip's floorplan, blockages and power feeds stand.
+
+- An invalidation's acknowledge and the end of a ring reset's flush now wait
+  until every older result has been delivered at the result port, as the
+  interface states. In release 4.0 one older result waiting at the port with
+  ``res_ready`` at 0 was counted as delivered. A controller that waits for
+  the acknowledge before it reuses old nodes needs no change. Its overdue
+  bound for an acknowledge must allow for the time that ``res_ready`` is
+  held at 0.
+- The shift SDC of each grade holds the clock gates' test enables at 0 for
+  timing (see Scan). The hand-off SDCs carry it, and the shift models are
+  written under it.
+- The scan chains hold seven more flops (the table under Scan), and their
+  polarities follow the new lengths.
+
+Every cell was placed and routed again, so the timing models are new and must
+replace 4.0's. They match flat timing within 2.2 ps on every one of the 894
+ports in both modes under the 943 ps constraints (run ``r41``, ``make
+check-views``); the comparison was not run under the 833 ps constraints. The
+mean insertion of ``clk`` is 279.2, 195.7 and 149.3 ps at SS, TT and FF, with
+the skew over all sinks at 75.6 ps at SS (run ``r41``, ``make
+check-clock-skew``). A chip tree balanced to 4.0's insertion must be balanced
+again. The first bus stage's earliest register stands 37.4 ps ahead of the
+mean clock arrival at SS, 4.3 ps inside the sign-off's window at 833 ps.
+
+The virus now fills a cache way on every miss, so it draws more at the cache
+ways. By the 4 mW rule the slice draws 49.26 mW under the virus at 943 ps and
+55.54 mW at 833 ps, and 37.95 and 42.93 mW under the mixed stream (run
+``r41``, ``make power-classes`` and ``make power-classes-1200``). Sign-off's
+own power is 96.73 and 109.11 mW, and its drop at the virus power 1.97% and
+2.23% on VDD, worst at cache way 2 (runs ``r41-record`` and
+``r41-record-1200``). The worst spot of the 1.2 GHz drop map at 1.25 times the
+virus power is the clock buffer ``clkbuf_leaf_119_clk`` at (106.8, 116.4) um,
+between cache ways 1 and 2, at 1.22% of 0.70 V on the project's map.

@@ -1314,7 +1314,7 @@ sign-off power bound of 97.76 mW becomes 110.67 mW. The SRAM rule is an energy
 per access, so 4 mW at one access a cycle becomes 4.53 mW, taken at the access
 rates of the virus run at 833 ps. The ring writes the banks at 250 MHz in both
 grades, so a bank takes fewer writes a core cycle at 833 ps, and its configured
-power is 2.140 mW, 0.5% under 1.90 mW scaled by 943/833. Static drop scales with current, so the
+power is 2.137 mW, 0.6% under 1.90 mW scaled by 943/833. Static drop scales with current, so the
 drop map is read at the grade's own virus power. Hold does not depend on the
 period and keeps its 10 ps repair margin. The spare plan's ECO classes keep
 their reserve (212 and 305 ps) at 833 ps.
@@ -1359,5 +1359,6 @@ share, the scan shift through every chain, a four-state simulation in which no
 control output is unknown after reset, and the virus IR map. The power
 activity comes from the ``+test=virus`` run, which sends cache-missing keys
 spread evenly over the banks, keeps every thread busy, drives random data on
-the bus every cycle and writes the ring continuously. Measured figures are in
+the bus every cycle and writes the ring continuously. Its keys avoid the
+destinations that are not cached, so every miss fills a cache way. Measured figures are in
 the runs table.

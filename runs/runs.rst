@@ -1269,6 +1269,61 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - -
 
+   * - r41
+     - ef7aa36
+     - ``make synth equiv handoff`` with the delivery count in the RTL, the shift constraints through the clock gates and the leaf step-up legalized (the first attempt stopped in the tree stage at DPL-0033, a stepped-up leaf buffer over a held tree buffer), then the project checks and ``make signoff-reports`` on the record runs: hold buffers 704 and 320 on ``bus_in``, 894 ports of the models within 2.2 ps, skew 75.6 ps at SS, SLVT 11.9%, the ECO reserve 348.5 ps at 833 ps, the ECO trials taking 131.3 and 161.6 ps, drop maps at 1.25 times 1.08% (943 ps) and 1.22% (833 ps); with the kit's Liberty 10,093 unconstrained shift endpoints under 4.0's shift constraints and none under 4.1's
+     - +86.4 / +25.4
+     - 0
+     - +10.1
+     - 41
+     - 0
+     - 24,439 core
+     - 38,698
+
+   * - r41-record
+     - 44c4da6
+     - whole sign-off of level ``rlu_slice`` with --record on r41's build, written to ``runs/signoff.csv``: every check passed but the design check (the bench had 13 runs, at most 12), 17 minutes; cells 16.17 mW, sign-off power 96.73 mW, drop 1.97%
+     - +86.4
+     - 0
+     - +10.1
+     - 41
+     - 0
+     - 24,439 core
+     - 38,698
+
+   * - r41-record-1200
+     - 44c4da6
+     - whole sign-off of level ``rlu_slice_1200`` with --record on r41's build, the bench at 0.833 ns: every check passed but the design check (13 bench runs), 17 minutes; cells 18.24 mW, sign-off power 109.11 mW with the macros at 5.050 and 2.137 mW, drop 2.23%
+     - +25.4 at 833
+     - 0
+     - +10.1
+     - 41
+     - 0
+     - 24,439 core
+     - 38,698
+
+   * - held-old
+     - a455f11
+     - the sign-off's bench in a clone of a455f11 with release 4.0's reorder buffer, sweeper and top (from 64a9a0a): the ``ring_reset`` run failed in its held-result cases, for the invalidation and for both ring resets, and its own part passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - r41-bench
+     - a455f11
+     - ``signoff run --only design,bench,gatesim`` of both levels on r41's build with the bench back at 12 runs: design 14 of 14, bench 16 of 16 and gatesim 24 of 24 at each level, the figures equal to the record runs'
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records
 -------
 
@@ -1325,3 +1380,7 @@ Records
   trace of release 3.1's setup loss against 3.0
 - ``release_4_0.rst``: the release note of 4.0, with the figures of both
   levels beside 3.1's and the clean-checkout release run
+- ``release_4_1.rst``: the release note of 4.1: the delivery count behind
+  the acknowledges and the flush, shift timing through the clock gates, the
+  virus that fills on every miss, the figures of both levels beside 4.0's and
+  the clean-checkout release run

@@ -3,42 +3,42 @@ rlu_slice,bench_hit_latency_cycles,5
 rlu_slice,bench_level_turnaround_cycles,4
 rlu_slice,bench_miss_keys_per_cycle,0.907
 rlu_slice,bench_mixed_keys_per_cycle,1
-rlu_slice,bench_virus_from_ns,1475.4
-rlu_slice,bench_virus_to_ns,5281.3
-rlu_slice,cell_area_um2,5765.78
-rlu_slice,cells_power_mw,16.0626
+rlu_slice,bench_virus_from_ns,1703.6
+rlu_slice,bench_virus_to_ns,5506.7
+rlu_slice,cell_area_um2,5807.88
+rlu_slice,cells_power_mw,16.1679
 rlu_slice,core_area_um2,24439.3
 rlu_slice,die_area_um2,25848.1
 rlu_slice,excepted_endpoints,452
-rlu_slice,exceptions,22
-rlu_slice,hold_slack_ns,0.010221
+rlu_slice,exceptions,23
+rlu_slice,hold_slack_ns,0.010121
 rlu_slice,max_delays_ns,0.943
 rlu_slice,period_ns,0.943
-rlu_slice,power_mw,95.9106
-rlu_slice,setup_slack_ns,0.103072
-rlu_slice,synth_cells,28038
-rlu_slice,timed_endpoints,35398
-rlu_slice,wire_length_um,491829
+rlu_slice,power_mw,96.7255
+rlu_slice,setup_slack_ns,0.086419
+rlu_slice,synth_cells,28054
+rlu_slice,timed_endpoints,35426
+rlu_slice,wire_length_um,498453
 rlu_slice_1200,bench_hit_latency_cycles,5
 rlu_slice_1200,bench_level_turnaround_cycles,4
 rlu_slice_1200,bench_miss_keys_per_cycle,0.907
 rlu_slice_1200,bench_mixed_keys_per_cycle,1
-rlu_slice_1200,bench_virus_from_ns,1675.7
-rlu_slice_1200,bench_virus_to_ns,5025.2
-rlu_slice_1200,cell_area_um2,5765.78
-rlu_slice_1200,cells_power_mw,18.104
+rlu_slice_1200,bench_virus_from_ns,1899.7
+rlu_slice_1200,bench_virus_to_ns,5250.1
+rlu_slice_1200,cell_area_um2,5807.88
+rlu_slice_1200,cells_power_mw,18.2434
 rlu_slice_1200,core_area_um2,24439.3
 rlu_slice_1200,die_area_um2,25848.1
 rlu_slice_1200,excepted_endpoints,452
-rlu_slice_1200,exceptions,22
-rlu_slice_1200,hold_slack_ns,0.010221
+rlu_slice_1200,exceptions,23
+rlu_slice_1200,hold_slack_ns,0.010121
 rlu_slice_1200,max_delays_ns,0.833
 rlu_slice_1200,period_ns,0.833
-rlu_slice_1200,power_mw,108.29
-rlu_slice_1200,setup_slack_ns,0.022106
-rlu_slice_1200,synth_cells,28038
-rlu_slice_1200,timed_endpoints,35398
-rlu_slice_1200,wire_length_um,491829
+rlu_slice_1200,power_mw,109.11
+rlu_slice_1200,setup_slack_ns,0.025419
+rlu_slice_1200,synth_cells,28054
+rlu_slice_1200,timed_endpoints,35426
+rlu_slice_1200,wire_length_um,498453
 rlu_slice_eco1,bench_hit_latency_cycles,5
 rlu_slice_eco1,bench_level_turnaround_cycles,4
 rlu_slice_eco1,bench_miss_keys_per_cycle,0.907

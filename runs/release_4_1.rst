@@ -1,0 +1,224 @@
+Release 4.1
+===========
+
+Release 4.1 of Balaton-RLU mends one fault at the ports and two sign-off loads
+of release 4.0, and lays the block out again at both grades. Its figures of
+record are those of runs ``r41``, ``r41-record`` and ``r41-record-1200``
+(``runs/signoff.csv``).
+
+Acknowledges and the flush behind a held result
+-----------------------------------------------
+
+An invalidation retires, and a ring reset's flush ends, only when every key
+taken before it has delivered its result at the port (interface, Prefix
+invalidation and Flush timing). The sweeper compared the allocation point kept
+at the posting, or at the ring reset, with the reorder buffer's release
+pointer. That pointer moves when a result enters ``res_data``, so one result
+waiting at the port with ``res_ready`` at 0 counted as delivered.
+
+The bench's held-result cases, at the end of the ``ring_reset`` run, take one
+key with ``res_ready`` held at 0 for 1,500 cycles and then post an
+invalidation, or hold ``rst_ring_n`` low for 2 and then 5 ``ring_clk`` cycles
+and send the reload's root write at the sixth edge after the rise. On release
+4.0's RTL the run fails for each case (run ``held-old``, the bench of this
+release on release 4.0's RTL in a clone)::
+
+    BENCH FAIL 7747.300 ns test=ring_reset: invalidation 12 acknowledged before key 2325 had its result
+    BENCH FAIL 9091.300 ns test=ring_reset: first command after the ring reset acknowledged before key 2327, taken before the release, was delivered
+    ... key 2328 (5a3/7aa6540d) ... returned 2c253, expected 3ffff from the cleared root table, so the reload ran before the held result was delivered
+
+The reorder buffer now also counts the results delivered at the port
+(``delivered_pointer``, advanced when ``res_valid`` and ``res_ready`` are both
+1), and the sweeper compares with that count. Seven flops were added. The
+cases pass at 0.943 and 0.833 ns, with the acknowledge 20 to 24 cycles after
+the held result's delivery.
+
+The cases first stood as a thirteenth run. The sign-off allows twelve, so its
+design check failed on runs ``r41-record`` and ``r41-record-1200`` (``fail
+bench/runs: 13 runs (at most 12)``), and the cases were folded into
+``ring_reset``. The record runs' other checks all passed.
+
+Shift timing through the clock gates
+------------------------------------
+
+Both shift SDCs held ``scan_en`` at 1, which drives the test enable of every
+clock gate. With the kit's Liberty the timer passes no rising edge through an
+``ICGx1_ASAP7_75t_R`` whose SE is at 1, so the registers behind the gates were
+not clocked in shift. The shift SDCs now hold each gate's SE pin at 0 for
+timing, while the scan flops keep ``scan_en`` at 1. On run ``r41``'s layout,
+with the kit's FF Liberty, the sign-off's SPEF and the 1.2 GHz grade's shift
+constraints (a session of OpenROAD's timer with ``check_setup
+-unconstrained_endpoints``, run by hand and not part of the flow):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - shift constraints
+     - unconstrained endpoints
+     - scan input of ``u_rob.g_entry[5].result[3]``
+   * - release 4.0's
+     - 10,093
+     - untimed
+   * - release 4.1's
+     - 0
+     - hold +28.6 ps
+
+The sign-off's own timing copy of the library already clocked those registers,
+so its verdicts did not change. The timing models are written under the new
+constraints, and the hand-off SDCs carry them. The timer warns once a gate that
+the propagated 1 differs from the constraint.
+
+The virus fills on every miss
+-----------------------------
+
+The virus's deep-VRF keys put the bank rotation slot in the top address bits,
+and three of the 16 slots gave the first octets 0x00, 0x7F and 0xEF: 675 of
+its 3,600 keys walked to uncached destinations and never filled. The virus now
+walks a VRF of its own whose trie has the deep trie's shape below a level-1
+stride of 4. Every key reads the banks that the deep key of the same index
+read, level by level (compared key for key, 4 reads each, every bank 450
+times a level), and none lies in 0.0.0.0/8, 127.0.0.0/8 or 224.0.0.0/4.
+
+.. list-table:: Access rates over the virus window, a cycle
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - virus
+     - cache way read
+     - cache way write
+     - node bank read
+     - node bank write
+   * - release 4.0, 943 ps
+     - 0.893
+     - 0.181
+     - 0.446
+     - 0.029
+   * - release 4.1, 943 ps
+     - 0.893
+     - 0.223
+     - 0.446
+     - 0.029
+   * - release 4.1, 833 ps
+     - 0.892
+     - 0.223
+     - 0.446
+     - 0.026
+
+The configured macro power follows: 4.465 mW a cache way at 943 ps (was 4.297),
+and 5.050 and 2.137 mW at 833 ps (were 4.866 and 2.140). The all-miss stream is
+unchanged byte for byte and gives 0.907 keys a cycle at both periods. The
+virus window starts 228 ns later (1,703.6 ns at 943 ps), since its load is 56
+writes longer.
+
+Layout
+------
+
+Run ``r41`` laid the new netlist out against the 833 ps constraints with
+release 4.0's flow. The tree stage stopped at first (``DPL-0033``): a leaf
+buffer stepped up for its spare flops (``clknet_leaf_13_ring_clk``, BUFx2 to
+BUFx3) overlapped a held tree buffer. The stepped-up buffers are now legalized
+with the repair's detailed placement and held again after it. Global routing
+ended 41 tracks over the adjusted capacity on 41 gcell edges, all with free
+tracks, and the detailed router left no violation.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 4.0 (943 / 833 ps)
+     - release 4.1 at 943 ps
+     - release 4.1 at 833 ps
+   * - setup at SS / hold at FF
+     - +103.1 / +22.1; +10.2 ps
+     - +86.4 / +10.1 ps
+     - +25.4 / +10.1 ps
+   * - hit path / walker's read stage at SS
+     - +149.7 / +131.5; +39.7 / +21.5 ps
+     - +156.3 / +143.6 ps
+     - +46.3 / +33.6 ps
+   * - delay cells in all / on ``bus_in``
+     - 605 / 320
+     - 704 / 320
+     - the same layout
+   * - timing models against flat timing
+     - 894 ports, worst 3.2 ps
+     - 894 ports, worst 2.2 ps
+     - the same models
+   * - cells' power, virus / mixed stream
+     - 16.06 / 13.54; 18.10 / 15.29 mW
+     - 16.17 / 13.62 mW
+     - 18.24 / 15.39 mW
+   * - sign-off power
+     - 95.91; 108.21 mW
+     - 96.73 mW
+     - 109.11 mW
+   * - cell area with the spares
+     - 5,765.8 um2
+     - 5,807.9 um2
+     - the same layout
+   * - SLVT share
+     - 13.5%
+     - 11.9%
+     - the same layout
+   * - skew over all sinks at SS / TT / FF
+     - 67.3 / 54.8 / 49.7 ps
+     - 75.6 / 57.4 / 52.5 ps
+     - the same tree
+   * - static drop at virus power (sign-off, VDD)
+     - 1.95%; 2.21%
+     - 1.97%
+     - 2.23%
+   * - drop at 1.25 times on the project's map, VDD / VSS
+     - 1.19 / 1.06%; 1.34 / 1.20%
+     - 1.08 / 0.93%
+     - 1.22 / 1.05%
+   * - ECO reserve from the leaf flag / result bits / key bits
+     - 489.3 / 455.1 / 455.3; 379.3 / 345.1 / 345.3 ps
+     - 488.0 / 467.5 / 458.5 ps
+     - 378.0 / 357.5 / 348.5 ps
+   * - ``ring_out_data`` spread in the SS model
+     - 41.3 ps
+     - 33.1 ps
+     - the same models
+   * - mixed keys per cycle / all-miss / hit latency / level turnaround
+     - 1.0 / 0.907 / 5 / 4
+     - 1.0 / 0.907 / 5 / 4
+     - 1.0 / 0.907 / 5 / 4
+   * - mutants caught, all / control
+     - 28 / 20
+     - 28 / 20
+     - 28 / 20
+   * - instances without fill
+     - 38,477
+     - 38,698
+     - the same layout
+
+Setup at 943 ps fell by 16.7 ps. The worst path there runs from ``res_ready``
+to the reorder buffer's release pointer, whose port budget is 425 ps; the
+layout is repaired against 833 ps, where the same path keeps +26.1 ps. The
+first bus stage's earliest register stands 37.4 ps ahead of the mean clock
+arrival at SS, 4.3 ps inside the sign-off's window at 833 ps (release 4.0:
+6.2 ps inside). The worst spot of the 1.25 times map moved from a macro clock
+buffer between cache ways 0 and 1 to ``clkbuf_leaf_119_clk`` between ways 1
+and 2. It reads lower than 4.0's although the virus draws more. The worst
+spot is a different clock buffer on a new tree, and the cause was not traced
+further.
+
+Not run or not checked
+----------------------
+
+- The sign-off's mutant check still names mutants 4 and 21 as survivors,
+  since its own proofs of them are undecided. The project's proofs (``make
+  check-mutant-proofs``, run ``proofs31``) cover ``rlu_threads``, which is
+  unchanged since release 3.1, and were not run again.
+- The internal checks and the hit share run at 943 ps only, and the models
+  were compared with flat timing under the 943 ps constraints only.
+- The unconstrained endpoints with the kit's Liberty were counted by hand at
+  FF under the 1.2 GHz grade's shift constraints only.
+- The held-result cases hold a result across an idle command side. A silent
+  pending invalidation across a held ring reset is not tested.
