@@ -526,6 +526,7 @@ The ring stop treats each arriving slot as follows.
   waiting, leaves in the first free slot from 3 ``ring_clk`` after it.
 * A poll taken with no acknowledge waiting leaves as a response with ``hop``
   0, ``op`` 3, the poll's tag, ``addr`` 0, status 2 and the other data bits 0.
+* A taken command whose slot carries no acknowledge leaves an empty slot.
 
 An acknowledge always carries its command's ``op``, 0 to 2, in whichever
 slot it leaves, a poll's slot included, and never status 2. An empty response
@@ -533,7 +534,6 @@ is the only response with ``op`` 3. The controller tells the two apart by
 ``op``: the tag of an empty response is the poll's and names no command, so an
 empty answer to a poll with the tag of an overdue command is not that
 command's acknowledge.
-* A taken command whose slot carries no acknowledge leaves an empty slot.
 
 A response therefore reaches the controller with a ``hop`` equal to the number
 of slices between its source and the controller, and the controller reads the
