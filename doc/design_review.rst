@@ -834,14 +834,18 @@ failing case.
      - With ``scan_en`` held at 1 in shift, the timer passes no clock edge
        through a clock gate with the kit's Liberty, so the registers behind
        the 218 gates and the scan ports of their chains are untimed in shift
-       (10,093 unconstrained endpoints at FF on the release 4.1 layout).
+       (10,093 unconstrained endpoints at FF under the 1.2 GHz grade's shift
+       constraints on run ``r41``'s layout).
      - moderate
      - Both grades' shift constraints hold each gate's test enable at 0 for
        timing while the scan flops keep ``scan_en`` at 1, with the reason
        beside it. The timing models take it from the constraints.
-     - The sign-off's timing checks in shift at every corner of both levels;
-       no unconstrained endpoint with the kit's Liberty under the new
-       constraints (run ``r41``, ``runs/release_4_1.rst``).
+     - No check of the flow: the sign-off's timing copy of the library
+       already clocks these registers (no unconstrained endpoint under the
+       old constraints at FF), so its checks do not tell the two apart. A timer
+       session outside the flow with the kit's Liberty found no unconstrained
+       endpoint under the new constraints (run ``r41``, the release 4.1 note,
+       section Shift timing through the clock gates).
    * - H3
      - 675 of the virus's 3,600 keys lie in 0.0.0.0/8, 127.0.0.0/8 and
        224.0.0.0/4: they walk but never fill, so a cache way is written 0.181
@@ -852,11 +856,13 @@ failing case.
        level by level, and none lies in the three ranges. The access rates,
        the macro power, both levels' power and drop and the drop maps are
        measured again.
-     - The sign-off's power and ir checks of both levels, ``make
-       macro-access``, ``make ir-virus`` and ``make ir-virus-1200``; the
-       generator refuses a virus key in an uncached range or off its banks.
+     - The case generator, which refuses a virus key in an uncached range or
+       off its slot's banks, and ``make power-rule``, which holds the
+       configured macro power to the access rates measured by ``make
+       macro-access``.
 
 G2 and G11 of release 4.0 are closed in this release. The IR map's typed-in
 access rates (1.116 and 0.476 a cycle) now match the virus's measured rates at
-943 ps to 0.001, since every virus key fills, and the layout additions give
-ECO 1's cost as 212 ps.
+943 ps to 0.001, since every virus key fills. At 833 ps a bank is accessed
+0.472 times a cycle, so the map there counts the macros 0.4% high (run
+``r41``). The layout additions give ECO 1's cost as 212 ps.

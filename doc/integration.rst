@@ -350,10 +350,11 @@ package or the chip's supply, adds to the block's, so the limit for the chip
 as a whole must be shared out between the levels. The whole sign-off of run
 ``spares`` measured 1.97% (13.8 mV) at the virus power. If the limit holds
 from the chip's supply down, that leaves 0.43% (3.0 mV) for the levels above
-the bumps. Release 4.1's sign-off reads 1.97% at 943 ps and 2.23% at 833 ps,
-which leaves 0.43% and 0.17% (1.2 mV) above the bumps for the 1.2 GHz part.
-These are the figures to budget with. The project's map reads lower (1.22% at
-1.25 times the 833 ps virus power), because it counts each SRAM at the rule
+the bumps. Release 4.1's sign-off reads 1.97% at 943 ps and 2.23% at 833 ps
+(runs ``r41-record`` and ``r41-record-1200``), which leaves 0.43% and 0.17%
+(1.2 mV) above the bumps for the 1.2 GHz part. These are the figures to budget
+with. The project's map reads lower (1.22% at 1.25 times the 833 ps virus
+power, run ``r41``, ``make ir-virus-1200``), because it counts each SRAM at the rule
 alone, where the sign-off adds the rule to the macros' Liberty power. The virus
 IR map at 1.25 times is part of the hand-off, and its SRAM power is an
 estimate. The run record Static IR drop under the power virus gives the
@@ -449,7 +450,7 @@ The lengths and polarities are those of the scan chain report of run
 ``r41``, and a shift simulation of its final netlist passed 200 bits through
 every chain with no error. An inverting chain delivers at ``scan_out`` the
 complement of the bits shifted in. The chains hold all 7,941 scan flops. The
-80 spare flops are in no chain.
+73 spare flops are in no chain.
 
 A pattern takes 1,026 shift cycles for the longest chains and one capture
 cycle, so 1,027 cycles or 10.27 us at 100 MHz, with each unload overlapping
@@ -837,7 +838,8 @@ mean insertion of ``clk`` is 279.2, 195.7 and 149.3 ps at SS, TT and FF, with
 the skew over all sinks at 75.6 ps at SS (run ``r41``, ``make
 check-clock-skew``). A chip tree balanced to 4.0's insertion must be balanced
 again. The first bus stage's earliest register stands 37.4 ps ahead of the
-mean clock arrival at SS, 4.3 ps inside the sign-off's window at 833 ps.
+mean clock arrival at SS, 4.3 ps inside the sign-off's window at 833 ps (run
+``r41-record-1200``).
 
 The virus now fills a cache way on every miss, so it draws more at the cache
 ways. By the 4 mW rule the slice draws 49.26 mW under the virus at 943 ps and

@@ -519,12 +519,10 @@ invalidation of the prefix. The slice guarantees:
 * A fill is dropped if the generation has changed since its key was looked up
   in K1, since its walk may have read the old trie. It is also dropped if the
   sweeper writes clears in its cycle.
-* From release 2.1 a fill is also dropped for a key whose destination lies in
-  0.0.0.0/8, 127.0.0.0/8 or 224.0.0.0/4 (interface, Destinations that are
-  not cached), so that an address scan or a multicast burst does not evict
-  the unicast routes. Release 2.0 and earlier fill such keys. Release 2.1
-  made the rule in metal on release 2.0's layout (ECO 2), and from release
-  3.0 it is part of the RTL of this tree.
+* A fill is also dropped for a key whose destination lies in 0.0.0.0/8,
+  127.0.0.0/8 or 224.0.0.0/4 (interface, Destinations that are not cached),
+  so that an address scan or a multicast burst does not evict the unicast
+  routes.
 * An entry retires, and its acknowledge is sent, when its round has visited
   all 128 sets and every key taken before it has delivered its result. The
   entry keeps the reorder buffer's allocation point at its posting, and the
@@ -1302,7 +1300,7 @@ are fixed:
   registers. Release 2.0 left 621 ps for it after the macro at 943 ps. It is
   the binding path of the grade.
 
-The layout reaches the grade with release 3.1's netlist. Setup repair at every
+The layout reaches the grade without restructuring the RTL. Setup repair at every
 stage works against 833 ps and may take SLVT cells where a path needs them,
 within the 32% share. The SLVT cells raise leakage, which the power bounds
 below hold.

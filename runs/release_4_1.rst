@@ -3,8 +3,8 @@ Release 4.1
 
 Release 4.1 of Balaton-RLU mends one fault at the ports and two sign-off loads
 of release 4.0, and lays the block out again at both grades. Its figures of
-record are those of runs ``r41``, ``r41-record`` and ``r41-record-1200``
-(``runs/signoff.csv``).
+record are those of runs ``r41``, ``r41-record``, ``r41-record-1200`` and
+``r41-bench`` (``runs/signoff.csv``).
 
 Acknowledges and the flush behind a held result
 -----------------------------------------------
@@ -31,24 +31,26 @@ The reorder buffer now also counts the results delivered at the port
 (``delivered_pointer``, advanced when ``res_valid`` and ``res_ready`` are both
 1), and the sweeper compares with that count. Seven flops were added. The
 cases pass at 0.943 and 0.833 ns, with the acknowledge 20 to 24 cycles after
-the held result's delivery.
+the held result's delivery (run ``r41-bench``).
 
 The cases first stood as a thirteenth run. The sign-off allows twelve, so its
 design check failed on runs ``r41-record`` and ``r41-record-1200`` (``fail
 bench/runs: 13 runs (at most 12)``), and the cases were folded into
-``ring_reset``. The record runs' other checks all passed.
+``ring_reset``. The record runs' other checks all passed, with coverage and
+mutants judged on the thirteen-run bench. Run ``r41-bench`` then passed the
+design, bench and gate-level checks of both levels with twelve runs.
 
 Shift timing through the clock gates
 ------------------------------------
 
 Both shift SDCs held ``scan_en`` at 1, which drives the test enable of every
-clock gate. With the kit's Liberty the timer passes no rising edge through an
-``ICGx1_ASAP7_75t_R`` whose SE is at 1, so the registers behind the gates were
+clock gate. With the kit's Liberty the timer passes no rising edge through a
+clock gate cell (the kit's ICG cells) whose SE is at 1, so the registers behind the gates were
 not clocked in shift. The shift SDCs now hold each gate's SE pin at 0 for
 timing, while the scan flops keep ``scan_en`` at 1. On run ``r41``'s layout,
 with the kit's FF Liberty, the sign-off's SPEF and the 1.2 GHz grade's shift
 constraints (a session of OpenROAD's timer with ``check_setup
--unconstrained_endpoints``, run by hand and not part of the flow):
+-unconstrained_endpoints``, outside the flow):
 
 .. list-table::
    :header-rows: 1
@@ -64,10 +66,12 @@ constraints (a session of OpenROAD's timer with ``check_setup
      - 0
      - hold +28.6 ps
 
-The sign-off's own timing copy of the library already clocked those registers,
-so its verdicts did not change. The timing models are written under the new
-constraints, and the hand-off SDCs carry them. The timer warns once a gate that
-the propagated 1 differs from the constraint.
+With the sign-off's own timing copy of the library, the same session found no
+unconstrained endpoint under either constraints, and the scan input above is
+timed under both (hold +28.6 ps). The sign-off's checks therefore do not tell
+the two apart. The timing models are written under the new constraints, and
+the hand-off SDCs carry them. The timer warns at each of the 218 gates
+(STA-1521) that the propagated 1 differs from the constraint, as intended.
 
 The virus fills on every miss
 -----------------------------
@@ -77,10 +81,13 @@ and three of the 16 slots gave the first octets 0x00, 0x7F and 0xEF: 675 of
 its 3,600 keys walked to uncached destinations and never filled. The virus now
 walks a VRF of its own whose trie has the deep trie's shape below a level-1
 stride of 4. Every key reads the banks that the deep key of the same index
-read, level by level (compared key for key, 4 reads each, every bank 450
-times a level), and none lies in 0.0.0.0/8, 127.0.0.0/8 or 224.0.0.0/4.
+read, level by level, and none lies in 0.0.0.0/8, 127.0.0.0/8 or 224.0.0.0/4.
+The generator refuses a key off its rotation slot's banks or in those ranges.
+A comparison with release 4.0's virus case files, by a script outside the
+project, found the banks of all 3,600 keys equal, 4 reads each and every bank
+450 times a level.
 
-.. list-table:: Access rates over the virus window, a cycle
+.. list-table:: Access rates over the virus window, a cycle (release 4.0: run ``grade2``; 4.1: run ``r41``, ``make macro-access``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -111,13 +118,20 @@ unchanged byte for byte and gives 0.907 keys a cycle at both periods. The
 virus window starts 228 ns later (1,703.6 ns at 943 ps), since its load is 56
 writes longer.
 
+Lock
+----
+
+The testbench and its case files left the lock, which now holds the two
+grades' limits alone, so the bench could change in this release. The limits
+are unchanged (``signoff lock``: 0 of 2 locked files changed).
+
 Layout
 ------
 
 Run ``r41`` laid the new netlist out against the 833 ps constraints with
 release 4.0's flow. The tree stage stopped at first (``DPL-0033``): a leaf
-buffer stepped up for its spare flops (``clknet_leaf_13_ring_clk``, BUFx2 to
-BUFx3) overlapped a held tree buffer. The stepped-up buffers are now legalized
+buffer stepped up for its spare flops (``clkbuf_leaf_13_ring_clk``, BUFx2 to
+BUFx3) overlapped the held tree buffer ``clkbuf_3_5__f_ring_clk``. The stepped-up buffers are now legalized
 with the repair's detailed placement and held again after it. Global routing
 ended 41 tracks over the adjusted capacity on 41 gcell edges, all with free
 tracks, and the detailed router left no violation.
@@ -130,7 +144,7 @@ Figures
    :widths: 34 22 22 22
 
    * - figure
-     - release 4.0 (943 / 833 ps)
+     - release 4.0 (943 / 833 ps; runs grade2, grade2-record, grade2-record-1200)
      - release 4.1 at 943 ps
      - release 4.1 at 833 ps
    * - setup at SS / hold at FF
@@ -200,10 +214,10 @@ Figures
 
 Setup at 943 ps fell by 16.7 ps. The worst path there runs from ``res_ready``
 to the reorder buffer's release pointer, whose port budget is 425 ps; the
-layout is repaired against 833 ps, where the same path keeps +26.1 ps. The
-first bus stage's earliest register stands 37.4 ps ahead of the mean clock
-arrival at SS, 4.3 ps inside the sign-off's window at 833 ps (release 4.0:
-6.2 ps inside). The worst spot of the 1.25 times map moved from a macro clock
+layout is repaired against 833 ps, where the same path keeps +25.4 ps (run
+``r41-record-1200``). The first bus stage's earliest register stands 37.4 ps
+ahead of the mean clock arrival at SS, 4.3 ps inside the sign-off's window at
+833 ps (run ``r41-record-1200``; release 4.0: 6.2 ps inside). The worst spot of the 1.25 times map moved from a macro clock
 buffer between cache ways 0 and 1 to ``clkbuf_leaf_119_clk`` between ways 1
 and 2. It reads lower than 4.0's although the virus draws more. The worst
 spot is a different clock buffer on a new tree, and the cause was not traced
@@ -218,7 +232,10 @@ Not run or not checked
   unchanged since release 3.1, and were not run again.
 - The internal checks and the hit share run at 943 ps only, and the models
   were compared with flat timing under the 943 ps constraints only.
-- The unconstrained endpoints with the kit's Liberty were counted by hand at
-  FF under the 1.2 GHz grade's shift constraints only.
+- The unconstrained endpoints with the kit's Liberty were counted in a timer
+  session outside the flow, at FF under the 1.2 GHz grade's shift
+  constraints only. No check of the flow covers them.
+- The internal checks ran on the thirteen-run bench in run ``r41``; CI runs
+  them on the twelve-run bench.
 - The held-result cases hold a result across an idle command side. A silent
   pending invalidation across a held ring reset is not tested.

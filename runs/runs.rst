@@ -1304,7 +1304,7 @@ stage was not reached or the figure was not measured.
 
    * - held-old
      - a455f11
-     - the sign-off's bench in a clone of a455f11 with release 4.0's reorder buffer, sweeper and top (from 64a9a0a): the ``ring_reset`` run failed in its held-result cases, for the invalidation and for both ring resets, and its own part passed
+     - the sign-off's bench in a clone of 44c4da6 with a455f11's bench, case files, generator and design list, and release 4.0's reorder buffer, sweeper and top (from 64a9a0a): the ``ring_reset`` run failed in its held-result cases, for the invalidation and for both ring resets, and its own part passed
      - -
      - -
      - -
@@ -1316,6 +1316,17 @@ stage was not reached or the figure was not measured.
    * - r41-bench
      - a455f11
      - ``signoff run --only design,bench,gatesim`` of both levels on r41's build with the bench back at 12 runs: design 14 of 14, bench 16 of 16 and gatesim 24 of 24 at each level, the figures equal to the record runs'
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - lock-old
+     - 008940f
+     - ``signoff lock`` in checkouts of 8a5bbb9 (release 4.0), 9bd38cb (3.1) and 5b078a3 (3.0) with the two locked limits files beside them: LOCK PASS on 8a5bbb9; LOCK FAIL on the other two, where ``signoff/rlu_slice_1200.limits.toml`` is missing
      - -
      - -
      - -
