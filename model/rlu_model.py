@@ -96,13 +96,17 @@ class Slice:
             self.roots[addr & 0xF] = data & ((1 << 28) - 1)
             return STATUS_DONE
         if op == OP_INVALIDATE:
+            # Acknowledged once its round has visited every set and every key taken before its
+            # posting has delivered its result at the port.
             length = (data >> 32) & 0x3F
             return STATUS_REJECTED if length > 32 else STATUS_DONE
         return STATUS_EMPTY
 
     def ring_reset(self):
         """A ring reset clears the root table and keeps the nodes. The slice also flushes its route
-        cache, so from then on every result follows these tables alone."""
+        cache, so every key taken after the release is answered from these tables alone. Commands
+        that arrive after the release run once the flush has ended, that is once every key taken
+        before the release has delivered its result at the port (res_valid and res_ready both 1)."""
         self.roots = [0] * ROOTS
 
     def root_for(self, vrf):
