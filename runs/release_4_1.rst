@@ -1,10 +1,38 @@
 Release 4.1
 ===========
 
-Release 4.1 of Balaton-RLU mends one fault at the ports and two sign-off loads
-of release 4.0, and lays the block out again at both grades. Its figures of
-record are those of runs ``r41``, ``r41-record``, ``r41-record-1200`` and
-``r41-bench`` (``runs/signoff.csv``).
+Release 4.1 of Balaton-RLU is commit 96074d3. It mends one fault at the ports
+and two sign-off loads of release 4.0, and lays the block out again at both
+grades. Its figures of record are those of runs ``r41``, ``r41-record``,
+``r41-record-1200`` and ``r41-bench`` (``runs/signoff.csv``), which run
+``release-4.1`` rebuilt.
+
+Release run
+-----------
+
+Run ``release-4.1`` rebuilt everything from a fresh clone of 96074d3 with
+``build/`` empty and the locked limits beside the clone, on 8 threads:
+
+- ``make signoff``: synthesis, the layout flow to GDS, the views, the project
+  checks, the whole sign-off of both levels and the reports, in 35 minutes.
+  Exit status 0. SIGNOFF PASS at level ``rlu_slice`` and at level
+  ``rlu_slice_1200``, 31 checks each, with the lock, the goals, the planted
+  faults and the record compared (22 of 22 figures each). Coverage was 498 of
+  498 lines and 197 of 197 branches, and mutants 28 of 30 and 20 of 20 at each
+  level, on the twelve-run bench. Every project check and report passed, and
+  ``signoff/pending`` is empty.
+- ``signoff run signoff/rlu_slice.toml --release`` and ``signoff run
+  signoff/rlu_slice_1200.toml --release`` on that build, each with its own
+  ``--out``: SIGNOFF PASS under the release bars at both levels, 31 checks
+  each with the record compared (22 of 22), nothing left unrun
+  (``report.json`` marks each a release), in 10 minutes each.
+
+The synthesized netlist (SHA-256 beginning 3e005df6), the final netlist and
+the DEF equal those of run ``r41`` byte for byte, and the GDS and SPEF equal
+``r41``'s in content (the manifest's digest without write dates). The LEF
+abstract equals release 2.0's, and the six timing models equal those committed
+under ``handoff/`` from run ``r41``. CI passed on 96074d3 beside the release
+run (run ``ci-96074d3``, 8 minutes on 4 threads).
 
 Acknowledges and the flush behind a held result
 -----------------------------------------------
@@ -223,6 +251,38 @@ and 2. It reads lower than 4.0's although the virus draws more. The worst
 spot is a different clock buffer on a new tree, and the cause was not traced
 further.
 
+Report excerpts
+---------------
+
+From the logs of run ``release-4.1`` (the picture of the routed layout is
+``runs/final_routed.png``, drawn from run ``r41``'s equal layout)::
+
+    spare flop leaf clknet_leaf_13_ring_clk: BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_R, 75.4 ps
+    PASS  mutants      2 of 2 items passed, 391 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rlu_slice: 31 passed; not applicable: frozen, antenna, levels
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rlu_slice_1200: 31 passed; not applicable: frozen, antenna, levels
+    hold buffers 704 (bound 1000)
+    hold buffers on bus_in (in) 320 (bound 320)
+    spread 33.1 ps (bound 100.0 ps)
+    model_vs_flat: PASS
+    eco2     u_threads.fill_key*          slack   348.5 ps at u_threads.fill_key[31]$_DFF_P_/QN, the class costs 305 ps: PASS
+    eco_trial2  remap10115/A                  228.9        211.4        373.0        161.6   eco2 305
+    hit          46.3  0  239.8  494.5  16.0  0.0  -13.2  1078.7  u_lookup.g_way[0].u_cache_way.u_macro/rdata_out[29] -> u_lookup.k3_result[12]$_DFF_P_/D
+    walker_read  33.6  0  239.8  497.1   5.7  0.0  -14.8  1048.2  u_node_bank0.u_macro/rd_out[12] -> u_walker.g_lane[0].u_lane.return_data[10]$_DFF_P_/D
+    BOUND virus: cells 18.24 mW, at most 19.47 mW, PASS
+    BOUND mixed: cells 15.39 mW, at most 17.60 mW, PASS
+    VDD worst drop 8.54 mV, 1.22% of 0.70 V
+    manifest: 16 views in build/handoff/MANIFEST.tsv
+
+and from the ``--release`` runs of both levels::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rlu_slice: 31 passed; not applicable: frozen, antenna, levels
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rlu_slice_1200: 31 passed; not applicable: frozen, antenna, levels
+
 Not run or not checked
 ----------------------
 
@@ -235,7 +295,7 @@ Not run or not checked
 - The unconstrained endpoints with the kit's Liberty were counted in a timer
   session outside the flow, at FF under the 1.2 GHz grade's shift
   constraints only. No check of the flow covers them.
-- The internal checks ran on the thirteen-run bench in run ``r41``; CI runs
-  them on the twelve-run bench.
+- The internal checks ran on the thirteen-run bench in run ``r41`` and on the
+  twelve-run bench in run ``ci-96074d3``.
 - The held-result cases hold a result across an idle command side. A silent
   pending invalidation across a held ring reset is not tested.

@@ -1335,6 +1335,28 @@ stage was not reached or the figure was not measured.
      - -
      - -
 
+   * - release-4.1
+     - 96074d3
+     - ``make signoff`` from a fresh clone with ``build/`` empty, exit 0 in 35 minutes: SIGNOFF PASS at both levels with the record compared (31 checks each), every project check and report passed, ``signoff/pending`` empty; the synthesized and final netlists and the DEF equal to r41's, the GDS and SPEF equal in content; ``signoff run signoff/rlu_slice.toml --release`` and ``signoff/rlu_slice_1200.toml --release`` SIGNOFF PASS, 31 checks each, nothing unrun, 10 minutes each
+     - +86.4 / +25.4
+     - 0
+     - +10.1
+     - 41
+     - 0
+     - 24,439 core
+     - 38,698
+
+   * - ci-96074d3
+     - 96074d3
+     - ``.ci/run`` on a clean clone of the release commit with 4 threads: ``make test`` with both levels' bench, the internal checks on the twelve-run bench and the crossing bounds, the protocol models, the flow through global placement at 833 ps, the placed netlist's equivalence, the early run of both levels and the floorplan check, passed in 8 minutes beside the release run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
 Records
 -------
 
