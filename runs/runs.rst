@@ -1357,6 +1357,17 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - -
 
+   * - ci-62c8d19
+     - 62c8d19
+     - ``.ci/run`` on a clean clone of release 4.1's records with 4 threads, the same steps as ci-96074d3, passed in 7 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
 Records
 -------
 
