@@ -20,6 +20,9 @@ set gate_enables {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   lappend gate_enables [get_pins [get_full_name $gate]/SE]
 }
+if {[llength $gate_enables] == 0} {
+  error "shift constraints: no clock gate found"
+}
 set_case_analysis 0 $gate_enables
 
 # OCV
