@@ -174,6 +174,12 @@ def random_result(rng):
     return rng.randrange(1, 0x3FFFD)
 
 
+def rotation_positions(slot):
+    """Level-1, level-2 and level-3 positions of a deep-trie walk in one of the 16 rotation slots."""
+    a, j = slot % 8, slot // 8
+    return a, a % 4 + 4 * j, (2 * a + j) % 8
+
+
 # TRIES
 
 class Tries:
@@ -218,8 +224,7 @@ class Tries:
                 routes.append(((a << 29) | (rng.getrandbits(length - 3) << (32 - length)), length,
                                random_result(rng)))
             for j in range(2):
-                p = a % 4 + 4 * j
-                q = (2 * a + j) % 8
+                _, p, q = rotation_positions(a + 8 * j)
                 ap = (a << 29) | (p << 26)
                 for length in (7, 8, 9):
                     routes.append((ap | (rng.getrandbits(length - 6) << (32 - length)), length,
@@ -492,10 +497,7 @@ class Case:
     def deep_key(self, index, shuffle):
         """A key of the deep VRF that reads four nodes, one per bank rotation slot."""
         slot = shuffle[index % 16]
-        a = slot % 8
-        j = slot // 8
-        p = a % 4 + 4 * j
-        q = (2 * a + j) % 8
+        a, p, q = rotation_positions(slot)
         r = (index // 16 + 3 * slot) % 8
         return (a << 29) | (p << 26) | (q << 23) | (r << 20) | self.rng.getrandbits(20)
 
@@ -1101,9 +1103,7 @@ VIRUS_WINDOW = (300, 3500)
 
 def virus_entry(slot):
     """Level-1 entry and level-2 and level-3 positions of a virus key's rotation slot."""
-    a, j = slot % 8, slot // 8
-    p = a % 4 + 4 * j
-    q = (2 * a + j) % 8
+    _, p, q = rotation_positions(slot)
     entry = slot
     if m.uncached((entry << 28) | (p << 25) | (q << 22)):
         entry ^= 8
