@@ -251,6 +251,17 @@ and 2. It reads lower than 4.0's although the virus draws more. The worst
 spot is a different clock buffer on a new tree, and the cause was not traced
 further.
 
+After the release
+-----------------
+
+The timing model sessions had stopped when they found no clock gate, and that
+guard went with the gate enables into the shift constraints after the release
+commit (6afd5e0). Run ``guard41`` on r41's build passed the sign-off's sdc,
+constrained, exceptions and slack checks of both levels with the same figures,
+and ``make handoff`` rebuilt the committed models and SDCs byte for byte. On a
+netlist without clock gates the constraints stop with ``shift constraints: no
+clock gate found``.
+
 Report excerpts
 ---------------
 

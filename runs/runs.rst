@@ -1368,6 +1368,17 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - -
 
+   * - guard41
+     - 398fe51
+     - the shift constraints' stop on an empty clock gate list (6afd5e0), on r41's build: ``signoff run --only sdc,constrained,exceptions,slack`` of both levels passed with the figures of the record runs, ``make handoff`` gave models, LEF and SDCs equal to the committed ones, and on the reset assertion check's bad netlist, which has no clock gate, the constraints stopped with "shift constraints: no clock gate found"
+     - +86.4 / +25.4
+     - 0
+     - +10.1
+     - -
+     - -
+     - 24,439 core
+     - 38,698
+
 Records
 -------
 
