@@ -432,9 +432,10 @@ module rlu_sweeper
   // no cached route can be trusted afterwards. From the first cycle of the reset every key misses,
   // and the generation moves on once, so no walk that began before it fills. After the release
   // the 128 sets are cleared one a cycle, in cycles where the write port has no other clear, and
-  // the flush ends once that is done and every key taken before the release has left the reorder
-  // buffer. New commands wait for it, so the root table stays empty meanwhile, no key taken
-  // during the flush fills, and no walk from before the reset reads a node that is rewritten.
+  // the flush ends once that is done and every key taken before the release has delivered its
+  // result at the result port (res_valid and res_ready both 1). New commands wait for it, so the
+  // root table stays empty meanwhile, no key taken during the flush fills, and no walk from before
+  // the reset reads a node that is rewritten.
   // A core reset ends the flush: its own set clear follows with the pipeline empty.
   assign flush_bump = !ring_rst_n && !flushing;
   assign flush_clear = flushing && ring_rst_n && !flush_set[SET_W] && !clearing && !sweep_clear;
