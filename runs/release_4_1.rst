@@ -262,6 +262,12 @@ and ``make handoff`` rebuilt the committed models and SDCs byte for byte. On a
 netlist without clock gates the constraints stop with ``shift constraints: no
 clock gate found``.
 
+The sweeper's comment on the ring-reset flush and one bench comment were
+mended to state the delivery rule that the code holds (4ac79b9). Run
+``synth-4ac79b9`` synthesized a netlist byte for byte equal to run
+``release-4.1``'s, which the equivalence check found equal to the changed RTL,
+so the layout and sign-off of release 4.1 stand for it.
+
 Report excerpts
 ---------------
 

@@ -1379,6 +1379,17 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - 38,698
 
+   * - synth-4ac79b9
+     - 4ac79b9
+     - synthesis and its equivalence check after the sweeper's ring-reset flush comment and a bench comment changed: ``make synth`` gave a netlist byte for byte equal to run release-4.1's (sha256 3e005df6...), and ``make equiv`` found it equivalent to the changed RTL; no layout or sign-off stage was run, since the layout's input did not change
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records
 -------
 
