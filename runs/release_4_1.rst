@@ -266,7 +266,17 @@ The sweeper's comment on the ring-reset flush and one bench comment were
 mended to state the delivery rule that the code holds (4ac79b9). Run
 ``synth-4ac79b9`` synthesized a netlist byte for byte equal to run
 ``release-4.1``'s, which the equivalence check found equal to the changed RTL,
-so the layout and sign-off of release 4.1 stand for it.
+so the layout and sign-off of release 4.1 stand for it; the layout picture
+``runs/final_routed.png`` of run ``r41`` is that layout's. From run
+``synth-4ac79b9`` (``sha256sum`` of the two netlists, the synthesized
+netlist's counts, and the equivalence report's verdict field)::
+
+    3e005df653b7afdb289cd340578a29f1593845e624ebf24068f9e4aee0f22313  build/synth/rlu_slice.v (4ac79b9)
+    3e005df653b7afdb289cd340578a29f1593845e624ebf24068f9e4aee0f22313  build/synth/rlu_slice.v (release-4.1)
+    cells        28066
+    flops        7973
+    clock_gates  218
+    verdict: EQUIVALENT, exit_code 0
 
 Report excerpts
 ---------------

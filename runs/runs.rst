@@ -1390,6 +1390,17 @@ stage was not reached or the figure was not measured.
      - -
      - -
 
+   * - ci-0538865
+     - 0538865
+     - ``.ci/run`` on a clean clone with 4 threads and an empty home folder, the bench's twelve runs among its steps (ring_reset with them), passed in 7 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
 Records
 -------
 
