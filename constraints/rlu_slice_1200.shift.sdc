@@ -16,14 +16,19 @@ set_case_analysis 1 [get_ports scan_en]
 # every register behind a gate untimed. The gate is open in shift either way, so its test enable
 # is held at 0 for timing while the scan flops keep scan_en at 1. The timer warns at each gate
 # that the propagated 1 differs from the constraint, which is intended.
+# A netlist of the kit's cells without a clock gate stops here, since its gated registers would
+# otherwise go untimed without a word. A top that holds the block's shift timing model in place
+# of its netlist has neither a clock gate nor a kit cell, and its arcs were written with the
+# test enables held at 0, so there is nothing to hold.
 set gate_enables {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   lappend gate_enables [get_pins [get_full_name $gate]/SE]
 }
-if {[llength $gate_enables] == 0} {
-  error "shift constraints: no clock gate found"
+if {[llength $gate_enables] > 0} {
+  set_case_analysis 0 $gate_enables
+} elseif {[llength [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]] > 0} {
+  error "shift constraints: no clock gate found in a netlist of the kit's cells"
 }
-set_case_analysis 0 $gate_enables
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay
