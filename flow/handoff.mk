@@ -175,6 +175,56 @@ check-views-bad:
 
 .PHONY: handoff-views handoff-manifest views-flat check-views check-views-bad
 
+# MODEL SESSIONS ON THE COMMITTED MODELS
+# The model sessions of check-views, with each level's constraints of each mode, on the
+# committed timing models: every SDC must read in a top that holds the block's model alone.
+# They need no layout and take about ten seconds each, so they run with the tests.
+VIEWS_COMMITTED_DIR := $(BUILD)/checks/views_committed
+VIEWS_COMMITTED_RUN = VIEWS_DIR=handoff VIEWS_VIEW=model sta -no_splash -exit -threads 4 scripts/model_vs_flat.tcl
+TEST_CHECKS += check-views-committed check-views-committed-bad check-shift-gates-bad
+
+check-views-committed:
+	@mkdir -p $(VIEWS_COMMITTED_DIR)
+	@for grade in $(HANDOFF_GRADES); do for session in $(VIEWS_SESSIONS); do \
+	  name=$${grade}_$$session; \
+	  VIEWS_MODE=$${session%_*} VIEWS_CORNER=$${session#*_} VIEWS_SDC=constraints/$$grade.$${session%_*}.sdc \
+	    VIEWS_WORK=$(VIEWS_COMMITTED_DIR) VIEWS_OUT=$(VIEWS_COMMITTED_DIR)/$$name.tsv $(VIEWS_COMMITTED_RUN) \
+	    > $(VIEWS_COMMITTED_DIR)/$$name.log 2>&1 \
+	    || { grep -v '^Warning' $(VIEWS_COMMITTED_DIR)/$$name.log | tail -20; \
+	         echo "check-views-committed: the $$name session stopped" >&2; exit 1; }; \
+	  test $$(grep -c '^port' $(VIEWS_COMMITTED_DIR)/$$name.tsv) -gt 0 \
+	    || { echo "check-views-committed: $(VIEWS_COMMITTED_DIR)/$$name.tsv holds no port" >&2; exit 1; }; \
+	  echo "check-views-committed: $$name read, $$(grep -c '^port' $(VIEWS_COMMITTED_DIR)/$$name.tsv) port rows"; \
+	done; done
+
+# The model session must fail on shift constraints that stop wherever they find no clock gate.
+check-views-committed-bad:
+	@mkdir -p $(VIEWS_COMMITTED_DIR)/bad
+	@sed 's/^} elseif {.*} {$$/} else {/' constraints/rlu_slice.shift.sdc > $(VIEWS_COMMITTED_DIR)/bad/rlu_slice.shift.sdc
+	@test $$(diff constraints/rlu_slice.shift.sdc $(VIEWS_COMMITTED_DIR)/bad/rlu_slice.shift.sdc | grep -c '^>') -eq 1 \
+	  || { echo "check-views-committed-bad: the bad constraints differ in other than the gate guard's line" >&2; exit 1; }
+	@if VIEWS_MODE=shift VIEWS_CORNER=SS VIEWS_SDC=$(VIEWS_COMMITTED_DIR)/bad/rlu_slice.shift.sdc \
+	  VIEWS_WORK=$(VIEWS_COMMITTED_DIR)/bad VIEWS_OUT=$(VIEWS_COMMITTED_DIR)/bad/shift_SS.tsv $(VIEWS_COMMITTED_RUN) \
+	  > $(VIEWS_COMMITTED_DIR)/bad/shift_SS.log 2>&1; then \
+	  echo "check-views-committed-bad: constraints that stop without a clock gate read in the model's top" >&2; exit 1; fi
+	$(call expect_failure,check-views-committed-bad,$(VIEWS_COMMITTED_DIR)/bad/shift_SS.log,^Error: .*no clock gate found)
+
+# Each level's shift constraints must stop on a netlist of the kit's cells without a clock gate
+# (the reset assertion check's bad netlist).
+check-shift-gates-bad:
+	@mkdir -p $(VIEWS_COMMITTED_DIR)/gates
+	@for grade in $(HANDOFF_GRADES); do \
+	  if CONSTRAINTS_NETLIST=tests/cases/reset_assertion_bad.v CONSTRAINTS_TOP=rlu_reset_bad \
+	    CONSTRAINTS_SDC=constraints/$$grade.shift.sdc sta -no_splash -exit scripts/read_constraints.tcl \
+	    > $(VIEWS_COMMITTED_DIR)/gates/$$grade.log 2>&1; then \
+	    echo "check-shift-gates-bad: $$grade's shift constraints read on a netlist without a clock gate" >&2; exit 1; fi; \
+	  grep -q "^Error: .*no clock gate found in a netlist of the kit's cells" $(VIEWS_COMMITTED_DIR)/gates/$$grade.log \
+	    || { echo "check-shift-gates-bad: $$grade: the stop was not reported, see $(VIEWS_COMMITTED_DIR)/gates/$$grade.log" >&2; exit 1; }; \
+	done
+	@echo "check-shift-gates-bad: the bad input fails as expected"
+
+.PHONY: check-views-committed check-views-committed-bad check-shift-gates-bad
+
 # MODELS AGAINST EARLIER RELEASES
 # How far each built timing model moved from those of releases 1.0 and 1.1, read from the
 # release commits, since only the current models stand under handoff/.

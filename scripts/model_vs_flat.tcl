@@ -4,7 +4,11 @@ set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set view $::env(VIEWS_VIEW)
-set constraints constraints/$design.$mode.sdc
+# VIEWS_SDC names another level's constraints of the same mode, for the model sessions alone.
+set constraints [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "constraints/$design.$mode.sdc"}]
+if {[info exists ::env(VIEWS_SDC)] && $view ne "model"} {
+  error "VIEWS_SDC serves the model sessions only, not the $view session"
+}
 
 # LIBRARIES
 # The model session needs the kit's cells too, for the driving cell of the port environment.
