@@ -254,13 +254,31 @@ further.
 After the release
 -----------------
 
-The timing model sessions had stopped when they found no clock gate, and that
-guard went with the gate enables into the shift constraints after the release
-commit (6afd5e0). Run ``guard41`` on r41's build passed the sign-off's sdc,
-constrained, exceptions and slack checks of both levels with the same figures,
-and ``make handoff`` rebuilt the committed models and SDCs byte for byte. On a
-netlist without clock gates the constraints stop with ``shift constraints: no
-clock gate found``.
+After the release commit, the guard that the timing model sessions held went
+with the gate enables into the shift constraints of both levels (6afd5e0,
+f1c055a). On a netlist of the kit's cells that holds no clock gate they stop
+with ``shift constraints: no clock gate found in a netlist of the kit's
+cells`` (``make check-shift-gates-bad``). A top that holds the block's timing
+model alone, as in the model sessions of ``make check-views``, has no gate
+and no kit cell, and reads them to the end without the case analysis; ``make
+check-views-committed``, in ``make test``, reads every level's constraints of
+both modes there on the committed models. Run ``guard41`` on r41's build
+passed the sign-off's sdc, constrained, exceptions and slack checks of both
+levels with the same figures, and ``make handoff`` rebuilt the committed
+models and SDCs byte for byte. Run ``signoff-20b0625``, a clean clone of
+20b0625 with ``build/`` empty, ran ``make signoff`` to exit 0 in 34 minutes:
+SIGNOFF PASS at both levels, and every project check and report passed. Its
+netlist and its LEF and timing models are byte for byte those of release 4.1,
+and its sign-off figures are the README's. From its log and the models'
+report::
+
+    SIGNOFF PASS rlu_slice: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS rlu_slice_1200: 31 passed; not applicable: frozen, antenna, levels
+    shift   setup   scan    output  7       clk     scan_out[1]     5744.4  0.0     5742.1  -2.2    -5.2/+5.2       PASS
+    shift   hold    scan_ring       input   1       ring_clk        scan_in[7]      23.2    0.0     21.8    -1.4    -6.3/+6.3       PASS
+    model_vs_flat: PASS
+    manifest: 16 views in build/handoff/MANIFEST.tsv
+    exit 0 after 2026 s
 
 The sweeper's comment on the ring-reset flush and one bench comment were
 mended to state the delivery rule that the code holds (4ac79b9). Run

@@ -1401,6 +1401,39 @@ stage was not reached or the figure was not measured.
      - 24,439 core
      - -
 
+   * - signoff-1098495
+     - 1098495
+     - ``make signoff`` on a clean clone with ``build/`` empty: SIGNOFF PASS at both levels with release 4.1's figures, then the reports exited 2, since ``make check-views`` stopped in its first shift model session with "shift constraints: no clock gate found"; every other report passed
+     - +86.4 / +25.4
+     - 0
+     - +10.1
+     - -
+     - -
+     - 24,439 core
+     - 38,698
+
+   * - signoff-20b0625
+     - 20b0625
+     - ``make signoff`` on a clean clone with ``build/`` empty, after the shift constraints' gate guard was limited to netlists of kit cells (f1c055a): exit 0 in 34 minutes, SIGNOFF PASS at both levels, every project check and report passed (``model_vs_flat: PASS``, worst 2.2 ps); final DEF equal to run signoff-1098495's, netlist sha256 3e005df6..., the LEF and the six models equal to the committed ones, the four hand-off SDCs equal to run signoff-1098495's
+     - +86.4 / +25.4
+     - 0
+     - +10.1
+     - -
+     - -
+     - 24,439 core
+     - 38,698
+
+   * - ci-20b0625
+     - 20b0625
+     - ``.ci/run`` on a clean clone with 4 threads and an empty home folder, check-views-committed (eight model sessions) and its two bad inputs among its steps, passed in 11 minutes beside run signoff-20b0625
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,439 core
+     - -
+
 Records
 -------
 
