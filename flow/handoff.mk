@@ -210,11 +210,11 @@ check-views-committed-bad:
 	$(call expect_failure,check-views-committed-bad,$(VIEWS_COMMITTED_DIR)/bad/shift_SS.log,^Error: .*no clock gate found)
 
 # Each level's shift constraints must stop on a netlist of the kit's cells without a clock gate
-# (the reset assertion check's bad netlist).
-check-shift-gates-bad:
+# (the reset assertion check's bad netlist, read with that check's Liberty files).
+check-shift-gates-bad: check-reset-liberty
 	@mkdir -p $(VIEWS_COMMITTED_DIR)/gates
 	@for grade in $(HANDOFF_GRADES); do \
-	  if CONSTRAINTS_NETLIST=tests/cases/reset_assertion_bad.v CONSTRAINTS_TOP=rlu_reset_bad \
+	  if CONSTRAINTS_LIBERTY="$(KIT_LIBERTY)" CONSTRAINTS_NETLIST=tests/cases/reset_assertion_bad.v CONSTRAINTS_TOP=rlu_reset_bad \
 	    CONSTRAINTS_SDC=constraints/$$grade.shift.sdc sta -no_splash -exit scripts/read_constraints.tcl \
 	    > $(VIEWS_COMMITTED_DIR)/gates/$$grade.log 2>&1; then \
 	    echo "check-shift-gates-bad: $$grade's shift constraints read on a netlist without a clock gate" >&2; exit 1; fi; \
