@@ -280,6 +280,21 @@ report::
     manifest: 16 views in build/handoff/MANIFEST.tsv
     exit 0 after 2026 s
 
+Drawn again from that run's layout by ``make runs-pictures``, the six pictures
+in ``runs/`` decode to the committed pixels (only their time and text chunks
+differ), so ``runs/final_routed.png`` is that layout's too.
+
+Run ``signoff-1098495``, a clean clone of 1098495 with its shift constraints
+of 6afd5e0, gave SIGNOFF PASS at both levels and exited 2 in the reports. From
+its log::
+
+    SIGNOFF PASS rlu_slice: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS rlu_slice_1200: 31 passed; not applicable: frozen, antenna, levels
+    Error: rlu_slice.shift.sdc, 21 shift constraints: no clock gate found
+    make[2]: *** [flow/handoff.mk:122: check-views] Error 1
+    make[1]: *** [Makefile:81: signoff-reports] Error 2
+    make: *** [Makefile:74: signoff] Error 1
+
 The sweeper's comment on the ring-reset flush and one bench comment were
 mended to state the delivery rule that the code holds (4ac79b9). Run
 ``synth-4ac79b9`` synthesized a netlist byte for byte equal to run
